@@ -1,8 +1,9 @@
 # BACK-END SETTINGS
-# Repair after placement sees both corners. Hold keeps 5 ps beyond the 8 ps uncertainty, because flat
-# timing at the top reads hold inside the tile 4 to 6 ps worse than the tile alone.
+# Repair after placement sees both corners. Hold keeps 10 ps beyond the 8 ps uncertainty: flat timing at
+# the top reads hold inside the tile 4 to 6 ps worse than the tile alone, and detailed routing took 3 ps of
+# the 5 ps margin of the first pass.
 TILE_CORNERS      := slow fast
-TILE_HOLD_MARGIN  := 5
+TILE_HOLD_MARGIN  := 10
 TILE_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 TILE_VIEWS        := $(TILE_BUILD)/views
 TILE_BACKEND_SETTINGS := $(TILE_CORNERS) $(TILE_HOLD_MARGIN) $(TILE_CLOCK_BUFFER)

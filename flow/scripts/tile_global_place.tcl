@@ -60,6 +60,27 @@ proc tile_serpentine {insts} {
   return [lmap entry $ordered { lindex $entry 2 }]
 }
 
+# Flops behind one clock gate stay together in a chain, west to east by their gate's centre, so that a
+# shift path crosses between clock branches only where one group ends. Ordered by location alone, the
+# chains stepped between gated and free branches at every flop and the tree needed 2,252 hold buffers.
+proc tile_gate_groups {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set x 0.0
+    foreach inst $members { set x [expr {$x + [lindex [tile_center $inst] 0]}] }
+    lappend keyed [list [expr {$x / [llength $members]}] $clock $members]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend ordered {*}[tile_serpentine [lindex $entry 2]]
+  }
+  return $ordered
+}
+
 # A chain never ends on a synchronizer flop, so the last flop outside one is moved to the end.
 proc tile_safe_tail {chain unsafe} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
@@ -115,7 +136,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
   set band [lmap entry [lrange $by_height $first $last] { lindex $entry 0 }]
-  set ordered [tile_safe_tail [tile_serpentine $band] $synchronizers]
+  set ordered [tile_safe_tail [tile_gate_groups $band] $synchronizers]
   tile_stitch $ordered scan_in\[$chain\] scan_out\[$chain\]
   puts $chain_file "chain $chain core_clk [llength $ordered] [join [lmap inst $ordered { $inst getName }]]"
   puts "Scan chain $chain: core_clk, [llength $ordered] flops"
@@ -125,6 +146,23 @@ tile_stitch $ordered scan_in\[$core_chains\] scan_out\[$core_chains\]
 puts $chain_file "chain $core_chains ring_clk [llength $ordered] [join [lmap inst $ordered { $inst getName }]]"
 puts "Scan chain $core_chains: ring_clk, [llength $ordered] flops"
 close $chain_file
+
+# SCAN OUTPUT BUFFERS
+# buffer_ports ran while the scan outputs were still tied low, so each gets its buffer here, at its last flop.
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set port [$block findBTerm scan_out\[$chain\]]
+  set chain_end [$port getNet]
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  $port disconnect
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_${chain}_output_buffer"]
+  [$buffer findITerm A] connect $chain_end
+  [$buffer findITerm Y] connect $port_net
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} { $buffer setLocation {*}[[$iterm getInst] getLocation] }
+  }
+  $buffer setPlacementStatus PLACED
+}
 
 # CHECKS
 # The run stops on an unconstrained endpoint, an illegal macro or an unconnected supply pin. Names in the

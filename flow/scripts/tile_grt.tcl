@@ -7,7 +7,10 @@ file mkdir $reports
 # Signals on M2 to M6 and the clock on M4 to M6, as set by the loader. The router stops on overflow.
 # pin_access is left to the detailed router: once it has run, every legalization below updates the
 # router's shapes for all 45,000 cells and took 8 minutes a pass.
+# M2 keeps half its tracks free: the cells' pins crowd it, and the detailed router's last markers in the first
+# pass were end-of-line spacing on M2.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.5
 global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 tile_timing_summary "after global route, before repair"
