@@ -161,6 +161,11 @@ Second review
 Found in the layout
 ===================
 
+Finding 18 changed the chain order, and the change was reviewed in the same way before it was built. That
+review worked the vertical hops, the horizontal channels, the head and tail paths at 1 ns, the notch corner,
+the ring and scan routes, the hop lengths between R0 and R180 tiles, and the top's RTL for assumptions about
+tile positions. Its two findings are rows 19 and 20.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 9 29 28
@@ -175,10 +180,32 @@ Found in the layout
        about 570 wires, where a 9.95 um channel holds about 480 tracks on M3, M5 and M7. The top's global
        route overflows by 84,590 (72,621 on M5), all of it at that channel and the tile edges beside it.
      - serious
-     - None yet. It needs fewer wires in that channel (a chain order with one vertical hop a channel) or a
-       wider channel. The tile's edge pins as M6 stripes of 4 and 8 um were tried and moved the overflow to
+     - New chain order: east along row 0, west along row 1, up column 2, across the spine in row 3 and down
+       the west half two tiles at a time, with rows 0 and 2 placed R0 and rows 1 and 3 R180. Every vertical
+       hop then has a channel or margin of its own, and the channel between columns 0 and 1 carries only
+       horizontal hops. The chain head moves to the spine's south end, so the injection path from the
+       position banks runs about 215 um in two register stages. The load and reset groups follow the new
+       positions. The tile's edge pins as M6 stripes of 4 and 8 um were tried first and moved the overflow to
        M7 (251,048 and 251,109).
-     - top global route (``make top-grt``) with no overflow at that channel
+     - ``make top-check-floorplan`` (no two vertical hops share a row of one channel or margin) and the top's
+       global route with no overflow
+   * - 19
+     - The floorplan check keyed a vertical hop by the column boundary it runs on, so the hops [2,1] to [2,2]
+       and [1,2] to [1,1] both fell on the spine's boundary over rows 1 and 2 and failed the check, though
+       they run over different SRAM columns, 37 um apart. The key also missed two hops over rows 0 to 1 and
+       1 to 2 of one channel, whose wires share row 1.
+     - minor
+     - The check keys each hop by its channel and by every row it runs along, with the spine's two sides
+       apart.
+     - ``make top-check-floorplan`` on the placed top, and once on the plan's first order, where it fails
+   * - 20
+     - The load bus and the reset pipeline grouped the tiles by channel for the plan's first order
+       (``TILE_GROUP`` of ``pia_load_bus`` and ``pia_reset_sync``). With the new order one group register
+       drove tiles in both east channels, 229 um apart, and two channels carried two records each.
+     - minor
+     - ``TILE_GROUP`` follows the new positions: tiles 0 to 5 east rows 0 to 1, tiles 6 and 7 east rows 2
+       to 3, tiles 8 to 11 west rows 2 to 3, tiles 12 to 15 west rows 0 to 1.
+     - top bench (every run loads all 16 tiles) and the top's placement
 
 Open coverage
 =============

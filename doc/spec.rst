@@ -533,14 +533,23 @@ centre.
 Chain order
 -----------
 
-The chain starts in the spine next to the position banks, runs through the west half, crosses the spine in
-row 3 and returns through the east half to end next to the force banks.
+The chain starts at the spine's south end, runs east along row 0 and back west along row 1, climbs column 2,
+crosses the spine in row 3 and snakes down the west half two tiles at a time, to end at the spine's south
+end next to the force banks. The head's and the tail's buses both meet the spine beside the force banks, and
+the injection path from the position banks runs south in the spine to the head.
 
 The master tile has its chain input on the west edge, its chain output on the east edge and the load,
 clock and reset pins on the north edge (M5), with ``core_clk`` at the middle. The ring's data pins and the
-scan chains follow the chain's edges. A tile in rows 0 and 2 takes its input from the east and is placed
-MY, and a tile in rows 1 and 3 takes it from the west and is placed MX. Rows 0 and 1, and rows 2 and 3, then
-face one horizontal channel for load, clock and reset.
+scan chains follow the chain's edges. A tile in rows 0 and 2 takes its input from the west and is placed
+R0, and a tile in rows 1 and 3 takes it from the east and is placed R180. Rows 0 and 1, and rows 2 and 3,
+then face one horizontal channel for load, clock and reset.
+
+A tile passes the chain straight through, so the chain keeps its direction along a row and turns back after
+each vertical hop, which runs on the side of the tile's output. With this order every vertical hop has a
+channel or margin of its own, and the channel between columns 0 and 1 carries only the four horizontal hops
+across it. The plan's first order ran the west half as a column pair and put two vertical hops across the
+boundary of rows 1 and 2 into that channel, which the top's global route could not fit (design review,
+finding 18).
 
 .. list-table:: Chain order and orientation
    :header-rows: 1
@@ -551,84 +560,84 @@ face one horizontal channel for load, clock and reset.
      - Input from
      - Hop to next
    * - 0
-     - [1,2]
-     - MY
-     - spine
-     - vertical channel between columns 0 and 1
-   * - 1
-     - [1,1]
-     - MX
-     - west
-     - spine, west side
-   * - 2
-     - [1,0]
-     - MY
-     - east
-     - channel between columns 0 and 1
-   * - 3
-     - [0,0]
-     - MY
-     - east
-     - west margin
-   * - 4
-     - [0,1]
-     - MX
-     - west
-     - vertical channel between columns 0 and 1
-   * - 5
-     - [0,2]
-     - MY
-     - east
-     - west margin
-   * - 6
-     - [0,3]
-     - MX
-     - west
-     - channel between columns 0 and 1
-   * - 7
-     - [1,3]
-     - MX
-     - west
-     - spine crossing with one pipeline stage
-   * - 8
-     - [2,3]
-     - MX
-     - west
-     - margin along the notch's west edge
-   * - 9
-     - [2,2]
-     - MY
-     - east
-     - spine, east side
-   * - 10
-     - [2,1]
-     - MX
-     - west
-     - channel between columns 2 and 3, at the notch's inside corner
-   * - 11
-     - [3,1]
-     - MX
-     - west
-     - channel between columns 3 and 4
-   * - 12
-     - [4,1]
-     - MX
-     - west
-     - east margin
-   * - 13
-     - [4,0]
-     - MY
-     - east
-     - channel between columns 3 and 4
-   * - 14
-     - [3,0]
-     - MY
-     - east
-     - channel between columns 2 and 3
-   * - 15
      - [2,0]
-     - MY
+     - R0
+     - spine (chain head)
      - east
+   * - 1
+     - [3,0]
+     - R0
+     - west
+     - east
+   * - 2
+     - [4,0]
+     - R0
+     - west
+     - north, in the margin east of column 4
+   * - 3
+     - [4,1]
+     - R180
+     - east
+     - west
+   * - 4
+     - [3,1]
+     - R180
+     - east
+     - west, below the notch's inner corner
+   * - 5
+     - [2,1]
+     - R180
+     - east
+     - north, along the spine's east edge over the SRAM column
+   * - 6
+     - [2,2]
+     - R0
+     - west
+     - north, in the margin along the notch's west edge
+   * - 7
+     - [2,3]
+     - R180
+     - east
+     - west, across the spine through its pipeline stage
+   * - 8
+     - [1,3]
+     - R180
+     - spine
+     - west
+   * - 9
+     - [0,3]
+     - R180
+     - east
+     - south, in the west margin
+   * - 10
+     - [0,2]
+     - R0
+     - west
+     - east
+   * - 11
+     - [1,2]
+     - R0
+     - west
+     - south, along the spine's west edge over the SRAM column
+   * - 12
+     - [1,1]
+     - R180
+     - east
+     - west
+   * - 13
+     - [0,1]
+     - R180
+     - east
+     - south, in the west margin
+   * - 14
+     - [0,0]
+     - R0
+     - west
+     - east
+   * - 15
+     - [1,0]
+     - R0
+     - west
      - spine (chain tail, next to the force banks)
 
 The configuration ring and the scan chains follow the same order.
@@ -637,8 +646,8 @@ Channels, margins and pins
 --------------------------
 
 * Plain channels between tiles are 10 um. The die has 10 um margins along its west edge, along the east
-  edge of column 4 and along the notch's west edge, because the hops [0,0] to [0,1], [0,2] to [0,3],
-  [4,1] to [4,0] and [2,3] to [2,2] run there.
+  edge of column 4 and along the notch's west edge, because the hops [0,3] to [0,2], [0,1] to [0,0],
+  [4,0] to [4,1] and [2,2] to [2,3] run there.
 * The channel between rows 1 and 2 continues east below the notch and carries the import path.
 * Vertical hops run in the vertical channels and margins on M3 and M5, and on M7 over the tiles.
   Horizontal channels carry the load bus, clock, resets and scan. The drain chain keeps the tiles' drain
@@ -780,7 +789,7 @@ The SRAM columns stand against the spine's edges, 2.16 um (two halos of 1.08 um)
 room for the tiles' edge pins to reach the upper layers. Their pins face the centre, where the pin escapes,
 hold buffers and the spine logic sit. A column stacks two force banks (168 um) from the south edge and two
 position banks (84 um) from the channel between rows 1 and 2, 252 um of the height. The spine-side hops
-([1,1] to [1,0] and [2,2] to [2,1]) and the buses of the chain head and tail run over the SRAM columns on
+([1,2] to [1,1] and [2,1] to [2,2]) and the buses of the chain head and tail run over the SRAM columns on
 M5, M6 and M7, because the macros' obstructions end at M4. One hop needs about 23 um of M7 at 75% use, or
 17 um of M5, which offers 348 tracks over a column.
 
@@ -795,11 +804,10 @@ has M2, M4 and M6 (277, 208 and 156), 641 tracks, or about 480 after the adjustm
 A hop carries about 265 wires: 62 for the chain slot (strobe, valid, first, last, 10-bit index, 48-bit
 position), 96 for the moving force and 107 for the drain (valid, index, 96-bit force).
 
-* A single vertical hop fits in its channel or margin with about 95 tracks to spare.
-* The channel between columns 0 and 1 carries two hops across the boundary of rows 1 and 2 ([1,2] to [1,1]
-  and [0,1] to [0,2]), 530 wires against about 360 tracks. The excess of about 170 goes on M7 over the
-  adjacent tiles. Within 20 um of the channel M7 offers 312 tracks on each side, about 200 after the power
-  straps and the adjustment.
+* A single vertical hop fits in its channel or margin with about 95 tracks to spare, and no channel or
+  margin carries two vertical hops over one row boundary (checked by ``make top-check-floorplan``).
+* M7 above a tile does not relieve a channel. The tile's abstract blocks M1 to M6 over the whole tile, so
+  a hop climbs to M7 only inside the channel, and the two hops of the plan's first order overflowed there.
 * Horizontal channels carry the load bus (a common 63-bit record in each of four groups and one ``load_valid`` per tile), clock,
   resets and scan, well under 100 wires.
 
@@ -823,7 +831,7 @@ and 0 for hold. The budgets add up to one period, and two tiles that each meet t
 
 The tile's chain, drain, ring and scan pins are spread along its west and east edges on M4, each output at
 the height of its input. A horizontal hop joins two tiles of one orientation and is a straight 10 um wire.
-A vertical hop joins an MY and an MX tile, whose pins mirror, so its wires run from about 12 um to about
+A vertical hop joins an R0 and an R180 tile, whose pins mirror top to bottom, so its wires run from about 12 um to about
 216 um, 114 um on average. On M5 (19 ohm/um, 0.17 fF/um) 216 um is 4.1 kohm and 37 fF, about 75 ps of
 wire, and well under the 200 ps share with its driver or one repeater. Hold at the ports is closed in the
 tile with no credit for the upstream clock-to-output, and flat timing checks each hop at SS and FF with the

@@ -23,7 +23,7 @@ module pia_load_bus (
 );
 
   // Channel of tile k in bits 2k+1:2k: 0 west rows 2-3, 1 west rows 0-1, 2 east rows 2-3, 3 east rows 0-1.
-  localparam logic [31:0] TILE_GROUP = 32'hfffa0154;
+  localparam logic [31:0] TILE_GROUP = 32'h5500afff;
 
   typedef struct packed {
     logic [3:0]  entry;

@@ -12,9 +12,8 @@ proc verdict {ok name detail} {
 }
 
 # TARGETS
-# Grid positions {column row} in chain order, and the tiles that stand mirrored about the y axis.
-set chain_grid {{1 2} {1 1} {1 0} {0 0} {0 1} {0 2} {0 3} {1 3} {2 3} {2 2} {2 1} {3 1} {4 1} {4 0} {3 0} {2 0}}
-set mirrored_y {{1 2} {1 0} {0 0} {0 2} {2 2} {4 0} {3 0} {2 0}}
+# Grid positions {column row} in chain order. Rows 1 and 3 stand turned by 180 degrees.
+set chain_grid {{2 0} {3 0} {4 0} {4 1} {3 1} {2 1} {2 2} {2 3} {1 3} {0 3} {0 2} {1 2} {1 1} {0 1} {0 0} {1 0}}
 set channel_limit 10.0
 set margin_target 10.0
 set corner_reach 20.0
@@ -66,9 +65,30 @@ foreach inst $tiles {
   set position [list [grid_index $columns [[$inst getBBox] xMin]] [grid_index $rows [[$inst getBBox] yMin]]]
   dict set place $position $inst
   set expected_position [lindex $chain_grid $index]
-  set expected_orient [expr {$expected_position in $mirrored_y ? "MY" : "MX"}]
+  set expected_orient [expr {[lindex $expected_position 1] % 2 ? "R180" : "R0"}]
   verdict [expr {$position eq $expected_position && [$inst getOrient] eq $expected_orient}] tile_$index \
     "at \[[join $position ,]\] [$inst getOrient], plan \[[join $expected_position ,]\] $expected_orient"
+}
+
+# VERTICAL HOPS
+# A vertical hop runs on the side of the tile's chain output: east in R0, west in R180. Hops in one channel
+# or margin must not share a row, since a 10 um channel holds one hop's wires. The spine's two sides are
+# apart, because each hop there runs over its own SRAM column.
+set hop_rows {}
+for {set index 0} {$index < [llength $chain_grid] - 1} {incr index} {
+  set from [lindex $chain_grid $index]
+  set to [lindex $chain_grid [expr {$index + 1}]]
+  if {[lindex $from 0] != [lindex $to 0]} continue
+  set east [expr {[[dict get $place $from] getOrient] eq "R0"}]
+  set boundary [expr {[lindex $from 0] + $east}]
+  set channel [expr {$boundary == 2 ? "spine [expr {$east ? "west" : "east"}] side" : "boundary $boundary"}]
+  foreach row [list [lindex $from 1] [lindex $to 1]] {
+    dict lappend hop_rows [list $channel $row] $index
+  }
+}
+dict for {key hops} $hop_rows {
+  lassign $key channel row
+  verdict [expr {[llength $hops] == 1}] vertical_hop "$channel, row $row: hops from tiles [join $hops {, }]"
 }
 
 # CHANNELS

@@ -5,6 +5,8 @@ source [file dirname [info script]]/top_geometry.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design pia_top
+source [file dirname [info script]]/top_scan.tcl
+top_scan_replace
 
 # SPINE WIDTH
 # The spine holds the SRAMs and the top's own cells at the planned utilization. Its SRAM columns stand against the
@@ -60,9 +62,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "die: %.3f x %.3f um, spine %.3f to %.3f um" [um $die_width] [um $die_height] [um $spine_x0] [um $spine_x1]]
 
 # TILES
-# Chain order from the spine: tile k of the RTL stands at grid position (column, row) k of this list.
-set chain_grid {{1 2} {1 1} {1 0} {0 0} {0 1} {0 2} {0 3} {1 3} {2 3} {2 2} {2 1} {3 1} {4 1} {4 0} {3 0} {2 0}}
-set mirrored_y {{1 2} {1 0} {0 0} {0 2} {2 2} {4 0} {3 0} {2 0}}
+# Chain order from the spine: tile k of the RTL stands at grid position (column, row) k of this list. The chain
+# runs east along row 0, west along row 1 and so on, so that every vertical hop has a channel or margin of its
+# own. Tiles in rows 0 and 2 take their input from the west (R0), those in rows 1 and 3 from the east (R180).
+set chain_grid {{2 0} {3 0} {4 0} {4 1} {3 1} {2 1} {2 2} {2 3} {1 3} {0 3} {0 2} {1 2} {1 1} {0 1} {0 0} {1 0}}
 
 set tiles [instances_of pia_tile]
 if {[llength $tiles] != [llength $chain_grid]} {
@@ -71,7 +74,7 @@ if {[llength $tiles] != [llength $chain_grid]} {
 foreach inst $tiles {
   set position [lindex $chain_grid [name_index [$inst getName]]]
   lassign $position column row
-  set orientation [expr {$position in $mirrored_y ? "MY" : "MX"}]
+  set orientation [expr {$row % 2 ? "R180" : "R0"}]
   place_macro -macro_name [$inst getName] -orientation $orientation \
     -location [list [um [lindex $column_x $column]] [um [lindex $row_y $row]]]
   $inst setPlacementStatus FIRM

@@ -42,6 +42,8 @@ report_stage repair
 global_placement -skip_nesterov_place
 puts "moved [pull_out_of_blocked] cells out of blocked areas"
 global_placement -skip_initial_place -timing_driven -density 0.70 -bin_grid_count $bins
+source [file dirname [info script]]/top_scan.tcl
+top_scan_stitch
 estimate_parasitics -placement
 repair_design
 top_write_stage 4_3_timing_driven
