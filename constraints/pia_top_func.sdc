@@ -46,11 +46,13 @@ set_output_delay {*}$ring -max 5000 [get_ports {ring_out_valid ring_out_start ri
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
 
 # scan chains 0 to 7 on core_clk, chain 8 on ring_clk
-set_input_delay {*}$core -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# The chain heads sit in tile 0, next to the spine's south end and about 300 um from the west edge, so the
+# core chains' ports keep 200 ps outside the block.
+set_input_delay {*}$core -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]

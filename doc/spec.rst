@@ -863,8 +863,9 @@ The top's ports have these budgets outside the block:
      - 4.7 ns from the west edge into the three flip-flops that hold the ring input back, or from tile 15's
        ring output register to the west edge
    * - scan, in ``func``
-     - 500 ps
-     - 470 ps, as for a core data port, since the chains carry no functional data
+     - 200 ps (core chains), 5 ns (ring chain)
+     - 770 ps from the west edge to the chain heads in tile 0, about 300 um away at the spine's south end, and
+       from the last top flip-flop of each chain to the west edge. The chains carry no functional data.
    * - scan, in ``shift``
      - 5 ns
      - 4.7 ns (ring chain) to 4.97 ns (core chains)

@@ -11,12 +11,19 @@ name = "shift"
 sdc = ["constraints/pia_top_shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The chains carry no functional data, so their ports take the budget of the core clock's data ports.
+# The chains carry no functional data. Their heads sit in tile 0, about 300 um from the west edge, so the core
+# chains' ports keep 200 ps outside the block; the ring chain's keep the ring's 5 ns.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # FILES
 [files]

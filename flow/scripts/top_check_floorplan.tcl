@@ -60,10 +60,12 @@ verdict [expr {[llength $columns] == 5 && [llength $rows] == 4}] tile_grid \
   "[llength $columns] columns, [llength $rows] rows"
 
 set place {}
+set placed_index {}
 foreach inst $tiles {
   regexp {\[(\d+)\\?\]} [$inst getName] -> index
   set position [list [grid_index $columns [[$inst getBBox] xMin]] [grid_index $rows [[$inst getBBox] yMin]]]
   dict set place $position $inst
+  dict set placed_index $index $position
   set expected_position [lindex $chain_grid $index]
   set expected_orient [expr {[lindex $expected_position 1] % 2 ? "R180" : "R0"}]
   verdict [expr {$position eq $expected_position && [$inst getOrient] eq $expected_orient}] tile_$index \
@@ -71,15 +73,16 @@ foreach inst $tiles {
 }
 
 # VERTICAL HOPS
-# A vertical hop runs on the side of the tile's chain output: east in R0, west in R180. Hops in one channel
+# The hops follow the tiles as placed, in the netlist's chain order. A vertical hop runs on the side of the
+# tile's chain output: east in R0 and MX, west in R180 and MY. Hops in one channel
 # or margin must not share a row, since a 10 um channel holds one hop's wires. The spine's two sides are
 # apart, because each hop there runs over its own SRAM column.
 set hop_rows {}
-for {set index 0} {$index < [llength $chain_grid] - 1} {incr index} {
-  set from [lindex $chain_grid $index]
-  set to [lindex $chain_grid [expr {$index + 1}]]
+for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
+  set from [dict get $placed_index $index]
+  set to [dict get $placed_index [expr {$index + 1}]]
   if {[lindex $from 0] != [lindex $to 0]} continue
-  set east [expr {[[dict get $place $from] getOrient] eq "R0"}]
+  set east [expr {[[dict get $place $from] getOrient] in {R0 MX}}]
   set boundary [expr {[lindex $from 0] + $east}]
   set channel [expr {$boundary == 2 ? "spine [expr {$east ? "west" : "east"}] side" : "boundary $boundary"}]
   foreach row [list [lindex $from 1] [lindex $to 1]] {
