@@ -5,9 +5,9 @@ export FLOW_HOME
 BUILD := build
 SIGNOFF_CORES ?= 5
 
-.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock
+.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full signoff-top-full handoff
 
-all: tile-place top-place
+all: handoff
 
 # TESTS
 # CI runs this target with make -j3, so the two sign-off runs and the tile flow go side by side.
@@ -20,10 +20,10 @@ test-cases:
 	python3 tests/cases/gen_cases.py --check
 
 signoff-tile:
-	signoff run signoff/pia_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_tile
+	signoff run signoff/pia_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_tile
 
 signoff-top:
-	signoff run signoff/pia_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_top
+	signoff run signoff/pia_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_top
 
 check-lock:
 	signoff lock
@@ -31,6 +31,8 @@ check-lock:
 include flow/pia_tile/rules.mk
 include flow/pia_tile/backend.mk
 include flow/pia_top/rules.mk
+include flow/pia_top/backend.mk
+include flow/targets.mk
 include tests/xprop/rules.mk
 include tests/scan/rules.mk
 
@@ -43,3 +45,41 @@ scan-tile-fault: | scan-tile
 
 # The top's floorplan in CI is built against views of the tile's global placement.
 top-ci: | tile-ci
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the command on each level and the project's own checks. The tile's run
+# stays in build/signoff/pia_tile, where the top's run reads its verdict. make -k runs every check past a miss.
+signoff: signoff-tile-full signoff-top-full flat-timing clock-report targets-check scan-tile-final scan-top xprop \
+  top-check-final
+
+signoff-tile-full: tile-backend
+	signoff run signoff/pia_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top-full: signoff-tile-full top-gds
+	signoff run signoff/pia_top.toml -j $(SIGNOFF_CORES)
+
+# The targets check reads the final databases as they stand.
+targets-check: | tile-final top-final
+
+scan-tile-final: tile-backend
+	$(MAKE) --no-print-directory scan-tile SCAN_DB=build/pia_tile/6_final.odb
+
+top-check-final: top-final
+	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=build/pia_top/results/6_final.odb
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and constraints of both levels, and the tile's Liberty at SS, TT and FF.
+HANDOFF := $(BUILD)/handoff
+handoff: tile-backend top-gds
+	mkdir -p $(HANDOFF)/pia_tile $(HANDOFF)/pia_top
+	cp build/pia_tile/6_final.gds $(HANDOFF)/pia_tile/pia_tile.gds
+	cp build/pia_tile/views/pia_tile.lef build/pia_tile/views/pia_tile_{SS,TT,FF}.lib $(HANDOFF)/pia_tile/
+	cp build/pia_tile/6_final.v $(HANDOFF)/pia_tile/pia_tile.v
+	cp build/pia_tile/6_final.spef $(HANDOFF)/pia_tile/pia_tile.spef
+	cp constraints/pia_tile_func.sdc constraints/pia_tile_shift.sdc $(HANDOFF)/pia_tile/
+	cp build/pia_top/results/6_final.gds $(HANDOFF)/pia_top/pia_top.gds
+	cp build/pia_top/results/pia_top.lef $(HANDOFF)/pia_top/pia_top.lef
+	cp build/pia_top/results/6_final.v $(HANDOFF)/pia_top/pia_top.v
+	cp build/pia_top/results/6_final.spef $(HANDOFF)/pia_top/pia_top.spef
+	cp constraints/pia_top_func.sdc constraints/pia_top_shift.sdc $(HANDOFF)/pia_top/
+	ls -l $(HANDOFF)/pia_tile $(HANDOFF)/pia_top

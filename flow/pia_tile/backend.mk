@@ -29,8 +29,11 @@ $(TILE_STAMPS)/grt: tile-always $(TILE_BUILD)/5_1_cts.odb
 $(TILE_STAMPS)/route: tile-always $(TILE_BUILD)/5_2_grt.odb
 	$(call tile_stamp,$@,$(TILE_BUILD)/5_2_grt.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_route.tcl,$(TILE_BACKEND_SETTINGS))
 
-$(TILE_STAMPS)/finish: tile-always $(TILE_BUILD)/5_3_route.odb
-	$(call tile_stamp,$@,$(TILE_BUILD)/5_3_route.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_finish.tcl,$(TILE_BACKEND_SETTINGS))
+$(TILE_STAMPS)/eco: tile-always $(TILE_BUILD)/5_3_route.odb
+	$(call tile_stamp,$@,$(TILE_BUILD)/5_3_route.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_eco.tcl,$(TILE_BACKEND_SETTINGS))
+
+$(TILE_STAMPS)/finish: tile-always $(TILE_BUILD)/5_4_eco.odb
+	$(call tile_stamp,$@,$(TILE_BUILD)/5_4_eco.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_finish.tcl,$(TILE_BACKEND_SETTINGS))
 
 $(TILE_STAMPS)/gds: tile-always $(TILE_BUILD)/6_final.odb
 	$(call tile_stamp,$@,$(TILE_RESULTS)/6_final.def,)
@@ -48,9 +51,13 @@ $(TILE_BUILD)/5_2_grt.odb: $(TILE_STAMPS)/grt
 $(TILE_BUILD)/5_3_route.odb: $(TILE_STAMPS)/route
 	$(call tile_backend_stage,tile_route.tcl,5_3_route,$(TILE_BUILD)/5_2_grt.odb,$@)
 
+# The ECO repairs what the extracted routing misses, on the routed database, and copies it when nothing does.
+$(TILE_BUILD)/5_4_eco.odb: $(TILE_STAMPS)/eco
+	$(call tile_backend_stage,tile_eco.tcl,5_4_eco,$(TILE_BUILD)/5_3_route.odb,$@)
+
 # The final stage also writes the DEF, netlist, SPEF and constraints beside the database.
 $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/finish
-	$(call tile_backend_stage,tile_finish.tcl,6_final,$(TILE_BUILD)/5_3_route.odb,$@) \
+	$(call tile_backend_stage,tile_finish.tcl,6_final,$(TILE_BUILD)/5_4_eco.odb,$@) \
 		TILE_RESULTS=$(CURDIR)/$(TILE_RESULTS)
 
 # The flow's KLayout stream-out reads the DEF from its own results folder, where the LEF paths of its
@@ -71,11 +78,12 @@ $(TILE_VIEWS)/pia_tile.lef: $(TILE_STAMPS)/views
 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/pia_tile_$(corner).lib): $(TILE_VIEWS)/pia_tile.lef
 
 # TARGETS
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-backend tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-backend tile-signoff
 
 tile-cts: $(TILE_BUILD)/5_1_cts.odb
 tile-grt: $(TILE_BUILD)/5_2_grt.odb
 tile-route: $(TILE_BUILD)/5_3_route.odb
+tile-eco: $(TILE_BUILD)/5_4_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/pia_tile.lef

@@ -8,16 +8,16 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_ORFS_HOME := $(CURDIR)/$(TOP_BUILD)/orfs
 TOP_NETLIST := $(TOP_ORFS_HOME)/results/asap7/pia_top/base/1_2_yosys.v
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_THREADS := 8
+TOP_THREADS := 6
 
 # TILE VIEWS
-# The top is placed against the routed tile's views once the tile's back end has written them. Until then, and in
-# CI, the views are written here from a placed tile database (TILE_ODB). That database comes from the tile's own
-# flow: once it exists it is only read, so a top target never reruns the tile's stages.
-TILE_ODB ?= build/pia_tile/4_3_detail_place.odb
+# The top is built against views written here from the tile's clock-tree database (TILE_ODB), which carry the
+# tile's insertion delay, so that the top can be built while the tile routes. Sign-off times the top against the
+# routed tile's views. CI writes them from the tile's global placement. The tile database comes from the tile's
+# own flow: once it exists it is only read, so a top target never reruns the tile's stages.
+TILE_ODB ?= build/pia_tile/5_1_cts.odb
 TILE_SDC ?= constraints/pia_tile_func.sdc
-TILE_ROUTED_VIEWS := build/pia_tile/views
-TOP_TILE_VIEWS ?= $(if $(wildcard $(TILE_ROUTED_VIEWS)/pia_tile.lef),$(TILE_ROUTED_VIEWS),$(TOP_VIEWS))
+TOP_TILE_VIEWS ?= $(TOP_VIEWS)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/pia_tile.lef
 TOP_TILE_LIB_SS := $(TOP_TILE_VIEWS)/pia_tile_SS.lib
 TOP_TILE_LIB_FF := $(TOP_TILE_VIEWS)/pia_tile_FF.lib
@@ -36,7 +36,7 @@ TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 TOP_SCRIPTS := flow/scripts/top_load.tcl flow/scripts/top_geometry.tcl
 
 # $(call top_run,SCRIPT,LOG)
-top_run = $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
+top_run = QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage is redone
@@ -97,7 +97,7 @@ $(TOP_RESULTS)/5_global_route.odb: $(TOP_STAMPS)/grt
 	$(call top_run,top_global_route.tcl,5_global_route)
 
 # TARGETS
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-image top-early top-ci
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-image top-congestion-image top-early top-ci
 
 top-synth: $(TOP_NETLIST)
 top-views: $(TOP_VIEWS)/pia_tile_SS.lib
@@ -118,6 +118,11 @@ top-early: $(TOP_EARLY_INPUT)
 top-image: $(TOP_RESULTS)/4_place.odb
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(TOP_RESULTS)/4_place.odb TOP_IMAGE_PNG=runs/pia_top_place.png \
 	  $(TOP_OPENROAD) flow/scripts/top_image.tcl > $(TOP_LOGS)/image.log 2>&1
+
+# The routing congestion that the back end's global route leaves in its database.
+top-congestion-image: $(TOP_RESULTS)/5_2_grt.odb
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(TOP_RESULTS)/5_2_grt.odb TOP_IMAGE_PNG=runs/pia_top_congestion.png \
+	  TOP_IMAGE_HEATMAP="Routing Congestion" $(TOP_OPENROAD) flow/scripts/top_image.tcl > $(TOP_LOGS)/congestion_image.log 2>&1
 
 # CI
 # The top is not placed in CI: its floorplan and grid are built against views of the tile's global placement,

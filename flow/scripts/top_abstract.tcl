@@ -23,6 +23,13 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+# A tile database with its clock tree gives the views its insertion delay, which the top's tree allows for.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set_propagated_clock [all_clocks]
+    break
+  }
+}
 
 # VIEWS
 # One corner a session: with several loaded, every view takes the slow corner's clock-to-output.

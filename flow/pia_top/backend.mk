@@ -1,0 +1,67 @@
+# BACK-END SETTINGS
+# Repair after placement sees both corners. Hold keeps 5 ps beyond the 8 ps uncertainty. The tile keeps 10 ps
+# for flat timing, which reads hold inside a block worse than the block alone.
+TOP_HOLD_MARGIN   := 5
+TOP_CLOCK_BUFFER  := BUFx12_ASAP7_75t_L
+TOP_GDS_DEF       := $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.def
+TOP_BACKEND_ENV    = $(TOP_ENV) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
+  TOP_GDS_DEF=$(TOP_GDS_DEF)
+TOP_BACKEND_SETTINGS := $(TOP_HOLD_MARGIN) $(TOP_CLOCK_BUFFER) $(TOP_THREADS)
+TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl constraints/pia_top_func.sdc \
+  $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+
+# $(call top_backend_run,SCRIPT,LOG)
+top_backend_run = $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
+
+# CONTENT STAMPS
+$(TOP_STAMPS)/cts: top-always $(TOP_RESULTS)/4_place.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/4_place.odb flow/scripts/top_cts.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+
+$(TOP_STAMPS)/backend_grt: top-always $(TOP_RESULTS)/5_1_cts.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_1_cts.odb flow/scripts/top_grt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+
+$(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+
+$(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+
+$(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
+	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF),)
+
+# STAGES
+$(TOP_RESULTS)/5_1_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_backend_run,top_cts.tcl,5_1_cts)
+
+$(TOP_RESULTS)/5_2_grt.odb: $(TOP_STAMPS)/backend_grt
+	$(call top_backend_run,top_grt.tcl,5_2_grt)
+
+$(TOP_RESULTS)/5_3_route.odb: $(TOP_STAMPS)/route
+	$(call top_backend_run,top_route.tcl,5_3_route)
+
+# The ECO holds the hops by the tiles' clock pins and repairs what the extracted routing misses.
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
+	$(call top_backend_run,top_eco.tcl,5_4_eco)
+
+# The final stage also writes the netlist, SPEF and the DEF for the stream-out.
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
+	$(call top_backend_run,top_finish.tcl,6_final)
+
+# The flow's KLayout stream-out merges the tile's GDS; the fakeram macros have an abstract only.
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(CURDIR)/build/pia_tile/6_final.gds \
+	  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(CURDIR)/$(TOP_TILE_LEF)"
+	cp $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.gds $@
+
+# TARGETS
+.PHONY: top-cts top-backend-grt top-route top-eco top-final top-gds
+
+top-cts: $(TOP_RESULTS)/5_1_cts.odb
+top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
+top-route: $(TOP_RESULTS)/5_3_route.odb
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds

@@ -1,0 +1,66 @@
+source $::env(TILE_SCRIPTS)/tile_backend_load.tcl
+tile_backend_load $::env(TILE_INPUT)
+set reports $::env(TILE_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ROUTED TIMING
+# Setup and hold are judged on the extracted routing, with the same margins as the repairs before it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TILE_DIR)/5_4_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TILE_DIR)/5_4_eco_before.spef
+}
+tile_timing_summary "routed, before the ECO"
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+set hold_worst [sta::time_sta_ui [tcl::mathfunc::min [sta::worst_slack_scene $slow min] [sta::worst_slack_scene $fast min]]]
+
+# REPAIR
+# Only cells that the repair adds or resizes may move; every other instance stays where the router saw it.
+if {$setup_worst < 0 || $hold_worst < $::env(HOLD_SLACK_MARGIN)} {
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "ECO: [llength $changed] cells added or resized"
+
+  # The touched nets lose their wires and are routed again from incremental guides.
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 601 "nets are left unrouted after the ECO"
+  }
+} else {
+  puts "ECO: nothing to repair"
+}
+
+tile_write $::env(TILE_OUTPUT)

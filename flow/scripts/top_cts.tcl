@@ -1,0 +1,106 @@
+source [file dirname [info script]]/top_backend_load.tcl
+top_backend_load 4_place
+source [file dirname [info script]]/top_geometry.tcl
+set block [ord::get_db_block]
+set reports $::env(TOP_RESULTS)/reports
+file mkdir $reports
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on the macro tree with the tiles, balanced against the tiles' insertion
+# delay, which would clock them far from the flops that talk to them. They leave the clock net here and
+# join a leaf of the register tree below.
+set sram_clock_pins {}
+foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeram_256x128]] {
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
+
+# CLOCK TREE
+# The tiles are sinks whose views carry their own insertion delay, so the builder starts their branches
+# that much earlier than the top's flops. The tree is built against M5, as in the tile.
+estimate_parasitics -placement
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $::env(TOP_CLOCK_BUFFER) \
+  -buf_list $::env(TOP_CLOCK_BUFFER) \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+
+# Each SRAM takes the leaf of its own clock's register tree that clocks the most flops within 30 um of its
+# clock pin. The leaves are found through the tree's buffers only, so a gated branch is never taken.
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "NULL" && $cell ne "" && [$cell is_buffer]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} { lappend leaves $net $flops }
+  }
+  return $leaves
+}
+
+foreach {pin root} $sram_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_flops 0
+  foreach {net flops} [register_leaves $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+    }
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > [dbu 30.0]} continue
+    if {$flops > $best_flops} { set best $net; set best_flops $flops }
+  }
+  if {$best eq ""} { utl::error FLW 601 "no leaf of [$root getName] within 30 um of [[$pin getInst] getName]" }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/clk on [$best getName] ($best_flops flops)"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reach [expr {int([um $tile_width])}]
+detailed_placement -max_displacement [list $reach $reach]
+
+foreach scene {slow fast} {
+  report_clock_skew -setup -scenes $scene
+  report_clock_latency -clocks {core_clk ring_clk} -scenes $scene > $reports/5_1_cts_latency_$scene.rpt
+}
+
+# CONSTRAINTS AGAINST THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+top_backend_constraints
+estimate_parasitics -placement
+top_timing_summary "after clock tree, before repair"
+
+# TIMING REPAIR
+top_protect_hops
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+detailed_placement -max_displacement [list $reach $reach]
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+top_timing_summary "after clock tree repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_cts_hold.rpt
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+
+top_write_stage 5_1_cts

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/top_backend_load.tcl
+top_backend_load 5_4_eco
+set block [ord::get_db_block]
+set reports $::env(TOP_RESULTS)/reports
+
+# FILL
+# Row gaps in the spine, the crossings and the margins are filled with decaps and fillers.
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# FINAL DATABASE
+# The database and DEF are written before extraction, which drops the router's patches. The DEF goes to the
+# flow's results folder, whose KLayout stream-out finds the LEFs from there.
+top_write_stage 6_final
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(TOP_GDS_DEF)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(TOP_RESULTS)/6_final.v
+write_abstract_lef -bloat_occupied_layers $::env(TOP_RESULTS)/pia_top.lef
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(TOP_RESULTS)/6_final.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(TOP_RESULTS)/6_final.spef
+}
+
+# REPORTS
+report_design_area
+top_timing_summary "routed and extracted"
+foreach scene {slow fast} {
+  report_clock_latency -clocks {core_clk ring_clk} -scenes $scene
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_hold.rpt
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

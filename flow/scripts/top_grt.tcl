@@ -1,0 +1,50 @@
+source [file dirname [info script]]/top_backend_load.tcl
+top_backend_load 5_1_cts
+source [file dirname [info script]]/top_geometry.tcl
+set reports $::env(TOP_RESULTS)/reports
+set reach [expr {int([um $tile_width])}]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and the clock on M4 to M7. The router stops on overflow.
+set_global_routing_layer_adjustment M2-M7 0.25
+# The vertical hops fill a 10 um channel or margin with long straight wires, so the vertical layers keep only 10%
+# of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by 38,854, and with
+# 10% on M3, M5 and M7 the same placement routed without overflow.
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+top_timing_summary "after global route, before repair"
+
+# ELECTRICAL REPAIR
+top_protect_hops
+repair_design -verbose
+global_route -start_incremental
+detailed_placement -max_displacement [list $reach $reach]
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement -max_displacement [list $reach $reach]
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The hops run up to two tiles' height on M5 and M7 into pins whose abstract has no antenna area.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# REPORTS
+report_design_area
+top_timing_summary "after global route repair"
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_2_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_2_grt_hold.rpt
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+top_write_stage 5_2_grt
