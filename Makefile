@@ -5,7 +5,7 @@ export FLOW_HOME
 BUILD := build
 SIGNOFF_CORES ?= 5
 
-.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full signoff-top-full handoff
+.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full signoff-top-full handoff scan-tile-final scan-top-final top-check-final
 
 all: handoff
 
@@ -49,7 +49,7 @@ top-ci: | tile-ci
 # SIGN-OFF
 # Both levels from the checkout to GDS, the command on each level and the project's own checks. The tile's run
 # stays in build/signoff/pia_tile, where the top's run reads its verdict. make -k runs every check past a miss.
-signoff: signoff-tile-full signoff-top-full flat-timing clock-report targets-check scan-tile-final scan-top xprop \
+signoff: signoff-tile-full signoff-top-full flat-timing clock-report targets-check scan-tile-final scan-top-final xprop \
   top-check-final
 
 signoff-tile-full: tile-backend
@@ -63,6 +63,9 @@ targets-check: | tile-final top-final
 
 scan-tile-final: tile-backend
 	$(MAKE) --no-print-directory scan-tile SCAN_DB=build/pia_tile/6_final.odb
+
+scan-top-final: tile-backend top-final
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_DB=build/pia_top/results/6_final.odb SCAN_TILE_DB=build/pia_tile/6_final.odb
 
 top-check-final: top-final
 	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=build/pia_top/results/6_final.odb

@@ -92,9 +92,9 @@ proc top_gate_groups {insts} {
   return $ordered
 }
 
-# Chain ends: the flops nearest to the scan outputs, none of them a synchronizer's first stage. The output delay
-# leaves 470 ps of the core cycle for the path from the last flop to its port, which a flop in the spine's south
-# end, over 400 um away, does not meet.
+# Chain ends: the flops nearest to the scan outputs, none of them a synchronizer's first stage. The path from a
+# chain's last flop to its port is timed in the functional mode, and a band's own westernmost flop can stand over
+# 400 um from the ports.
 proc top_chain_ends {insts count port unsafe} {
   set box [$port getBBox]
   set port_x [um [$box xMin]]

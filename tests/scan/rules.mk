@@ -1,15 +1,34 @@
 # SCAN SHIFT SIMULATION
 # Both targets read the database as it stands and never build it, so CI runs them after tile-gpl.
 SCAN_DB ?= build/pia_tile/4_1_global_place.odb
+SCAN_ROOT ?= build/scan
 
-.PHONY: scan-tile scan-tile-fault
+.PHONY: scan-tile scan-tile-fault scan-top scan-top-fault
 
 scan-tile:
-	SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile tests/scan/run_scan.sh
+	SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile tests/scan/run_scan.sh
 
 # Passes only when the copy with one chain a flop short fails on that chain and nowhere else.
 scan-tile-fault:
-	@mkdir -p build/scan/fault
-	SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > build/scan/fault/pia_tile.log; status=$$?; \
-	  sed "s/^/expected to fail: /" build/scan/fault/pia_tile.log; \
-	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' build/scan/fault/pia_tile.log && test $$(grep -c '^FAIL ' build/scan/fault/pia_tile.log) -eq 1
+	@mkdir -p $(SCAN_ROOT)/fault
+	SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > $(SCAN_ROOT)/fault/pia_tile.log; status=$$?; \
+	  sed "s/^/expected to fail: /" $(SCAN_ROOT)/fault/pia_tile.log; \
+	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' $(SCAN_ROOT)/fault/pia_tile.log && test $$(grep -c '^FAIL ' $(SCAN_ROOT)/fault/pia_tile.log) -eq 1
+
+# TOP
+# The top's chains pass through the 16 tiles, which are simulated from the netlist of the tile database that the
+# top's views were written from. The SRAMs have no scan and are modelled with their outputs low.
+SCAN_TOP_DB ?= $(TOP_RESULTS)/4_place.odb
+SCAN_TILE_DB ?= $(TILE_ODB)
+SCAN_TOP = SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_TOP_DB) SCAN_NAME=pia_top SCAN_PARTITION_DB=$(SCAN_TILE_DB) \
+  SCAN_PARTITION=pia_tile SCAN_MACROS="fakeram_256x64 fakeram_256x128"
+
+scan-top:
+	$(SCAN_TOP) tests/scan/run_scan.sh
+
+# The broken chain is cut among the top's own flops, behind the tiles.
+scan-top-fault:
+	@mkdir -p $(SCAN_ROOT)/fault
+	$(SCAN_TOP) SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > $(SCAN_ROOT)/fault/pia_top.log; status=$$?; \
+	  sed "s/^/expected to fail: /" $(SCAN_ROOT)/fault/pia_top.log; \
+	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' $(SCAN_ROOT)/fault/pia_top.log && test $$(grep -c '^FAIL ' $(SCAN_ROOT)/fault/pia_top.log) -eq 1

@@ -24,9 +24,10 @@ export SCAN_SYNC_MODULE=${SCAN_SYNC_MODULE:-pia_sync*}
 export SCAN_SYNC_FIRST=${SCAN_SYNC_FIRST:-stage1}
 threads=${SCAN_THREADS:-4}
 
-build=build/scan/$name
+root=${SCAN_ROOT:-build/scan}
+build=$root/$name
 if [ $fault = 1 ]; then
-  build=build/scan/fault/$name
+  build=$root/fault/$name
 fi
 export SCAN_DIR=$build
 rm -rf $build
@@ -46,6 +47,28 @@ stop() {
 [ -f "$db" ] || stop "no database $db"
 [ -n "$SCAN_LIBS" ] || stop "no Liberty files under $libraries"
 
+# PARTITION
+# A hardened block of a top is simulated from the netlist of its own database, and its chains are traced there
+# first. The top's trace then takes each of them as one stage.
+partition_db=${SCAN_PARTITION_DB:-}
+partition_log=""
+if [ -n "$partition_db" ]; then
+  export SCAN_PARTITION=${SCAN_PARTITION:-pia_tile}
+  export SCAN_PARTITION_DIR=$build/$SCAN_PARTITION
+  partition_log=$SCAN_PARTITION_DIR/netlist.log
+  [ -f "$partition_db" ] || stop "no database $partition_db"
+  mkdir -p $SCAN_PARTITION_DIR
+  SCAN_DB=$partition_db SCAN_DIR=$SCAN_PARTITION_DIR SCAN_PARTITION= SCAN_MACROS= \
+    openroad -exit -no_init -no_splash -threads $threads tests/scan/write_netlist.tcl > $partition_log 2>&1
+  status=$?
+  grep -E "^(PASS|FAIL) |^Chain " $partition_log | sed -E "s/^(PASS|FAIL) /\1 $SCAN_PARTITION: /; s/^Chain /$SCAN_PARTITION: chain /"
+  if [ $status -ne 0 ] || ! grep -q "^netlist written" $partition_log; then
+    grep -E "^\[ERROR|^Error" $partition_log
+    stop "netlist and chain map not written from $partition_db, see $partition_log"
+  fi
+  echo "netlist of $partition_db written in $((SECONDS - start)) s"
+fi
+
 # NETLIST AND CHAIN MAP
 openroad -exit -no_init -no_splash -threads $threads tests/scan/write_netlist.tcl > $build/netlist.log 2>&1
 status=$?
@@ -56,12 +79,13 @@ if [ $status -ne 0 ] || ! grep -q "^netlist written" $build/netlist.log; then
 fi
 echo "netlist of $db written in $((SECONDS - start)) s"
 if grep -q " block$" $build/cells.txt; then
-  stop "the netlist holds macros, which the scan simulation does not model yet"
+  stop "the netlist holds blocks that the scan simulation does not model: $(awk '$2 == "block" { print $1 }' $build/cells.txt | tr '\n' ' ')"
 fi
 
 # FAULT COPY
 # One flop in the middle of a chain takes its scan input from the net that feeds the flop before it, so
-# the chain is one flop short and its polarity changes with that flop's.
+# the chain is one flop short and its polarity changes with that flop's. In a top the flop is one of its own,
+# since the partitions' netlist is shared by all their instances.
 if [ $fault = 1 ]; then
   fault_chain=${SCAN_FAULT_CHAIN:-3}
   cp $build/netlist.v $build/netlist_clean.v
@@ -107,13 +131,25 @@ for gate in $(awk '$2 == "clock_gate" { print $1 }' $build/cells.txt); do
 done > $build/clock_gates.v
 
 # SIMULATION
-# The shift itself takes well under a second, so the C++ is built without optimization, which halves the build.
+options=(--timing --timescale 1ns/1ps -j $threads --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+  -Wno-PINMISSING -I$build -Mdir $build/obj -o scan_sim)
+sources=($build/cells.v $build/clock_gates.v $build/stubs.v $build/netlist.v tests/scan/scan_tb.sv)
 compile_start=$SECONDS
-verilator --binary --timing --timescale 1ns/1ps -j $threads --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  -I$build -Mdir $build/obj -o scan_sim \
-  $build/cells.v $build/clock_gates.v $build/stubs.v $build/netlist.v tests/scan/scan_tb.sv \
-  > $build/compile.log 2>&1 || stop "simulation not built, see $build/compile.log"
+if [ -z "$partition_db" ]; then
+  # A block's shift takes well under a second, so its C++ is built without optimization, which halves the build.
+  verilator --binary "${options[@]}" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "${sources[@]}" \
+    > $build/compile.log 2>&1
+else
+  # The partition is verilated once as a hierarchical block: with its 16 copies flattened, Verilator had not
+  # finished after 40 minutes. Its makefile names the block's model and makefile as two targets of one rule, so a
+  # parallel make verilated the block twice at once and the link failed. Verilator therefore runs alone first, and
+  # make then builds the C++ in parallel. A top's shift takes minutes, so -O1 saves more than it costs.
+  printf '`verilator_config\nhier_block -module "%s"\n' $SCAN_PARTITION > $build/hierarchy.vlt
+  verilator --cc --exe --main "${options[@]}" --hierarchical $build/hierarchy.vlt $SCAN_PARTITION_DIR/netlist.v \
+    "${sources[@]}" > $build/compile.log 2>&1 &&
+    make -C $build/obj -f Vscan_tb_hier.mk -j $threads hier_build OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+    >> $build/compile.log 2>&1
+fi || stop "simulation not built, see $build/compile.log"
 echo "simulation built in $((SECONDS - compile_start)) s"
 
 $build/obj/scan_sim > $build/sim.log 2>&1
@@ -125,7 +161,7 @@ sed -n 's/^- Verilator: \$finish at \([^;]*\); walltime \([^;]*\);.*/shift of \1
 echo "$((SECONDS - start)) s in all"
 
 # RESULT
-passed=$(cat $build/netlist.log $build/sim.log | grep -c "^PASS ")
-failed=$(cat $build/netlist.log $build/sim.log | grep -c "^FAIL ")
+passed=$(cat $partition_log $build/netlist.log $build/sim.log | grep -c "^PASS ")
+failed=$(cat $partition_log $build/netlist.log $build/sim.log | grep -c "^FAIL ")
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

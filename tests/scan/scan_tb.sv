@@ -63,9 +63,11 @@ module scan_tb;
   end
 
   // CHECK
-  function automatic int mismatches(int chain, int delay, bit invert);
+  // The search for the observed delay stops at the first wrong bit, since a top's chains are many thousand
+  // flops long and a full count at every delay would take most of the run.
+  function automatic int mismatches(int chain, int delay, bit invert, int limit = PATTERN);
     int count = 0;
-    for (int position = 0; position < PATTERN; position++) begin
+    for (int position = 0; position < PATTERN && count < limit; position++) begin
       if (seen[position + delay][chain] != (stimulus[position][chain] ^ invert)) count++;
     end
     return count;
@@ -74,7 +76,7 @@ module scan_tb;
   function automatic string observed_delay(int chain);
     for (int delay = 0; delay + PATTERN <= CYCLES; delay++) begin
       for (int invert = 0; invert < 2; invert++) begin
-        if (mismatches(chain, delay, invert[0]) == 0) begin
+        if (mismatches(chain, delay, invert[0], 1) == 0) begin
           return $sformatf("the pattern returns %0s after %0d shifts", invert ? "inverted" : "unchanged", delay);
         end
       end

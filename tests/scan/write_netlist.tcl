@@ -8,19 +8,28 @@ set chain_count $::env(SCAN_CHAINS)
 set scan_in $::env(SCAN_IN)
 set scan_out $::env(SCAN_OUT)
 set scan_enable $::env(SCAN_ENABLE)
+set partition [expr {[info exists ::env(SCAN_PARTITION)] ? $::env(SCAN_PARTITION) : ""}]
+set macros [expr {[info exists ::env(SCAN_MACROS)] ? $::env(SCAN_MACROS) : ""}]
 
 # NETLIST
 write_verilog $out/netlist.v
 
 # CELL KINDS
 # The simulation takes logic models from Liberty, writes its own clock gate model, and needs an empty
-# module for each cell without signal pins.
+# module for each cell without signal pins. A partition (a hardened block with chains of its own) is simulated
+# from its own netlist, written by an earlier run of this script on its database. A macro without scan, such
+# as an SRAM, becomes a module whose outputs are held low.
 proc scan_has_pin {master name} {
   return [expr {[$master findMTerm $name] ne "NULL"}]
 }
 
 proc scan_kind {master} {
-  if {[$master isBlock]} { return block }
+  global partition macros
+  if {[$master isBlock]} {
+    if {[$master getName] eq $partition} { return partition }
+    if {[$master getName] in $macros} { return macro }
+    return block
+  }
   set signals 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
@@ -32,17 +41,55 @@ proc scan_kind {master} {
   return logic
 }
 
+proc scan_macro_model {master} {
+  set directions [dict create]
+  set bits [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set bit ""
+    regexp {^(.*)\[([0-9]+)\]$} $name -> name bit
+    dict set directions $name [string tolower [$mterm getIoType]]
+    if {$bit ne ""} { dict lappend bits $name $bit }
+  }
+  set declarations {}
+  set outputs {}
+  foreach name [lsort [dict keys $directions]] {
+    set range ""
+    if {[dict exists $bits $name]} {
+      set range " \[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\]"
+    }
+    lappend declarations "[dict get $directions $name]$range $name"
+    if {[dict get $directions $name] eq "output"} { lappend outputs "  assign $name = '0;" }
+  }
+  return "module [$master getName] (\n  [join $declarations ",\n  "]\n);\n[join $outputs \n]\nendmodule\n"
+}
+
 set kinds [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {![dict exists $kinds $name]} { dict set kinds $name [scan_kind $master] }
+  if {![dict exists $kinds $name]} {
+    dict set kinds $name [scan_kind $master]
+    dict set masters $name $master
+  }
+}
+if {$partition ne ""} {
+  set cell_file [open $::env(SCAN_PARTITION_DIR)/cells.txt]
+  foreach line [split [read $cell_file] \n] {
+    if {[llength $line] == 2 && ![dict exists $kinds [lindex $line 0]]} { dict set kinds {*}$line }
+  }
+  close $cell_file
 }
 set cell_file [open $out/cells.txt w]
 set stub_file [open $out/stubs.v w]
 foreach name [lsort [dict keys $kinds]] {
   puts $cell_file "$name [dict get $kinds $name]"
-  if {[dict get $kinds $name] eq "physical"} { puts $stub_file "module $name ();\nendmodule\n" }
+  switch [dict get $kinds $name] {
+    physical { puts $stub_file "module $name ();\nendmodule\n" }
+    macro { puts $stub_file [scan_macro_model [dict get $masters $name]] }
+  }
 }
 close $cell_file
 close $stub_file
@@ -108,9 +155,8 @@ proc scan_source {iterm} {
   return [list "" $inversions]
 }
 
-# Clock port of a flop, through the clock tree and clock gates
-proc scan_clock {inst} {
-  set iterm [$inst findITerm CLK]
+# Clock port of a clock pin, through the clock tree and clock gates
+proc scan_clock {iterm} {
   for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
     lassign [scan_source $iterm] driver inversions
     if {$driver eq ""} { return "" }
@@ -132,17 +178,47 @@ proc scan_report {passed text} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $text"
 }
 
+# PARTITION CHAINS
+# Each chain of the partition is one stage here, with the length, polarity and clock traced in the partition.
+set partition_chains [dict create]
+set partition_flops 0
+if {$partition ne ""} {
+  set map_file [open $::env(SCAN_PARTITION_DIR)/chains.txt]
+  foreach line [split [read $map_file] \n] {
+    if {[regexp {^chain (\d+) \S+ \S+ length (\d+) invert (\d) clock (\S*) input_inversions} $line -> inner length invert clock]} {
+      dict set partition_chains $inner [list $length $invert $clock [expr {$length > 0}]]
+    } elseif {[regexp {^  error } $line]} {
+      dict set partition_chains $inner [lreplace [dict get $partition_chains $inner] 3 3 0]
+    }
+    regexp {^flops (\d+)$} $line -> partition_flops
+  }
+  close $map_file
+  if {[dict size $partition_chains] == 0 || $partition_flops == 0} {
+    error "no chains or flop count of $partition in $::env(SCAN_PARTITION_DIR)/chains.txt"
+  }
+}
+
+# The clock of a partition chain is the top's port that reaches the partition's clock pin of that chain.
+proc scan_partition_clock {inst clock} {
+  if {![regexp {^(~?)([^,~]+)$} $clock -> inverted pin]} { return "" }
+  set top_clock [scan_clock [$inst findITerm $pin]]
+  if {$inverted eq ""} { return $top_clock }
+  return [expr {[string index $top_clock 0] eq "~" ? [string range $top_clock 1 end] : "~$top_clock"}]
+}
+
 # CHAINS
 # Each chain is traced from its scan output back to a scan input. A stage inverts when the flop drives the
 # chain from QN, or when an odd number of inverters sits between it and the next scan input.
 set scan_flops {}
 set clock_gates {}
 set storage {}
+set partitions {}
 foreach inst [$block getInsts] {
   switch [dict get $kinds [[$inst getMaster] getName]] {
     scan_flop { lappend scan_flops $inst }
     clock_gate { lappend clock_gates $inst }
     storage { lappend storage $inst }
+    partition { lappend partitions $inst }
   }
 }
 
@@ -177,6 +253,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       set inst [$driver getInst]
       set pin [[$driver getMTerm] getName]
+      if {[dict get $kinds [[$inst getMaster] getName]] eq "partition"} {
+        if {![regexp {^(.*)\[(\d+)\]$} $pin -> pin_name inner] || $pin_name ne $scan_out || ![dict exists $partition_chains $inner]} {
+          set problem "the scan path passes [$inst getName]/$pin ($partition)"
+          break
+        }
+        if {[dict exists $chained "$inst $inner"]} {
+          set problem "chain $inner of [$inst getName] is on chain [dict get $chained "$inst $inner"] already"
+          break
+        }
+        lassign [dict get $partition_chains $inner] inner_length inner_invert inner_clock complete
+        if {!$complete} {
+          set problem "chain $inner of [$inst getName] is broken inside $partition"
+          break
+        }
+        dict set chained "$inst $inner" $chain
+        set stages [linsert $stages 0 [list $inst [expr {($inner_invert + $inversions) % 2}] $inner_length $inner]]
+        set iterm [$inst findITerm "$scan_in\[$inner\]"]
+        continue
+      }
       if {[dict get $kinds [[$inst getMaster] getName]] ne "scan_flop"} {
         set problem "the scan path passes [$inst getName]/$pin ([[$inst getMaster] getName])"
         break
@@ -187,37 +282,49 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       dict set chained $inst $chain
       set invert [expr {([string match *N $pin] + $inversions) % 2}]
-      set stages [linsert $stages 0 [list $inst $invert]]
+      set stages [linsert $stages 0 [list $inst $invert 1 ""]]
       set iterm [$inst findITerm SI]
     }
   }
 
   set parity $input_inversions
   set clocks {}
+  set length 0
   foreach stage $stages {
-    lassign $stage inst invert
+    lassign $stage inst invert count inner
     set parity [expr {($parity + $invert) % 2}]
-    set clock [scan_clock $inst]
+    if {$inner eq ""} {
+      set clock [scan_clock [$inst findITerm CLK]]
+    } else {
+      set clock [scan_partition_clock $inst [lindex [dict get $partition_chains $inner] 2]]
+    }
     if {$clock ni $clocks} { lappend clocks $clock }
+    incr length $count
   }
-  lappend lengths [llength $stages]
+  lappend lengths $length
   lappend inverts $parity
-  lappend traced [expr {$problem eq "" && [llength $stages] > 0}]
+  lappend traced [expr {$problem eq "" && $length > 0}]
   lappend chain_clocks [join $clocks ,]
-  lappend last_flops [expr {[llength $stages] ? [lindex $stages end 0] : ""}]
+  # A chain that ends inside a partition is checked there.
+  lappend last_flops [expr {[llength $stages] && [lindex $stages end 3] eq "" ? [lindex $stages end 0] : ""}]
 
-  puts $map_file "chain $chain $scan_in\[$chain\] $scan_out\[$chain\] length [llength $stages] invert $parity clock [join $clocks ,] input_inversions $input_inversions"
+  puts $map_file "chain $chain $scan_in\[$chain\] $scan_out\[$chain\] length $length invert $parity clock [join $clocks ,] input_inversions $input_inversions"
   if {$problem ne ""} {
     puts $map_file "  error $problem"
     puts "Chain $chain: $problem"
   }
   set index 0
   foreach stage $stages {
-    lassign $stage inst invert
-    puts $map_file "  $index $invert [$inst getName] [scan_verilog_name [$inst getName]]"
-    incr index
+    lassign $stage inst invert count inner
+    if {$inner eq ""} {
+      puts $map_file "  $index $invert [$inst getName] [scan_verilog_name [$inst getName]]"
+    } else {
+      puts $map_file "  partition $index $invert [$inst getName] chain $inner length $count"
+    }
+    incr index $count
   }
 }
+puts $map_file "flops [expr {[llength $scan_flops] + [llength $storage] + [llength $partitions] * $partition_flops}]"
 close $map_file
 
 # TESTBENCH DATA
@@ -292,7 +399,17 @@ foreach inst [concat $scan_flops $clock_gates] {
     lappend wrong [$inst getName]
   }
 }
-scan_report [expr {[llength $wrong] == 0}] "$scan_enable drives SE of [llength $scan_flops] scan flops and [llength $clock_gates] clock gates[expr {[llength $wrong] ? ", except [llength $wrong]: [join [lrange $wrong 0 9]]" : ""}]"
+set partition_text ""
+if {[llength $partitions]} {
+  foreach inst $partitions {
+    lassign [scan_source [$inst findITerm $scan_enable]] driver inversions
+    if {$driver eq "" || ![scan_is_port $driver] || [$driver getName] ne $scan_enable || $inversions % 2} {
+      lappend wrong [$inst getName]
+    }
+  }
+  set partition_text " and the $scan_enable pins of [llength $partitions] ${partition}s"
+}
+scan_report [expr {[llength $wrong] == 0}] "$scan_enable drives SE of [llength $scan_flops] scan flops and [llength $clock_gates] clock gates$partition_text[expr {[llength $wrong] ? ", except [llength $wrong]: [join [lrange $wrong 0 9]]" : ""}]"
 
 set total [tcl::mathop::+ 0 {*}$lengths]
 set unchained {}
@@ -300,7 +417,17 @@ foreach inst [concat $scan_flops $storage] {
   if {![dict exists $chained $inst]} { lappend unchained [$inst getName] }
 }
 set flop_count [expr {[llength $scan_flops] + [llength $storage]}]
-scan_report [expr {[llength $unchained] == 0 && $total == $flop_count}] "chains hold $total of $flop_count flops ([llength $storage] without scan)[expr {[llength $unchained] ? ", not chained: [join [lrange $unchained 0 9]]" : ""}]"
+set partition_text ""
+if {[llength $partitions]} {
+  foreach inst $partitions {
+    foreach inner [dict keys $partition_chains] {
+      if {![dict exists $chained "$inst $inner"]} { lappend unchained "[$inst getName] chain $inner" }
+    }
+  }
+  incr flop_count [expr {[llength $partitions] * $partition_flops}]
+  set partition_text ", [llength $partitions] ${partition}s of $partition_flops"
+}
+scan_report [expr {[llength $unchained] == 0 && $total == $flop_count}] "chains hold $total of $flop_count flops ([llength $storage] without scan$partition_text)[expr {[llength $unchained] ? ", not chained: [join [lrange $unchained 0 9]]" : ""}]"
 
 # The bench drives only the listed clock ports, and no chain has a lockup latch between clocks.
 set wrong {}
