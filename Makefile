@@ -33,6 +33,7 @@ include flow/pia_tile/backend.mk
 include flow/pia_top/rules.mk
 include flow/pia_top/backend.mk
 include flow/targets.mk
+include flow/flat.mk
 include tests/xprop/rules.mk
 include tests/scan/rules.mk
 

@@ -1,0 +1,181 @@
+source [file dirname [info script]]/top_load.tcl
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set tile_netlist $::env(FLAT_TILE_RUN)/layout/final.v
+set top_netlist $::env(FLAT_TOP_RUN)/layout/final.v
+set tile_spef $::env(FLAT_TILE_RUN)/parasitics/$::env(FLAT_SPEF).spef
+set top_spef $::env(FLAT_TOP_RUN)/parasitics/$::env(FLAT_SPEF).spef
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+# A failed read ends the session with a FAIL line, so that nothing half-read is reported as timed.
+proc flat_fail {what} {
+  global corner mode
+  puts "FAIL flat $corner $mode read $what"
+  exit 1
+}
+
+# Commands whose warnings mean a name or file that did not match run through this, and any such warning fails.
+proc flat_quiet_or_fail {what script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if {$failed} { flat_fail "$what: $message" }
+  set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects|no valid objects|[Ee]rror).*$} $output]
+  if {[llength $unmatched]} {
+    flat_fail "$what: [llength $unmatched] unmatched names, first: [lindex $unmatched 0]"
+  }
+}
+
+proc flat_ps {time} {
+  format %.1f [sta::time_sta_ui $time]
+}
+
+# INPUT FILES
+set missing {}
+foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $::env(FLAT_SDC)] {
+  if {![file readable $file]} { lappend missing $file }
+}
+if {[llength $missing]} { flat_fail "missing [join $missing {, }]" }
+
+# LIBRARIES
+# The standard cells of every Vt that either level may use. The SRAMs have one typical view, read at every
+# corner, and carry the larger derate set below.
+suppress_msg 1212
+foreach library [top_cell_libs $corner $::env(FLAT_VT)] {
+  read_liberty $library
+}
+foreach sram {fakeram_256x64 fakeram_256x128} {
+  read_liberty $platform_dir/lib/NLDM/$sram.lib
+}
+
+# NETLISTS
+# The tile enters as its own netlist, not as its Liberty view, so that paths inside the tiles are timed.
+flat_quiet_or_fail "netlist $tile_netlist" { read_verilog $tile_netlist }
+flat_quiet_or_fail "netlist $top_netlist" { read_verilog $top_netlist }
+flat_quiet_or_fail "link" { link_design -no_black_boxes pia_top }
+
+set tiles [get_cells -quiet -filter "ref_name == pia_tile" *]
+set tile_names [lsort -dictionary [lmap cell $tiles {get_full_name $cell}]]
+if {[llength $tile_names] != $::env(FLAT_TILE_COUNT)} {
+  flat_fail "[llength $tile_names] instances of pia_tile, expected $::env(FLAT_TILE_COUNT)"
+}
+foreach cell $tiles {
+  if {![get_property $cell is_hierarchical]} { flat_fail "[get_full_name $cell] is not linked to the tile netlist" }
+}
+
+# REGISTERS BY LEVEL
+# A register belongs to a tile when its path starts with that tile's instance name.
+array set in_tile {}
+foreach name $tile_names { set in_tile($name) 1 }
+array set tile_registers {}
+set top_registers {}
+foreach cell [all_registers -cells] {
+  set head [lindex [split [get_full_name $cell] /] 0]
+  if {[info exists in_tile($head)]} {
+    lappend tile_registers($head) $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+foreach name $tile_names {
+  if {![info exists tile_registers($name)]} { flat_fail "no registers found in $name" }
+}
+if {![llength $top_registers]} { flat_fail "no registers found in the top level" }
+
+# CONSTRAINTS
+# The SDC is read as sign-off reads it, after the clock tree, so that its port delays count from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+flat_quiet_or_fail "sdc $::env(FLAT_SDC)" { read_sdc $::env(FLAT_SDC) }
+set_propagated_clock [all_clocks]
+
+# CLOCK GATES HELD BY CONSTANTS
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, which would leave the registers
+# behind it untimed, and in shift that is nearly every register. Such a gate is open, so its enables are set
+# to don't-care. A gate held at 0 on both stays closed, and its registers are counted below.
+# The values are all read before any is changed, because each change propagates the constants again.
+set open_enables {}
+set closed_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enables [get_pins -of_objects $cell -filter "name == ENA || name == SE"]
+  set values [lmap pin $enables {sta::pin_sim_logic_value $pin}]
+  if {"1" in $values} {
+    lappend open_enables {*}$enables
+  } elseif {[lsort -unique $values] eq "0"} {
+    lappend closed_gates $cell
+  }
+}
+suppress_msg 1521
+if {[llength $open_enables]} { set_logic_dc $open_enables }
+puts "clock gates held open: [expr {[llength $open_enables] / 2}], held closed: [llength $closed_gates]"
+
+# OCV
+# The specification's 5% on every cell and net, and 10% on the SRAMs, which have only a typical view.
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# PARASITICS
+# Each tile instance takes the tile's SPEF under its own path. The top's SPEF ends at the tile pins, and
+# the timer joins the two networks there.
+flat_quiet_or_fail "spef $top_spef" { read_spef $top_spef }
+foreach name $tile_names {
+  flat_quiet_or_fail "spef $tile_spef for $name" { read_spef -path $name $tile_spef }
+}
+
+# Drivers without parasitics fail unless nothing reads their net, as with the tree builder's dummy loads.
+# The search stops at 100 of them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {[llength $unannotated] >= 100} break
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver_pins 1
+  } else {
+    # A top-level input port, whose net carries the port's name.
+    set net [get_nets -quiet $name]
+    set driver_pins 0
+    if {$net eq ""} {
+      lappend unannotated $name
+      continue
+    }
+  }
+  if {$net eq "" || $net eq "NULL"} continue
+  if {[llength [get_pins -quiet -of_objects $net]] > $driver_pins} { lappend unannotated $name }
+}
+puts "parasitics: [llength $unannotated] loaded drivers unannotated, [regexp -inline {Found \d+ unannotated drivers} $annotation]"
+if {[llength $unannotated]} {
+  flat_fail "parasitics: [llength $unannotated] loaded drivers have none, first: [lindex $unannotated 0]"
+}
+
+# UNCLOCKED REGISTERS
+# Only registers behind a closed gate may go without a rising clock edge. Any other is left out of every
+# check, so it fails the run.
+set closed_registers {}
+if {[llength $closed_gates]} {
+  set gated_clocks [get_pins -of_objects $closed_gates -filter "name == GCLK"]
+  foreach pin [get_fanout -from $gated_clocks -endpoints_only -flat -trace_arcs all] { set behind_closed([get_full_name $pin]) 1 }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin arrival_max_rise] ne "-INF"} continue
+  if {[info exists behind_closed([get_full_name $pin])]} {
+    lappend closed_registers $pin
+  } else {
+    lappend unclocked $pin
+  }
+}
+puts "registers behind closed clock gates: [llength $closed_registers]"
+if {[llength $unclocked]} {
+  flat_fail "[llength $unclocked] registers get no rising clock edge, first: [get_full_name [lindex $unclocked 0]]"
+}
