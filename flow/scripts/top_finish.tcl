@@ -1,5 +1,5 @@
 source [file dirname [info script]]/top_backend_load.tcl
-top_backend_load 5_4_eco
+top_backend_load 5_3_route
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
 

@@ -8,8 +8,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # The vertical hops fill a 10 um channel or margin with long straight wires, so the vertical layers keep only 10%
-# of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by 38,854, and with
-# 10% on M3, M5 and M7 the same placement routed without overflow.
+# of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by 38,854.
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M7 0.10
