@@ -213,3 +213,74 @@ Runs
      - 0
      - 43,707
      - 6,488
+
+Second pass
+===========
+
+The second pass rebuilt the tile from its RTL (unchanged since the first pass) with three changes to the back
+end, all taken from the first pass's reports, and ran ``make tile-backend`` with 8 threads.
+
+* Each scan chain is ordered by clock-gate group (flops behind one gate together, groups west to east), so a
+  shift path changes clock branch only where a group ends.
+* Each ``scan_out`` port gets an output buffer at the chain's last flop, which sign-off's port check asked for.
+* Hold is repaired 10 ps beyond the uncertainty (5 ps before), and the global route keeps half of M2 free,
+  where the last markers of the first detailed route had been.
+
+.. code-block:: text
+
+    TIMING after clock tree repair
+      slow setup WNS      8.4 ps  TNS        0.0 ps  hold WNS     24.9 ps  TNS      0.0 ps
+      fast setup WNS    158.1 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS      0.0 ps
+    [INFO RSZ-0032] Inserted 520 hold buffers.
+    TIMING after global route repair
+      slow setup WNS     -8.7 ps  TNS      -35.0 ps  hold WNS     24.5 ps  TNS      0.0 ps
+      fast setup WNS    143.5 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS      0.0 ps
+    [INFO DRT-0199]   Number of violations = 12819.
+    [INFO DRT-0199]   Number of violations = 1920.
+    [INFO DRT-0199]   Number of violations = 1413.
+    [INFO DRT-0199]   Number of violations = 83.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:39:07, elapsed time = 01:25:18, memory = 14347.01 (MB), peak = 16572.64 (MB)
+    TIMING routed and extracted
+      slow setup WNS      9.8 ps  TNS        0.0 ps  hold WNS     22.1 ps  TNS      0.0 ps
+      fast setup WNS    153.0 ps  TNS        0.0 ps  hold WNS      4.3 ps  TNS      0.0 ps
+
+The clock tree needed 520 hold buffers, against 2,252 in the first pass, and the detailed route took 1 h 25 min
+against 2 h 32 min, clean. The setup misses at global route are again the paths from ``core_rst_n`` into the
+register file's clock-gate enables, and they pass once routed and extracted.
+
+ECO stage
+---------
+
+The routed database now passes through ``flow/scripts/tile_eco.tcl`` before fill. Hold at FF came out at
+4.3 ps, met but short of the 10 ps margin, and a first version of the stage repaired it to the margin: 39
+hold buffers, 78 nets rerouted. Its detailed route then reported 438,419 violations at 40% of its first
+iteration and was stopped. The same run also showed that writing the database after extraction drops the
+router's patches: the GDS streamed from it missed 7 M2 shapes (``lvs`` failed on ``gds/wires``). The stage now
+starts a repair only on a real miss, and otherwise copies the routed database unchanged. Why the ECO's
+detailed route starts from so many violations is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - hold buffers after the tree
+     - detailed route
+     - setup at SS (routed)
+     - hold at FF (routed)
+     - cells
+     - area (um2)
+   * - first
+     - 2,252
+     - 2 h 32 min
+     - +0.7
+     - +1.1
+     - 43,707
+     - 6,488
+   * - second
+     - 520
+     - 1 h 25 min
+     - +9.8
+     - +4.3
+     - 42,226
+     - 6,335

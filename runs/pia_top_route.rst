@@ -1,0 +1,103 @@
+Top chain order, clock tree and routing
+=======================================
+
+The top was synthesized from the RTL of e295d2e and taken through ``make top-place top-grt top-cts
+top-backend-grt top-route top-final top-gds`` with 6 threads, against views of the tile's clock-tree database
+(``TILE_ODB=build/pia_tile/5_1_cts.odb``), because the routed tile came later. The views carry the tile's
+insertion delay (166 ps at SS), so the top's tree is balanced against it. Slacks are at SS against 1,000 ps
+less 30 ps of uncertainty and the 5% derate, hold is the worst of SS and FF.
+
+Chain order
+-----------
+
+The first pass overflowed by 84,590 at the channel between tile columns 0 and 1, which carried two vertical hops
+across rows 1 and 2 (design review, finding 18). With tiles that pass the chain straight through, that is forced
+by the plan's order: entering at [1,2] and leaving at [1,3], the west half has exactly one path. The order is now
+[2,0] [3,0] [4,0] [4,1] [3,1] [2,1] [2,2] [2,3] across the spine to [1,3] [0,3] [0,2] [1,2] [1,1] [0,1] [0,0] [1,0],
+with rows 0 and 2 placed R0 and rows 1 and 3 R180. Every vertical hop then has a channel or margin of its own.
+The change was reviewed before it was built (findings 19 and 20), and the load and reset groups of the RTL follow
+the new positions. ``make top-check-floorplan`` fails on a floorplan of the plan's order at exactly that
+channel::
+
+    FAIL vertical_hop           boundary 1, row 2: hops from tiles 0, 4
+    FAIL vertical_hop           boundary 1, row 1: hops from tiles 0, 4
+
+and passes every item on the new placement (channels 9.930 to 9.984 um, margins 10.032, 9.954 and 9.914 um,
+spine utilization 44.0%).
+
+Global route estimate
+---------------------
+
+With the new order the estimate still overflowed, by 38,854, with the platform's adjustment of 0.25 on every
+layer::
+
+    M5             1245766        350207           28.11%             0 /  8 / 35751
+    M7              927996        181270           19.53%             0 /  5 / 2981
+    Total          7614838       1133965           14.89%             6 / 13 / 38854
+
+The router's guides put the overflow in the west margin (about 13,000), the margins east of column 4 and west of
+the notch (7,000 and 6,300) and along the spine's two edges where the spine-side hops run. In those places the
+guides held M5 and M7 full and M3 almost empty. Two trials on the same placement both routed with no overflow:
+M3 at 0 with the rest at 0.25, and 0.1 on every layer. A vertical hop is a bundle of long straight wires, so
+the vertical layers M3, M5 and M7 now keep 10% of their tracks back, and the horizontal layers 25%. On the
+final placement::
+
+    M3             2006508        261566           13.04%             0 /  0 /  0
+    M5             1433231        258039           18.00%             0 /  0 /  0
+    M7             1200429        197250           16.43%             0 /  0 /  0
+    Total          8375388       1092317           13.04%             0 /  0 /  0
+
+Placement
+---------
+
+The top's own 4,020 flops are now scan flops, stitched after tile 15 on each chain (487 or 488 on chains 0 to
+7, 119 on chain 8). Two fixes came out of the placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - WNS (ps)
+     - TNS (ps)
+     - cause of the worst path
+   * - top flops ordered by clock gate, west to east
+     - -236.8
+     - -479.6
+     - the last flop of chain 3 was a reset register beside tile 2, whose net then ran to the scan output
+       on the west edge, 600 um away
+   * - chains east to west by location
+     - -95.7
+     - -458.9
+     - ``scan_in`` on the west edge to the chain heads in tile 0, about 300 um, with 500 ps outside
+   * - core scan ports with 200 ps outside (this run)
+     - +1.0
+     - 0
+     -
+
+Clock tree
+----------
+
+The SRAMs' clock pins leave the clock net before the tree is built and join a leaf of the register tree next
+to them. The first tree took the leaf with the most flops within 30 um, and four SRAMs landed on gated branches
+(``u_sequencer.load_position_clk`` among them), which would have stopped their clock while the gate was closed.
+The leaves are now found through the tree's buffers only, so every SRAM hangs on ``core_clk_regs``.
+
+.. code-block:: text
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 52 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 516 sinks.
+    TIMING after clock tree, before repair
+      slow setup WNS   -147.4 ps  TNS    -1693.9 ps  hold WNS   -273.5 ps  TNS -39137.7 ps
+      fast setup WNS    183.0 ps  TNS        0.0 ps  hold WNS   -196.6 ps  TNS -58668.8 ps
+    [INFO RSZ-0032] Inserted 726 hold buffers.
+    TIMING after clock tree repair
+      slow setup WNS      8.2 ps  TNS        0.0 ps  hold WNS     15.1 ps  TNS      0.0 ps
+      fast setup WNS    214.5 ps  TNS        0.0 ps  hold WNS      7.9 ps  TNS      0.0 ps
+
+The register tree reaches the reset registers beside the far tiles up to 1,103 ps after the clock port at SS,
+while the tiles' clock pins see about 494 ps. The repairs close both setup and hold across that difference,
+but it costs 726 hold buffers.
+
+The first global route of the back end ran with ideal clocks, because the loader did not mark the tree as
+built, and read -215 ps on a hop. The loader now sets the tree as built whenever the database has clock
+buffers.
