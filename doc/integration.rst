@@ -28,8 +28,8 @@ Hand-off views
      - abstract, pins and obstructions on M1 to M6
      - abstract of the bounding box, notch blocked on every layer
    * - Liberty
-     - SS (0.63 V, 100 C) and FF, each written in a session with one corner
-     - SS and FF, for chip timing
+     - SS (0.63 V, 100 C), TT and FF, each written in a session with one corner
+     - not written; the chip times the top from its netlist and SPEF with the tile's views
    * - netlist
      - final Verilog with scan
      - final Verilog, tiles as instances
@@ -132,6 +132,11 @@ neighbours must meet them. Drivers and loads assumed at the ports:
 Budgets count from the mean clock arrival at the block's port registers, so the chip's clock must reach the
 block's clock pin balanced with the router and the integration unit. ``ring_*`` ports are timed against
 ``ring_clk``.
+
+In ``func`` the core scan chains' ports keep only 200 ps outside the block, because the chain heads sit in
+tile 0, about 300 um from the west edge, and the scan inputs reach them without a register of the top. The
+chip holds ``scan_in[7:0]`` steady in ``func``. ``make handoff`` collects every view under
+``build/handoff/``.
 
 
 Host protocol

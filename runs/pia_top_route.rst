@@ -101,3 +101,37 @@ but it costs 726 hold buffers.
 The first global route of the back end ran with ideal clocks, because the loader did not mark the tree as
 built, and read -215 ps on a hop. The loader now sets the tree as built whenever the database has clock
 buffers.
+
+Hops and the tiles' clock pins
+------------------------------
+
+Every tile port is registered on both sides, so a hop between two tiles is a flop, a channel wire and a flop.
+Its hold rests on the skew between the two tiles' clock pins. The first tree put the tiles on the macro tree
+with the 36 clock gates and left their pins far apart: at FF tile 0's pin saw the clock at 333 ps and tile
+1's at 466 ps. The hold repair then put a delay cell on the hop, and since a plain channel takes no cell,
+legalization moved it 53 um away to the next crossing. The detour cost that hop 215 ps of setup at the next
+global route.
+
+Two changes followed:
+
+* The 3,995 nets that join two tiles directly are set do-not-touch before every repair, so no buffer is
+  ever placed on a hop.
+* After the tree's own repair, the clock stage routes the design globally, reads each tile's clock pin at SS
+  and gives every tile that is more than 30 ps ahead of the latest one a ``BUFx4`` on its clock pin for
+  every 35 ps. The buffers are made in odb, since ``insert_buffer`` crashed in the legalizer
+  (``dpl::Opendp::pointOffMacro``). Made and repaired in one session they stopped the next repair with
+  ``EST-0104``, so the global-route stage routes them afresh.
+
+.. code-block:: text
+
+    tile clock pins at SS: 592 709 627 660 709 591 603 603 643 619 619 658 605 537 536 568
+    TIMING after global route repair
+      slow setup WNS     -6.8 ps  TNS      -25.2 ps  hold WNS     10.1 ps  TNS      0.0 ps
+      fast setup WNS    210.8 ps  TNS        0.0 ps  hold WNS   -148.5 ps  TNS -33526.8 ps
+
+The balance read the pins on one global route, and the next stage's route gave tile 1's branch a longer
+path again: at FF tile 0's pin is at 393.6 ps and tile 1's at 654.9 ps, and the hop from tile 0 to tile 1
+misses hold by 148.5 ps. Every other hop holds but one from tile 12 (-0.4 ps). Tile 1's branch ends in a long
+wire from the tree's last buffer, whose length the global route sets, so the balance needs the final routing
+to aim at; the open remedy is the tree's own structure (a trunk along the two horizontal channels that face
+the tiles' clock pins), which this pass did not build.

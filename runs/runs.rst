@@ -149,3 +149,113 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - 1,456 s, exit 0
+   * - tile, second pass: scan by clock gate, 10 ps hold margin, M2 half free
+     - e3f8981
+     - clock tree
+     - +8.4
+     - 0
+     - +10.0 (FF)
+     - n/a
+     - n/a
+     - 6,241 (42,064 cells)
+     - ``pia_tile_route.rst``
+   * - tile, second pass, global route
+     - e3f8981
+     - global route
+     - -8.7
+     - -35.0
+     - +10.0 (FF)
+     - 0
+     - n/a
+     - 6,335
+     - ``pia_tile_route.rst``
+   * - tile, second pass, detailed route (1 h 25 min) and extraction
+     - e3f8981
+     - routed
+     - +9.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,335 (42,226 cells)
+     - ``pia_tile_route.rst``
+   * - tile ECO to the 10 ps hold margin (39 buffers)
+     - 84181ad
+     - ECO detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 438,419 at 40% of the first iteration
+     - n/a
+     - ``pia_tile_route.rst``
+   * - tile whole sign-off run (stale GDS patches)
+     - 84181ad
+     - sign-off, FAIL on lvs gds/wires
+     - +9.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 7 M2 shapes missing from the GDS
+     - 6,291
+     - ``pia_tile_route.rst``
+   * - tile whole sign-off run, ``--record``
+     - 2d613d2
+     - SIGNOFF PASS
+     - +9.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 6,291
+     - ``pia_tile_route.rst``, ``signoff.csv``
+   * - top, new chain order, platform adjustment 0.25
+     - e295d2e
+     - global route estimate
+     - -236.8 placed
+     - -479.6
+     - not repaired
+     - 38,854
+     - n/a
+     - 2,886 spine cells
+     - ``pia_top_route.rst``
+   * - top, 0.10 on M3, M5 and M7, scan ports 200 ps
+     - c112591
+     - global route estimate
+     - +1.0 placed, -9.7 estimate
+     - 0 placed
+     - not repaired
+     - 0
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top clock tree, SRAMs on register leaves, hops protected
+     - 84181ad
+     - clock tree
+     - +8.2
+     - 0
+     - -20.4 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top global route after tile clock balance
+     - 36c6d48
+     - global route
+     - -6.8
+     - -25.2
+     - -148.5 (FF)
+     - 0
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - 2d613d2
+     - ``make test``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 866 s, exit 0

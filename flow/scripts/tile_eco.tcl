@@ -67,4 +67,5 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   # Extraction has dropped the router's patches from the database in memory, so the routed file is copied.
   puts "ECO: nothing to repair"
   file copy -force $::env(TILE_INPUT) $::env(TILE_OUTPUT)
+  file mtime $::env(TILE_OUTPUT) [clock seconds]
 }
