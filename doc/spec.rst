@@ -489,6 +489,22 @@ answers with an acknowledge and an ``accepted`` bit, which return through a sync
 hold register that is stable while the request is up. Status bits (overflow, busy, core in reset) cross the
 other way through synchronizers.
 
+Clock distribution
+------------------
+
+Each level builds its own trees for both clocks, against M5's resistance and with ``BUFx12`` buffers.
+
+* In the tile, the clock-gate cells are sinks of the root tree and the flip-flops behind each gate hang on
+  the gate's own tree. Insertion delay at SS is 205 to 315 ps on ``core_clk``.
+* At the top, the tiles and the clock gates form one tree and the top's flip-flops another, which the
+  builder balances against the tiles' insertion delay from their views. The SRAMs' clock pins leave the clock
+  net before the tree is built and join the leaf of the register tree with the most flip-flops within 30 um,
+  so that an SRAM is clocked with the registers that talk to it.
+* A hop between two tiles takes no buffer, because a plain channel takes no cell. Its hold therefore rests
+  on the skew between the two tiles' clock pins, and after the tree each tile whose clock pin is more than
+  30 ps ahead of the latest tile at SS gets delay buffers on its clock pin. They stand at the nearest channel
+  crossing.
+
 
 Test and clock gating
 =====================

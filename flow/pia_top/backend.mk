@@ -10,8 +10,12 @@ TOP_BACKEND_SETTINGS := $(TOP_HOLD_MARGIN) $(TOP_CLOCK_BUFFER) $(TOP_THREADS)
 TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl constraints/pia_top_func.sdc \
   $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
-# $(call top_backend_run,SCRIPT,LOG)
-top_backend_run = $(TOP_BACKEND_ENV) $(TOP_OPENROAD) flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
+# The detailed route is most of the top's run and takes the whole machine.
+TOP_ROUTE_THREADS := 14
+
+# $(call top_backend_run,SCRIPT,LOG[,THREADS])
+top_backend_run = $(TOP_BACKEND_ENV) openroad -exit -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
+  flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
 
 # CONTENT STAMPS
 $(TOP_STAMPS)/cts: top-always $(TOP_RESULTS)/4_place.odb
@@ -21,7 +25,7 @@ $(TOP_STAMPS)/backend_grt: top-always $(TOP_RESULTS)/5_1_cts.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_1_cts.odb flow/scripts/top_grt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
 $(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_3_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
@@ -37,7 +41,7 @@ $(TOP_RESULTS)/5_2_grt.odb: $(TOP_STAMPS)/backend_grt
 	$(call top_backend_run,top_grt.tcl,5_2_grt)
 
 $(TOP_RESULTS)/5_3_route.odb: $(TOP_STAMPS)/route
-	$(call top_backend_run,top_route.tcl,5_3_route)
+	$(call top_backend_run,top_route.tcl,5_3_route,$(TOP_ROUTE_THREADS))
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish

@@ -10,27 +10,34 @@ import, export and the configuration ring's top node.
 
 ![Top placement: the L of 16 tiles, the spine with the SRAM columns, the notch blocked](runs/pia_top_place.png)
 
-The picture is the placement density of the top as placed at commit 8f46245 (`runs/pia_top_place.rst`):
-16 tiles on their pitch, the spine between tile columns 1 and 2, and the notch in the northeast.
+The picture is the placement density of the top as placed at commit c112591 (`runs/pia_top_route.rst`): 16
+tiles on their pitch, the spine between tile columns 1 and 2, and the notch in the northeast. The routing congestion
+of its global route is in `runs/pia_top_congestion.png` (commit 36c6d48).
 
 ## Status
 
-The design is **not signed off**. The tile is routed, and its whole `signoff run` ends SIGNOFF OPEN with
-two items left (no output buffers on `scan_out[8:0]`, and no recorded run yet). The top is placed but does
-not route yet. What stands at the commit that carries this README:
+The design is **not signed off**. The tile is: its whole `signoff run` ends **SIGNOFF PASS** (commit 2d613d2,
+`runs/signoff.csv`). The top is placed, has its clock tree and routes globally without overflow, but its
+detailed route did not finish in this pass, so it has no GDS and no whole sign-off run yet. What stands at the
+commit that carries this README:
 
 - Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
-  `STATIONARY_ENTRIES = 6`, tile and top benches (all runs pass, `FIGURE pairs_per_cycle 16.0000`), mutants
-  and coverage above their bars at both levels, the four-state reset check, the tile's scan shift
-  simulation, constraints by mode, both levels placed at SS within the 5% budget, CI (`make test`).
-- Open: the tile's two sign-off items and its hold margin at FF (+1.1 ps, against the 5 ps kept for flat
-  timing); the top's global route, which overflows in the channel between tile columns 0 and 1 (two vertical hops of
-  284 wires each in one 10 um channel; see `runs/pia_top_place.rst`); at the top: scan stitching, clock
-  tree, flat timing, IR drop, DRC and LVS; the spine utilization (42.5%
-  against 52%); the cell counts, which exceed the plan's estimates. Each miss has a row in
+  `STATIONARY_ENTRIES = 6`, tile and top benches (`FIGURE pairs_per_cycle 16.0000`), mutants and coverage at
+  both levels (in CI), the four-state reset check, scan shift simulation of the tile and of the top through
+  all 16 tiles, constraints by mode, the tile routed and signed off, the top's global route without overflow
+  after the chain-order change (design review, findings 18 to 20), CI (`make test`).
+- Open: the top's detailed route, GDS and whole sign-off run, and with them flat timing and the cross-level
+  clock report on routed data; the hop from tile 0 to tile 1, which misses hold by 148.5 ps at FF at global
+  route because the two tiles' clock pins arrive 261 ps apart (`runs/pia_top_route.rst`); the top's spine
+  utilization (44.0% against 52%); the cell counts, which exceed the plan's estimates; the ECO's detailed
+  route on a routed database, which started from 438,419 violations. Each miss has a row in
   `signoff/pending`.
 - The locked limits give `cells = 56000` for the tile and `28000` for the top, twice the requirements'
   28,000 and 14,000. Both rows are listed in `signoff/pending` under keys of our own.
+
+**RTL freeze** is declared at commit e295d2e, the last RTL change (the load and reset groups that follow the
+new chain order). Coverage runs in CI from then on, and a later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -38,40 +45,44 @@ Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal 
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
-| throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024) | top bench `workload` (e2eebd6) | met |
-| forces | bit-exact against the model | every case file bit-exact, tile and top | both benches (e2eebd6) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +8.8 ps at sign-off (routed, extracted); top +54.2 ps placed | tile sign-off run (8e49050), top placement (8f46245) | tile met, top open |
-| hold | 8 ps at SS and FF | tile at sign-off +12.7 ps SS, +1.06 ps FF | tile sign-off run (8e49050) | tile met, top open |
-| ring clock | 100 MHz, 300 ps | constrained, crossings bounded; `--early` passes | CI `tile-ci`, `top-ci` | open |
-| port budgets | 350 ps import, 500 ps export, 5 ns ring | SDC through `at_mean_arrival`; `--early` passes | CI `top-ci` | open |
-| tile utilization | 56% | 56.4% placed, scan flops included | tile placement (bce2145) | met |
-| spine utilization | 52% | 42.5% | top placement (8f46245) | missed |
-| channels | at most 10 um | 9.930 to 9.984 um | top placement (8f46245) | met |
-| layers | tile M1-M6, top M1-M7, M8/M9 power | held by the floorplan checks; top M7 open outside the tiles too, against the plan | CI, top placement (8f46245) | met in settings |
-| SLVT | at most 35% a level | tile 16.3% placed; top 0% (LVT and RVT only) | tile and top placement | met so far |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.64% VDD, 0.69% VSS, estimate at placement | tile placement (bce2145) | open |
-| register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; R0 727.3, R1 684.5, R2 612.5, W0 77.9, W1 99.8, bypass 378.3 ps placed | tile placement (bce2145) | recorded |
-| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 8 chains of 842-843 and one of 109, all 6,850 flops; shift simulation passes | `make scan-tile` (bb1f338) | tile met, top open |
-| cells | 28,000 tile, 14,000 top | 39,274 tile, 18,683 top | synthesis (906f8cb, e2eebd6) | over the plan |
-| global route | no overflow | tile 0; top 84,590 | tile back end (bb5316e), top placement (8f46245) | open at the top |
-| detailed route | no violation | tile: 0 violations after 2 h 32 min; DRC 0 beyond stock, LVS passes | tile sign-off run (8e49050) | tile met, top open |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (setup +8.8 ps SS, IR drop 0.087%); top not run | tile sign-off run (8e49050) | open |
+| throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024) | top bench `workload` (e2eebd6, again on e295d2e) | met |
+| forces | bit-exact against the model | every case file bit-exact, tile and top | both benches (e295d2e) | met |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps at sign-off; top -6.8 ps at global route | tile sign-off (2d613d2); top global route (36c6d48) | tile met, top open |
+| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF at sign-off; top +10.1 ps SS, -148.5 ps FF at global route | tile sign-off (2d613d2); top global route (36c6d48) | tile met, top open |
+| ring clock | 100 MHz, 300 ps | tile: met in both modes at sign-off | tile sign-off (2d613d2) | tile met |
+| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top SDC through `at_mean_arrival`, `--early` passes | tile sign-off (2d613d2); CI `top-ci` | tile met, top open |
+| tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
+| spine utilization | 52% | 44.0% | `make top-check-floorplan` on the placed top (c112591) | missed |
+| channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` (c112591) | met |
+| layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6 (sign-off routing check); top M7 open outside the tiles too, against the plan | tile sign-off, top flow settings | tile met, top deviates from the plan |
+| SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), top synthesis | met |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.098% VDD, 0.081% VSS; top not run | tile sign-off (2d613d2) | tile met, top open |
+| register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; R0 687.8, R1 661.6, R2 599.0, W0 77.9, W1 99.8, bypass 378.3 ps placed | tile placement (e3f8981) | recorded |
+| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops; both shift simulations pass | `make scan-tile`, `make scan-top` | met |
+| cells | 28,000 tile, 14,000 top | 39,274 tile, 18,963 top (synthesis) | synthesis (e3f8981, c112591) | over the plan |
+| global route | no overflow | tile 0; top 0 | tile back end (e3f8981), top back end (36c6d48) | met |
+| detailed route | no violation | tile 0 after 1 h 25 min, DRC 0 beyond stock, LVS passes; top not finished | tile sign-off (2d613d2) | tile met, top open |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS**; top not run | tile sign-off (2d613d2) | open at the top |
 
 ## Building and testing
 
 The repository builds from its own checkout with the tools installed on the machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`, synthesis), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off
-command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` counts as signed off.
+(`$FLOW_HOME`, synthesis), OpenROAD, OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the
+sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`, 24 minutes in a fresh clone): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
+| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`, 14 min 26 s in a fresh clone with an empty HOME at 2d613d2): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, SDC) |
+| `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each level, and the project's own checks: flat timing, the cross-level clock report, the targets check, scan shift simulations on the routed databases, the reset check and the top's floorplan check |
 | `make tile-place`, `make top-place` | the tile and the top through synthesis, floorplan, power grid and placement |
-| `make tile-gds`, `make tile-views` | the tile's clock tree, routing, fill, GDS and the views for the top |
-| `make tile-ci`, `make top-ci`, `make scan-tile` | the CI parts of the two flows and the scan shift simulation |
-| `make xprop` | the four-state reset simulation of both levels (Icarus) |
+| `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (tile), fill, GDS and the tile's views |
+| `make flat-timing`, `make clock-report` | flat timing across both levels at SS and FF in both modes, and skew and insertion delay between the top's and the tiles' registers, from the sign-off runs' netlists and SPEF |
+| `make targets-check` | SLVT share, tile utilization, register-file area and slacks, routing layers |
+| `make scan-tile`, `make scan-top` | the scan shift simulations; `make xprop` the four-state reset simulation of both levels |
 | `python3 tests/cases/gen_cases.py` | regenerates the committed case files from the model |
 
-Build outputs go to `build/`. Documents are in `doc/`: the specification (`spec.rst`), the interface
-(`interface.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`).
-`runs/` keeps the run table and a record of each run that decided something.
+`runs/signoff.csv` is written by `signoff run --record`. Build outputs go to `build/`. Documents are in
+`doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the review table
+(`design_review.rst`) and the integration notes (`integration.rst`). `runs/` keeps the run table and a record
+of each run that decided something.
