@@ -2,8 +2,8 @@ Top chain order, clock tree and routing
 =======================================
 
 The top was synthesized from the RTL of e295d2e and taken through ``make top-place top-grt top-cts
-top-backend-grt top-route top-final top-gds`` with 6 threads, against views of the tile's clock-tree database
-(``TILE_ODB=build/pia_tile/5_1_cts.odb``), because the routed tile came later. The views carry the tile's
+top-backend-grt top-route`` with 6 threads (14 for the detailed route), against views of the tile's clock-tree
+database (``TILE_ODB=build/pia_tile/5_1_cts.odb``), because the routed tile came later. The views carry the tile's
 insertion delay (166 ps at SS), so the top's tree is balanced against it. Slacks are at SS against 1,000 ps
 less 30 ps of uncertainty and the 5% derate, hold is the worst of SS and FF.
 
@@ -135,3 +135,36 @@ misses hold by 148.5 ps. Every other hop holds but one from tile 12 (-0.4 ps). T
 wire from the tree's last buffer, whose length the global route sets, so the balance needs the final routing
 to aim at; the open remedy is the tree's own structure (a trunk along the two horizontal channels that face
 the tiles' clock pins), which this pass did not build.
+
+Detailed route
+--------------
+
+The detailed route started from the global route above (no overflow) with 14 threads and converged slowly::
+
+    [INFO DRT-0199]   Number of violations = 31176.
+    [INFO DRT-0267] cpu time = 03:47:37, elapsed time = 00:17:29, memory = 17431.43 (MB), peak = 20677.04 (MB)
+    [INFO DRT-0199]   Number of violations = 15182.
+    [INFO DRT-0267] cpu time = 04:57:13, elapsed time = 00:22:54, memory = 19218.66 (MB), peak = 23523.63 (MB)
+    [INFO DRT-0199]   Number of violations = 14572.
+    [INFO DRT-0267] cpu time = 02:40:18, elapsed time = 00:13:20, memory = 18677.81 (MB), peak = 23523.63 (MB)
+
+The tile went from 12,819 to 1,920 in its second iteration; the top kept 14,572 after its third, and the pass
+ended with the route still running, so the top has no routed database, GDS or whole sign-off run yet. The
+router's marker report is written only at its end, so the places of the markers were not read. The likely
+cause is the room that the global route was given: the margins and the spine's edges route only because the
+vertical layers there keep 10% of their tracks back instead of 25%, which leaves the detailed router little
+to work with where a hop's 284 wires climb from the tiles' M4 pins. The margins along the die's west edge,
+east of column 4 and west of the notch are not channels between tiles, so they can be widened without
+touching the 10 um rule, and the SRAM columns can stand further from the spine's edges. Either lets the
+vertical layers keep their usual 25%. That is the next run, judged at global route with the usual
+adjustment before the detailed route starts.
+
+Not run or not checked
+----------------------
+
+- Detailed route, fill, GDS, the whole sign-off run, flat timing and the cross-level clock report on routed
+  data, and the scan shift simulation of the routed top.
+- The hop from tile 0 to tile 1 misses hold by 148.5 ps at FF at global route (above). No ECO stage exists at
+  the top, and the tile's ECO detailed route started from 438,419 violations (``pia_tile_route.rst``).
+- The top's views of the tile come from the tile's clock-tree database, not the routed tile; the sign-off
+  configuration names the routed tile's views.

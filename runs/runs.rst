@@ -259,3 +259,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - 866 s, exit 0
+   * - top detailed route, 14 threads
+     - 731fbb4
+     - detailed route, stopped after 3 iterations
+     - -6.8 at global route
+     - -25.2
+     - -148.5 (FF) at global route
+     - 0
+     - 31,176 / 15,182 / 14,572 after iterations 0 to 2
+     - n/a
+     - ``pia_top_route.rst``

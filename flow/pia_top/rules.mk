@@ -33,7 +33,7 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_VT="LVT RVT" TOP_NETLIST
   TOP_RESULTS=$(TOP_RESULTS) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB_SS=$(TOP_TILE_LIB_SS) \
   TOP_TILE_LIB_FF=$(TOP_TILE_LIB_FF) TOP_SDC=constraints/pia_top_func.sdc
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
-TOP_SCRIPTS := flow/scripts/top_load.tcl flow/scripts/top_geometry.tcl
+TOP_SCRIPTS := flow/scripts/top_load.tcl flow/scripts/top_geometry.tcl flow/scripts/top_scan.tcl
 
 # $(call top_run,SCRIPT,LOG)
 top_run = QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)

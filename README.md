@@ -18,7 +18,8 @@ of its global route is in `runs/pia_top_congestion.png` (commit 36c6d48).
 
 The design is **not signed off**. The tile is: its whole `signoff run` ends **SIGNOFF PASS** (commit 2d613d2,
 `runs/signoff.csv`). The top is placed, has its clock tree and routes globally without overflow, but its
-detailed route did not finish in this pass, so it has no GDS and no whole sign-off run yet. What stands at the
+detailed route did not converge in this pass (14,572 violations after three iterations), so it has no GDS and
+no whole sign-off run yet. What stands at the
 commit that carries this README:
 
 - Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
@@ -26,7 +27,8 @@ commit that carries this README:
   both levels (in CI), the four-state reset check, scan shift simulation of the tile and of the top through
   all 16 tiles, constraints by mode, the tile routed and signed off, the top's global route without overflow
   after the chain-order change (design review, findings 18 to 20), CI (`make test`).
-- Open: the top's detailed route, GDS and whole sign-off run, and with them flat timing and the cross-level
+- Open: the top's detailed route (the margins and the spine's edges route globally only with 10% of the
+  vertical tracks kept back, and the next run widens the margins instead), GDS and whole sign-off run, and with them flat timing and the cross-level
   clock report on routed data; the hop from tile 0 to tile 1, which misses hold by 148.5 ps at FF at global
   route because the two tiles' clock pins arrive 261 ps apart (`runs/pia_top_route.rst`); the top's spine
   utilization (44.0% against 52%); the cell counts, which exceed the plan's estimates; the ECO's detailed
@@ -61,7 +63,7 @@ Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal 
 | scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops; both shift simulations pass | `make scan-tile`, `make scan-top` | met |
 | cells | 28,000 tile, 14,000 top | 39,274 tile, 18,963 top (synthesis) | synthesis (e3f8981, c112591) | over the plan |
 | global route | no overflow | tile 0; top 0 | tile back end (e3f8981), top back end (36c6d48) | met |
-| detailed route | no violation | tile 0 after 1 h 25 min, DRC 0 beyond stock, LVS passes; top not finished | tile sign-off (2d613d2) | tile met, top open |
+| detailed route | no violation | tile 0 after 1 h 25 min, DRC 0 beyond stock, LVS passes; top 14,572 after three iterations, stopped | tile sign-off (2d613d2), top route (731fbb4) | tile met, top open |
 | sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS**; top not run | tile sign-off (2d613d2) | open at the top |
 
 ## Building and testing
