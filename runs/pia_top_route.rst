@@ -148,16 +148,20 @@ The detailed route started from the global route above (no overflow) with 14 thr
     [INFO DRT-0199]   Number of violations = 14572.
     [INFO DRT-0267] cpu time = 02:40:18, elapsed time = 00:13:20, memory = 18677.81 (MB), peak = 23523.63 (MB)
 
-The tile went from 12,819 to 1,920 in its second iteration; the top kept 14,572 after its third, and the pass
-ended with the route still running, so the top has no routed database, GDS or whole sign-off run yet. The
-router's marker report is written only at its end, so the places of the markers were not read. The likely
-cause is the room that the global route was given: the margins and the spine's edges route only because the
-vertical layers there keep 10% of their tracks back instead of 25%, which leaves the detailed router little
-to work with where a hop's 284 wires climb from the tiles' M4 pins. The margins along the die's west edge,
-east of column 4 and west of the notch are not channels between tiles, so they can be widened without
-touching the 10 um rule, and the SRAM columns can stand further from the spine's edges. Either lets the
-vertical layers keep their usual 25%. That is the next run, judged at global route with the usual
-adjustment before the detailed route starts.
+The tile went from 12,819 to 1,920 in its second iteration; the top kept 14,572 after its third and was
+stopped as not converging, so the top has no routed database, GDS or whole sign-off run yet. The router's
+marker report is written only at its end, so the places of the markers were not read. The global route
+points at the cause: the margins and the spine's edges route only because the vertical layers keep 10% of
+their tracks back instead of 25%, which leaves the detailed router little room where a hop's 284 wires climb
+from the tiles' M4 pins.
+
+A trial on the same RTL widened the die's margins west of column 0 and east of column 4 from 10 to 16 um
+(``TOP_MARGIN_UM=16`` at 32cdb6b, a setting taken out again since it did not help; placed WNS -2.6 ps). At 25% on every layer its global route still overflowed by 37,417 (33,769 on M5), against
+38,854 with 10 um margins, with M3 at 9.9% use. The width of the margins is therefore not what binds. With M3
+at 0% or at 10% the overflow vanishes, so the global router sees almost no M3 capacity where the hops run at
+25%, although the layer is free there apart from the top grid's via stacks from M2 to M5. Finding what takes
+that capacity (the via stacks of the grid in the margins are the first suspect) is the next step, judged at
+global route with the usual 25% before a detailed route starts.
 
 Not run or not checked
 ----------------------

@@ -269,3 +269,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 31,176 / 15,182 / 14,572 after iterations 0 to 2
      - n/a
      - ``pia_top_route.rst``
+   * - top trial, die margins 16 um, 25% on every layer
+     - 32cdb6b
+     - global route estimate
+     - -2.6 placed
+     - -13.9 placed
+     - not repaired
+     - 37,417
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``

@@ -23,9 +23,7 @@ set tile_height [$tile_master getHeight]
 # drawn that much under the plan's 10 um, which it must not exceed.
 set snap_slack [[[ord::get_db_tech] findLayer M4] getPitch]
 set channel [expr {[dbu 10.0] - $snap_slack}]
-# The die's margins (west of column 0 and east of column 4) carry vertical hops and are no channel between tiles.
-set margin_um [expr {[info exists ::env(TOP_MARGIN_UM)] ? $::env(TOP_MARGIN_UM) : 10.0}]
-set margin [snap_down [dbu $margin_um] $site_width]
+set margin [snap_down [dbu 10.0] $site_width]
 set spine_utilization 0.52
 set macro_halo_x [dbu 1.08]
 set macro_halo_y [dbu 0.54]

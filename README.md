@@ -28,7 +28,8 @@ commit that carries this README:
   all 16 tiles, constraints by mode, the tile routed and signed off, the top's global route without overflow
   after the chain-order change (design review, findings 18 to 20), CI (`make test`).
 - Open: the top's detailed route (the margins and the spine's edges route globally only with 10% of the
-  vertical tracks kept back, and the next run widens the margins instead), GDS and whole sign-off run, and with them flat timing and the cross-level
+  vertical tracks kept back, because the global router finds little M3 capacity there), GDS and whole
+  sign-off run, and with them flat timing and the cross-level
   clock report on routed data; the hop from tile 0 to tile 1, which misses hold by 148.5 ps at FF at global
   route because the two tiles' clock pins arrive 261 ps apart (`runs/pia_top_route.rst`); the top's spine
   utilization (44.0% against 52%); the cell counts, which exceed the plan's estimates; the ECO's detailed
