@@ -60,12 +60,12 @@ The top's own 4,020 flops are now scan flops, stitched after tile 15 on each cha
      - WNS (ps)
      - TNS (ps)
      - cause of the worst path
-   * - top flops ordered by clock gate, west to east
+   * - first stitch, each chain ending at the east end of its band
      - -236.8
      - -479.6
      - the last flop of chain 3 was a reset register beside tile 2, whose net then ran to the scan output
        on the west edge, 600 um away
-   * - chains east to west by location
+   * - clock-gate groups east to west, each chain ending at a flop next to the scan outputs
      - -95.7
      - -458.9
      - ``scan_in`` on the west edge to the chain heads in tile 0, about 300 um, with 500 ps outside
