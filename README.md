@@ -61,7 +61,7 @@ Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal 
 | SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), top synthesis | met |
 | IR drop | 3% (1.0% tile, 2.0% top) | tile 0.098% VDD, 0.081% VSS; top not run | tile sign-off (2d613d2) | tile met, top open |
 | register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; R0 687.8, R1 661.6, R2 599.0, W0 77.9, W1 99.8, bypass 378.3 ps placed | tile placement (e3f8981) | recorded |
-| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops; both shift simulations pass | `make scan-tile`, `make scan-top` | met |
+| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops; both shift simulations pass, the top's on a placed top only | `make scan-tile` (CI), `make scan-top` (544c615) | tile met, top open on the routed top |
 | cells | 28,000 tile, 14,000 top | 39,274 tile, 18,963 top (synthesis) | synthesis (e3f8981, c112591) | over the plan |
 | global route | no overflow | tile 0; top 0 | tile back end (e3f8981), top back end (36c6d48) | met |
 | detailed route | no violation | tile 0 after 1 h 25 min, DRC 0 beyond stock, LVS passes; top 14,572 after three iterations, stopped | tile sign-off (2d613d2), top route (731fbb4) | tile met, top open |
