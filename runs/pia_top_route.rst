@@ -156,12 +156,37 @@ their tracks back instead of 25%, which leaves the detailed router little room w
 from the tiles' M4 pins.
 
 A trial on the same RTL widened the die's margins west of column 0 and east of column 4 from 10 to 16 um
-(``TOP_MARGIN_UM=16`` at 32cdb6b, a setting taken out again since it did not help; placed WNS -2.6 ps). At 25% on every layer its global route still overflowed by 37,417 (33,769 on M5), against
-38,854 with 10 um margins, with M3 at 9.9% use. The width of the margins is therefore not what binds. With M3
-at 0% or at 10% the overflow vanishes, so the global router sees almost no M3 capacity where the hops run at
-25%, although the layer is free there apart from the top grid's via stacks from M2 to M5. Finding what takes
-that capacity (the via stacks of the grid in the margins are the first suspect) is the next step, judged at
-global route with the usual 25% before a detailed route starts.
+(``TOP_MARGIN_UM=16`` at 32cdb6b, a setting taken out again since it did not help; placed WNS -2.6 ps). At 25%
+on every layer its global route still overflowed by 37,417 (33,769 on M5), against 38,854 with 10 um margins,
+so the width of the margins is not what binds. Two more trials on the placement of this pass sorted out the
+layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracks kept back
+     - M3 use
+     - overflow
+   * - 25% on every layer
+     - 9.9% (16 um margins)
+     - 37,417
+   * - 10% on M3, 25% on the rest
+     - 10.2%
+     - 47,653 (42,065 on M5)
+   * - 0% on M3, 25% on the rest
+     - 13.9%
+     - 0
+   * - 25% on M3, 10% on the rest
+     - 13.5%
+     - 0
+   * - 10% on M3, M5 and M7, 25% on the rest (this pass)
+     - 13.0%
+     - 0
+
+M5 and M7 bind: the router keeps the hops there and leaves M3 nearly unused, and only M3 with nothing kept
+back drew demand onto it. Why the hops stay off M3 where they climb from the tiles' M4 pins (the top grid's via
+stacks from M2 to M5 in the margins are the first suspect) is the next thing to find, judged at global route
+with the usual 25% before a detailed route starts.
 
 Not run or not checked
 ----------------------

@@ -279,3 +279,33 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - ``pia_top_route.rst``
+   * - top, 10% on M3 and 25% on the rest (placement of c112591)
+     - 0acf280
+     - global route estimate
+     - n/a
+     - n/a
+     - n/a
+     - 47,653
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top, 25% on M3 and 10% on the rest
+     - 0acf280
+     - global route estimate
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - 0acf280
+     - ``make test``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 720 s, exit 0

@@ -28,7 +28,7 @@ commit that carries this README:
   all 16 tiles, constraints by mode, the tile routed and signed off, the top's global route without overflow
   after the chain-order change (design review, findings 18 to 20), CI (`make test`).
 - Open: the top's detailed route (the margins and the spine's edges route globally only with 10% of the
-  vertical tracks kept back, because the global router finds little M3 capacity there), GDS and whole
+  tracks on M5 and M7 kept back, where the global router leaves M3 nearly unused), GDS and whole
   sign-off run, and with them flat timing and the cross-level
   clock report on routed data; the hop from tile 0 to tile 1, which misses hold by 148.5 ps at FF at global
   route because the two tiles' clock pins arrive 261 ps apart (`runs/pia_top_route.rst`); the top's spine
@@ -75,7 +75,7 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`, 14 min 26 s in a fresh clone with an empty HOME at 2d613d2): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
+| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`, 12 min in a fresh clone with an empty HOME at 0acf280): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, SDC) |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each level, and the project's own checks: flat timing, the cross-level clock report, the targets check, scan shift simulations on the routed databases, the reset check and the top's floorplan check |
 | `make tile-place`, `make top-place` | the tile and the top through synthesis, floorplan, power grid and placement |
