@@ -52,6 +52,15 @@ proc top_timing_summary {stage} {
   }
 }
 
+# The worst paths of a stage: several a group in the reports folder, the worst one on the console.
+proc top_stage_reports {stage paths} {
+  set reports $::env(TOP_RESULTS)/reports
+  report_checks -path_delay max -scenes slow -group_path_count $paths -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count $paths -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
+  report_checks -path_delay max -scenes slow -digits 1
+  report_checks -path_delay min -scenes fast -digits 1
+}
+
 # A hop that joins two tiles directly crosses a plain channel, where no cell can stand. A buffer on it is
 # legalized at the next crossing, 50 um away, and the detour costs more setup than the buffer gains hold, so
 # the repairs leave these nets alone and the hops are held by the tree's balance between the tiles.

@@ -98,10 +98,7 @@ estimate_parasitics -placement
 # REPORTS
 report_design_area
 top_timing_summary "after clock tree repair"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_cts_hold.rpt
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
+top_stage_reports 5_1_cts 5
 
 # TILE CLOCK BALANCE
 # The tree builder balances the tiles' clock pins only coarsely, and on the global route's wires adjacent tiles
@@ -109,21 +106,13 @@ report_checks -path_delay min -scenes fast -digits 1
 # Every tile whose clock pin is more than 30 ps ahead of the latest tile at SS gets a buffer on its clock pin
 # for every 35 ps. The arrivals are read on a global route with the next stage's settings. Buffers made and
 # then repaired in one session stopped the repair (EST-0104), so the next stage routes them afresh.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M7 0.10
+top_routing_adjustments
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
-proc tile_clock_arrivals {} {
-  set arrivals {}
-  for {set tile 0} {$tile < 16} {incr tile} {
-    lappend arrivals [get_property [get_pins "g_tile\\\[$tile\\\].u_tile/core_clk"] arrival_max_rise]
-  }
-  return $arrivals
+set arrivals {}
+for {set tile 0} {$tile < 16} {incr tile} {
+  lappend arrivals [get_property [get_pins "g_tile\\\[$tile\\\].u_tile/core_clk"] arrival_max_rise]
 }
-
-set arrivals [tile_clock_arrivals]
 set latest [tcl::mathfunc::max {*}$arrivals]
 puts "tile clock pins at SS: [lmap arrival $arrivals { format %.0f $arrival }]"
 for {set tile 0} {$tile < 16} {incr tile} {
@@ -132,7 +121,7 @@ for {set tile 0} {$tile < 16} {incr tile} {
   # A buffer and its wire to the next crossing took 35 ps at SS in a trial. Each buffer is made in odb and starts
   # in the channel beside the pin, because insert_buffer crashed in the legalizer here, and detailed placement
   # takes it to the next crossing.
-  set inst [[ord::get_db_block] findInst "g_tile\\\[$tile\\\].u_tile"]
+  set inst [$block findInst "g_tile\\\[$tile\\\].u_tile"]
   set pin [$inst findITerm core_clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$inst getBBox]
@@ -140,9 +129,9 @@ for {set tile 0} {$tile < 16} {incr tile} {
   for {set step 0} {$step < round($early / 35.0)} {incr step} {
     set name tile_${tile}_clock_balance_$step
     set source [$pin getNet]
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $pin disconnect
     $pin connect $net
     [$buffer findITerm A] connect $source

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/top_backend_load.tcl
 top_backend_load 5_3_route
 set block [ord::get_db_block]
-set reports $::env(TOP_RESULTS)/reports
 
 # FILL
 # Row gaps in the spine, the crossings and the margins are filled with decaps and fillers.
@@ -46,8 +45,5 @@ top_timing_summary "routed and extracted"
 foreach scene {slow fast} {
   report_clock_latency -clocks {core_clk ring_clk} -scenes $scene
 }
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_hold.rpt
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
+top_stage_reports 6_final 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -6,12 +6,7 @@ source $platform_dir/setRC.tcl
 
 # LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-# The vertical hops fill a 10 um channel or margin with long straight wires, so the vertical layers keep only 10%
-# of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by 38,854.
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M7 0.10
+top_routing_adjustments
 
 # GLOBAL ROUTE
 # Overflow is reported, not fatal, and ten rip-up passes give the estimate: the congestion report shows where

@@ -6,12 +6,7 @@ set reach [expr {int([um $tile_width])}]
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7. The router stops on overflow.
-set_global_routing_layer_adjustment M2-M7 0.25
-# The vertical hops fill a 10 um channel or margin with long straight wires, so the vertical layers keep only 10%
-# of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by 38,854.
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M7 0.10
+top_routing_adjustments
 global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 top_timing_summary "after global route, before repair"
@@ -40,10 +35,7 @@ check_placement -verbose
 # REPORTS
 report_design_area
 top_timing_summary "after global route repair"
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_2_grt_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_2_grt_hold.rpt
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
+top_stage_reports 5_2_grt 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 top_write_stage 5_2_grt

@@ -48,3 +48,13 @@ proc top_write_stage {name} {
   write_db $::env(TOP_RESULTS)/$name.odb
   puts "wrote $::env(TOP_RESULTS)/$name.odb"
 }
+
+# The vertical hops fill a 10 um channel or margin with long straight wires, so M5 and M7 (and M3 with them)
+# keep only 10% of their tracks back. With 25% on every layer the margins and the spine's edges overflowed by
+# 38,854.
+proc top_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  foreach layer {M3 M5 M7} {
+    set_global_routing_layer_adjustment $layer 0.10
+  }
+}
