@@ -37,6 +37,16 @@ proc verdict {ok} { expr {$ok ? "PASS" : "FAIL"} }
 
 proc percent {value} { format %.1f%% $value }
 
+# The SLVT share of the loaded design's standard cells, against the limit.
+proc slvt_item {name counted} {
+  item $name <=[percent $::slvt_limit] {
+    lassign [census [design]] cells slvt
+    set share [expr {100.0 * $slvt / $cells}]
+    puts "NOTE $name: $slvt of $cells $counted"
+    list [verdict [expr {$share <= $::slvt_limit}]] [percent $share]
+  }
+}
+
 # CELL CENSUS
 proc census {block} {
   set cells 0
@@ -145,12 +155,7 @@ if {$level eq "tile"} {
   if {!$loaded} { puts "NOTE $message" }
 
   # SLVT
-  item tile_slvt <=[percent $slvt_limit] {
-    lassign [census [design]] cells slvt
-    set share [expr {100.0 * $slvt / $cells}]
-    puts "NOTE tile_slvt: $slvt of $cells standard cells, with taps, fillers and decaps left out"
-    list [verdict [expr {$share <= $slvt_limit}]] [percent $share]
-  }
+  slvt_item tile_slvt "standard cells, with taps, fillers and decaps left out"
 
   # UTILIZATION
   # The target holds at RTL freeze, so it is read from the placed database, before the clock tree. The
@@ -335,12 +340,7 @@ if {$level eq "top"} {
   set loaded [expr {![catch { read_database $odb } message]}]
   if {!$loaded} { puts "NOTE $message" }
 
-  item top_slvt <=[percent $slvt_limit] {
-    lassign [census [design]] cells slvt
-    set share [expr {100.0 * $slvt / $cells}]
-    puts "NOTE top_slvt: $slvt of $cells standard cells of the top, with taps, fillers, decaps and macros left out"
-    list [verdict [expr {$share <= $slvt_limit}]] [percent $share]
-  }
+  slvt_item top_slvt "standard cells of the top, with taps, fillers, decaps and macros left out"
 
   item top_signal_layers M1-M7 {
     set layers [wire_layers [design] signal]
