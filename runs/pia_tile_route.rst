@@ -245,7 +245,8 @@ end, all taken from the first pass's reports, and ran ``make tile-backend`` with
       slow setup WNS      9.8 ps  TNS        0.0 ps  hold WNS     22.1 ps  TNS      0.0 ps
       fast setup WNS    153.0 ps  TNS        0.0 ps  hold WNS      4.3 ps  TNS      0.0 ps
 
-The clock tree needed 520 hold buffers, against 2,252 in the first pass, and the detailed route took 1 h 25 min
+The routed picture (``runs/pia_tile_route.png``) is this pass's final database, as the final stage draws
+it, cut to twelve colours. The clock tree needed 520 hold buffers, against 2,252 in the first pass, and the detailed route took 1 h 25 min
 against 2 h 32 min, clean. The setup misses at global route are again the paths from ``core_rst_n`` into the
 register file's clock-gate enables, and they pass once routed and extracted.
 
