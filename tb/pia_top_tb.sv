@@ -585,6 +585,15 @@ module pia_top_tb;
 
   localparam logic [63:0] SPARE_WORD = 64'hA5A5_0F0F_F0F0_5A5A;
 
+  // The design's assertions are judged from the first core reset's arrival in every tile on. Registers that start
+  // at ones or at random, as in sign-off's gate-level runs, meet in the cycles before the top's reset pipeline
+  // reaches the tiles (the tiles' drain record collision fired there in the fourth pass).
+  initial begin
+    $assertoff;
+    wait (core_reset_age > RESET_SETTLE);
+    $asserton;
+  end
+
   // transfers in the few cycles before the synchronized reset takes hold are neither counted nor judged
   function automatic bit core_reset_pending();
     return !core_rst_n && core_reset_age <= RESET_SETTLE;
