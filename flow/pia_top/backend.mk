@@ -27,8 +27,11 @@ $(TOP_STAMPS)/backend_grt: top-always $(TOP_RESULTS)/5_1_cts.odb
 $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_3_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -42,6 +45,10 @@ $(TOP_RESULTS)/5_2_grt.odb: $(TOP_STAMPS)/backend_grt
 
 $(TOP_RESULTS)/5_3_route.odb: $(TOP_STAMPS)/route
 	$(call top_backend_run,top_route.tcl,5_3_route,$(TOP_ROUTE_THREADS))
+
+# The ECO repairs the routed top's misses on its extracted wires and routes the touched nets again.
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
+	$(call top_backend_run,top_eco.tcl,5_4_eco,$(TOP_ROUTE_THREADS))
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
@@ -59,10 +66,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	cp $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.gds $@
 
 # TARGETS
-.PHONY: top-cts top-backend-grt top-route top-final top-gds
+.PHONY: top-cts top-backend-grt top-route top-eco top-final top-gds
 
 top-cts: $(TOP_RESULTS)/5_1_cts.odb
 top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
 top-route: $(TOP_RESULTS)/5_3_route.odb
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

@@ -93,6 +93,60 @@ foreach {pin root} $sram_clock_pins {
   puts "[[$pin getInst] getName]/clk on [$best getName] ($best_flops flops)"
 }
 
+# LEAF PLACES
+# The tree builder left some leaf buffers far from the registers that they drive: in the fourth pass 8 leaves of the
+# import's capture clock stood 120 to 185 um from their registers in the crossings, whose clock pins then saw
+# 332 ps of slew at SS behind 99.7 ps of wire (sign-off's clock slew and port register skew). A buffer of the
+# register trees that drives only registers, clock gates and the builder's dummy loads is moved to its loads'
+# centre when it stands more than 40 um from it, with its dummy loads; the legalizer below finds it a place.
+proc relocate_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set worst 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {![$iterm isInputSignal]} continue
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
+        lappend loads $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || ![llength $loads] || ![string match clkbuf_* [$driver getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+    if {$distance <= [dbu 40.0]} continue
+    set worst [expr {max($worst, $distance)}]
+    foreach inst [concat [list $driver] $dummies] {
+      set inst_box [$inst getBBox]
+      $inst setLocation [expr {$centre_x - [$inst_box getDX] / 2}] [expr {$centre_y - [$inst_box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts [format "leaf buffers moved to their loads: %d, the furthest from %.1f um" $moved [um $worst]]
+}
+relocate_leaf_buffers
+
 # TILE CLOCK DISTRIBUTION
 # The tiles' clock pins face the horizontal channels between rows 0 and 1 and between rows 2 and 3, where no
 # cell can stand. Each group of pins gets a leaf buffer in the crossing, margin or spine edge beside it, and the
@@ -102,11 +156,14 @@ set clock_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 set buffer_width [$clock_master getWidth]
 set tile_clock_buffers {}
 
+# The trunk keeps twice the spacing at the minimum width. In the fourth pass it was drawn at twice the width too,
+# which the kit's width rules forbid (an even multiple of the minimum on M4 to M7: 26 sign-off DRC markers, and
+# 6 Rect Only markers of the router where a wide wire met a via).
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $name]
-  lappend ndr_widths $name [um [expr {2 * [$layer getWidth]}]]
+  lappend ndr_widths $name [um [$layer getWidth]]
   lappend ndr_spacings $name [um [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name tile_clock_trunk -width $ndr_widths -spacing $ndr_spacings
@@ -169,9 +226,11 @@ proc place_clock_buffer {inst x y reach} {
   lappend ::tile_clock_buffers $inst
 }
 
+# The output net is named apart from the buffer: a net that shares an instance's name loses its wires in the
+# SPEF reader (STA-1652, fourth pass).
 proc clock_buffer {name source x y reach} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set inst [odb::dbInst_create $block $::clock_master $name]
   [$inst findITerm A] connect $source
@@ -366,7 +425,9 @@ estimate_parasitics -placement
 set reach [expr {int([um $tile_width])}]
 detailed_placement -max_displacement [list $reach $reach]
 
+# global_connect skips do-not-touch instances, so the supplies are connected before the buffers are fixed.
 proc fix_clock_buffers {} {
+  global_connect
   foreach inst $::tile_clock_buffers {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
@@ -429,6 +490,126 @@ proc insert_delay_buffer {name moved index} {
   }
   return [[ord::get_db_block] findInst $name]
 }
+
+# GATED BRANCHES
+# The tree builder balances the branches behind clock gates against the free ones only coarsely: in the fourth pass
+# the import's capture registers came 121 ps before the mean of the top's registers at SS, against sign-off's 50 ps
+# of port register skew, and launched into position bank 2 22.3 ps short of hold at FF. A core_clk gate whose
+# registers' mean arrival at SS lies more than 25 ps before the mean of all the top's core_clk registers gets
+# clock buffers ahead of its clock pin, one for each 22 ps (a BUFx12 stage at SS), beside the gate.
+proc gate_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "NULL" && $cell ne "" && [$cell is_buffer]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_clock_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+set core_register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[$pin instance] cell] name] in {pia_tile fakeram_256x64 fakeram_256x128}} continue
+  dict set core_register_pins [get_full_name $pin] 1
+}
+estimate_parasitics -placement
+lassign [mean_arrivals] tile_mean register_mean
+set gate_delays {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set registers [gate_registers $gate]
+  if {![llength $registers]} continue
+  if {![dict exists $core_register_pins [get_full_name [get_pins "[[lindex $registers 0] getName]/CLK"]]]} continue
+  set early [expr {$register_mean - [mean_clock_arrival $registers]}]
+  set count [expr {int(round($early / 22.0))}]
+  if {$early <= 25.0 || $count < 1} continue
+  dict set gate_delays $gate [list $registers $early $count]
+}
+set gate_buffers 0
+dict for {gate entry} $gate_delays {
+  lassign $entry registers early count
+  set clock_pin [$gate findITerm CLK]
+  set source [$clock_pin getNet]
+  lassign [$gate getLocation] x y
+  set stem "gate_delay_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+  for {set index 0} {$index < $count} {incr index} {
+    set source [clock_buffer ${stem}_$index $source $x $y [dbu 30.0]]
+    incr gate_buffers
+  }
+  $clock_pin disconnect
+  $clock_pin connect $source
+}
+estimate_parasitics -placement
+lassign [mean_arrivals] tile_mean register_mean_after
+dict for {gate entry} $gate_delays {
+  lassign $entry registers early count
+  puts [format "gate %s: %d registers %.1f ps early, %d buffers, now %.1f ps" [$gate getName] [llength $registers] \
+    $early $count [expr {$register_mean_after - [mean_clock_arrival $registers]}]]
+}
+puts [format "gated branches delayed: %d, %d buffers; register mean at SS %.1f ps, was %.1f ps" \
+  [dict size $gate_delays] $gate_buffers $register_mean_after $register_mean]
+
+# TILE LEAVES
+# The distribution's branches differ in length: in the clock stage's trial of the fifth pass the tiles' core_clk
+# pins spread from 430.4 to 493.1 ps at SS (tiles 8 to 15 earliest), against 30 ps between tiles. Each core_clk
+# leaf whose tiles' mean arrival at SS lies more than 20 ps before the latest leaf's gets clock buffers ahead of
+# it, beside it, enough of them at 22 ps each to bring it within 20 ps. Matching the leaves fully (to 15.5 ps at
+# SS) made tiles 8 to 15 launch 75 ps later into the top's logic, and the worst setup path after the clock
+# stage's repair, tile 15 to a force bank's clock gate, stood at -54.6 ps.
+estimate_parasitics -placement
+set leaf_means {}
+foreach inst $tile_clock_buffers {
+  if {![string match tile_core_clk_leaf_* [$inst getName]]} continue
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/core_clk"]
+    }
+  }
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  dict set leaf_means $inst [expr {$sum / [llength $pins]}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
+set leaf_buffers 0
+dict for {leaf mean} $leaf_means {
+  if {$latest - $mean <= 20.0} continue
+  set count [expr {int(ceil(($latest - $mean - 20.0) / 22.0))}]
+  set input [$leaf findITerm A]
+  set source [$input getNet]
+  $leaf setDoNotTouch 0
+  $source setDoNotTouch 0
+  lassign [$leaf getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set source [clock_buffer [$leaf getName]_delay_$index $source $x $y [expr {$tile_width / 4}]]
+    incr leaf_buffers
+  }
+  $input disconnect
+  $input connect $source
+  puts [format "leaf %s: %.1f ps before the latest, %d buffers" [$leaf getName] [expr {$latest - $mean}] $count]
+}
+puts "tile leaves delayed: $leaf_buffers buffers"
+fix_clock_buffers
 
 set tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/top_backend_load.tcl
-top_backend_load 5_3_route
+top_backend_load 5_4_eco
 set block [ord::get_db_block]
 
 # FILL
@@ -10,8 +10,9 @@ foreach vt {L R} {
 }
 filler_placement $fill_cells
 check_placement -verbose
-# global_connect skips do-not-touch instances, and the 32 buffers of the tiles' clock distribution are made
-# do-not-touch by the clock stage before any connection of their supply pins. They are opened for it.
+# global_connect skips do-not-touch instances. The clock stage connects its fixed buffers' supplies before it
+# fixes them (in the fourth pass it did not, and 64 supply pins stayed open); they are opened here all the same,
+# so that the supply check below judges every instance after one connection.
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -37,10 +38,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # NAMES
-# The clock stage gives each buffer of the tiles' distribution and its output net the same name. The SPEF reader
-# then takes the net's nodes (name:index) for pins of the instance and drops them (STA-1652), and the
-# distribution was timed without its wires: the tiles' clock pins at 70.6 ps at FF instead of 210 ps and more.
-# Such nets take a suffix here, before the netlist, DEF and SPEF are written.
+# A net that shares an instance's name has its nodes (name:index) taken for pins of the instance by the SPEF
+# reader, which drops them (STA-1652): in the fourth pass the clock stage named its buffers' nets so, and the
+# tiles' clock pins were timed at 70.6 ps at FF instead of 210 ps and more. The clock stage now names them apart;
+# any such net left takes a suffix here, before the netlist, DEF and SPEF are written.
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {

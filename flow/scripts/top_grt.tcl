@@ -12,8 +12,10 @@ estimate_parasitics -global_routing
 top_timing_summary "after global route, before repair"
 
 # ELECTRICAL REPAIR
+# With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
+# at SS (worst 442.1 ps, fourth pass), so the repair keeps a fifth of the limit in hand.
 top_protect_hops
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt

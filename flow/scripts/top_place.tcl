@@ -50,6 +50,20 @@ puts "moved [pull_out_of_blocked] cells out of blocked areas"
 global_placement -skip_initial_place -timing_driven -density $density -bin_grid_count $bins
 source [file dirname [info script]]/top_scan.tcl
 top_scan_stitch
+
+# PORT BUFFERS
+# Every port that meets the top's own logic gets a buffer at the port (sign-off's port_buffers item: 124 ports met
+# logic directly in the fourth pass). The scan outputs already have theirs from the stitch and are left alone.
+set block [ord::get_db_block]
+set scan_out_nets {}
+foreach port [$block getBTerms] {
+  if {[string match scan_out* [$port getName]]} {
+    set net [$port getNet]
+    if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend scan_out_nets $net }
+  }
+}
+buffer_ports -inputs -outputs
+foreach net $scan_out_nets { $net setDoNotTouch 0 }
 estimate_parasitics -placement
 repair_design
 top_write_stage 4_3_timing_driven
