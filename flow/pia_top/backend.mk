@@ -28,7 +28,7 @@ $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
 $(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
@@ -46,9 +46,10 @@ $(TOP_RESULTS)/5_2_grt.odb: $(TOP_STAMPS)/backend_grt
 $(TOP_RESULTS)/5_3_route.odb: $(TOP_STAMPS)/route
 	$(call top_backend_run,top_route.tcl,5_3_route,$(TOP_ROUTE_THREADS))
 
-# The ECO repairs the routed top's misses on its extracted wires and routes the touched nets again.
+# The ECO judges the routed top on its extracted wires and swaps cells for their other VT, which keeps every wire.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
-	$(call top_backend_run,top_eco.tcl,5_4_eco,$(TOP_ROUTE_THREADS))
+	$(call top_backend_run,top_eco.tcl,5_4_eco)
+	$(call top_backend_run,top_eco_apply.tcl,5_4_eco_apply)
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
