@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 # fourth pass missed setup by 13.4 ps at SS, hold by 22.3 ps at FF and the 320 ps slew limit on 151 pins at SS,
 # with no stage to mend them.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_4_eco_before.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_RESULTS)/5_4_eco_before.spef
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(TOP_RESULTS)/5_4_eco_$name.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::env(TOP_RESULTS)/5_4_eco_$name.spef
+  }
 }
+eco_extract before
 top_timing_summary "routed, before the ECO"
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -29,13 +32,11 @@ lassign [eco_misses] setup_worst hold_worst slew_violations
 # REPAIR
 # A detailed route after any change routes the whole top again: in a trial on the fourth pass's routed top, 122
 # added or resized cells and 222 rerouted nets sent the router into a first pass that stood at 24,249
-# violations at 10% after 7 minutes, as long as the top's own detailed route of about three hours. The ECO
-# therefore only swaps cells for their other VT (LVT and RVT), which has the same footprint and pins and keeps
-# every wire: towards LVT on setup misses at SS, towards RVT on hold misses where the cell's setup slack allows.
+# violations at 10% after 7 minutes, as long as the top's own detailed route. The ECO therefore only swaps cells
+# for their other VT (LVT and RVT), which has the same footprint and pins and keeps every wire: the tiles' clock
+# distribution towards RVT while paths from the tiles miss hold, then cells towards LVT on setup misses at SS.
 # Slew misses need buffers and stay as they are. On the fourth pass's routed top (its distribution nets renamed
-# as the finish stage does) 7 swaps took setup at SS from -13.4 to +2.7 ps, and 12 swaps took hold TNS at FF from
-# -384.2 to -272.0 ps but not its worst path (-28.3 ps, import to position bank 2), whose cells lacked the setup
-# slack.
+# as the finish stage does) 7 setup swaps took setup at SS from -13.4 to +2.7 ps.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 set swaps 0
@@ -44,58 +45,91 @@ proc eco_swap {inst from to} {
   if {![string match *_ASAP7_75t_$from $name]} { return 0 }
   set master [[ord::get_db] findMaster [string range $name 0 end-1]$to]
   if {$master eq "NULL"} { return 0 }
+  # The clock stage fixes its buffers; a swap keeps their place, pins and wires.
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $fixed
   incr ::swaps
   return 1
 }
 
 # A swap marks its nets for the global router, which must be set up for it; nothing is routed again, since the
-# swaps are applied to the routed database by top_eco_apply.tcl.
+# swaps are applied to the routed database by top_eco_apply.tcl. The timer's figures after a swap are not read
+# until the layout is extracted again: in the fifth pass they showed -1,524.7 ps of setup after 22 swaps, where
+# a new extraction of the same swaps showed +15.3 ps.
 global_route -start_incremental
+
+# TILE CLOCK
+# The worst setup and hold of the paths that start at a tile's pin, that end at one, and of the hops.
+proc tile_path_slacks {} {
+  set result {}
+  foreach {kind delay scene} {setup max slow hold min slow hold min fast} {
+    set worst [dict create from 1e6 to 1e6 hop 1e6]
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20000 -endpoint_path_count 1 -slack_max 150] {
+      set slack [get_property $path slack]
+      set from [string match g_tile* [get_full_name [get_property $path startpoint]]]
+      set to [string match g_tile* [get_full_name [get_property $path endpoint]]]
+      set key [expr {$from && $to ? "hop" : ($from ? "from" : ($to ? "to" : ""))}]
+      if {$key ne "" && $slack < [dict get $worst $key]} { dict set worst $key $slack }
+    }
+    dict for {key value} $worst { dict set result $kind/$scene/$key $value }
+  }
+  puts "ECO tile paths (ps, 1e6 = none within 150 ps): $result"
+  return $result
+}
+# The distribution is balanced against the register tree before routing with estimated wires. In the fifth pass
+# the routed tiles' core_clk pins came at 395.5 to 444.0 ps at SS, while the top's registers averaged 713 ps, and
+# paths from the tiles into the spine's registers missed hold by 32.5 ps at SS (56 endpoints), with 72.4 ps of
+# setup left on paths from the tiles and 29.2 ps of hold at FF on paths into them. Swapping every buffer of the
+# distribution to RVT overshot (from the tiles +55.5 ps of hold but -23.4 ps of setup at SS; into them -9.7 ps of
+# hold at FF), so the stages that all tiles share take RVT one at a time, from the clock port on, while a path
+# from a tile misses hold. A swap that leaves a path from or into the tiles short of setup at SS or of hold at FF,
+# where none was, is taken back, and the swaps stop there.
+proc tile_paths_broken {before after} {
+  foreach key {setup/slow/from setup/slow/to hold/fast/to hold/slow/to hold/fast/hop hold/slow/hop} {
+    if {[dict get $before $key] >= 0 && [dict get $after $key] < 0} { return 1 }
+  }
+  return 0
+}
+set tile_slacks [tile_path_slacks]
+set shared {}
+foreach name {tile_core_clk_root tile_core_clk_trunk_1 tile_core_clk_trunk_2 tile_core_clk_trunk_3 tile_core_clk_centre} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend shared $inst }
+}
+set tile_swaps 0
+foreach inst $shared {
+  if {[dict get $tile_slacks hold/slow/from] >= 0 && [dict get $tile_slacks hold/fast/from] >= 0} break
+  if {![eco_swap $inst L R]} continue
+  eco_extract tile_clock_$tile_swaps
+  set trial [tile_path_slacks]
+  if {[tile_paths_broken $tile_slacks $trial]} {
+    eco_swap $inst R L
+    eco_extract tile_clock_back
+    puts "ECO: [$inst getName] taken back to LVT"
+    set tile_slacks [tile_path_slacks]
+    break
+  }
+  set tile_slacks $trial
+  incr tile_swaps
+  puts "ECO: [$inst getName] swapped to RVT"
+}
+puts "ECO: $tile_swaps shared buffers of the tiles' core_clk distribution swapped to RVT"
+top_timing_summary "after the tile clock's swaps"
+lassign [eco_misses] setup_worst hold_worst slew_violations
+
+# SETUP
 if {$setup_worst < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -verbose
 }
 
-# Each pass takes the worst hold path of every missing endpoint at both corners and slows the data cells on it
-# that keep 25 ps of setup slack at SS, one cell a path, earliest first. A path is read whole before any swap,
-# since a swap invalidates the paths found before it.
-for {set pass 0} {$pass < 20} {incr pass} {
-  set candidates {}
-  foreach scene {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max -0.0] {
-      set cells {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
-        # The database escapes the brackets that the timer's names carry bare.
-        set full_name [get_full_name $pin]
-        set divider [string last / $full_name]
-        if {$divider < 0} continue
-        set inst_name [string map {[ \\[ ] \\]} [string range $full_name 0 [expr {$divider - 1}]]]
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL"} { utl::error FLW 906 "no instance $inst_name for pin $full_name" }
-        lappend cells [list $inst [string range $full_name [expr {$divider + 1}] end]]
-      }
-      lappend candidates $cells
-    }
-  }
-  if {![llength $candidates]} break
-  set swapped 0
-  set seen {}
-  foreach cells $candidates {
-    foreach cell $cells {
-      lassign $cell inst pin_name
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-      set setup_slack [sta::time_sta_ui [get_property [get_pins "[$inst getName]/$pin_name"] slack_max]]
-      if {$setup_slack < 25.0} continue
-      if {[eco_swap $inst L R]} { incr swapped; break }
-    }
-  }
-  puts "ECO hold pass $pass: [llength $candidates] paths, $swapped cells swapped to RVT"
-  if {!$swapped} break
-}
+# Hold misses elsewhere are left: a loop that slowed one cell a hold path towards RVT (12 swaps on the fourth
+# pass's routed top, hold TNS at FF -384.2 to -272.0 ps, the worst path unchanged) read 1,589 missing paths on
+# the fifth pass's after the tile clock's swaps and one setup swap, where the summary had shown a handful, and
+# took 290 cells; the timer's state after swaps and new parasitics is not trusted for such a loop.
+
+eco_extract after
 top_timing_summary "after the ECO's VT swaps"
 eco_misses
 
@@ -113,4 +147,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $file
-puts "ECO: $changed cells swapped to their other VT ($swaps of them for hold)"
+puts "ECO: $changed cells swapped to their other VT"

@@ -15,7 +15,10 @@ foreach line [split [string trim [read $file]] "\n"] {
   if {$master eq "NULL" || [$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]} {
     utl::error FLW 905 "$to cannot replace $from in place"
   }
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $fixed
   incr count
 }
 close $file
