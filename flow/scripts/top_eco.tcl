@@ -119,19 +119,58 @@ puts "ECO: $tile_swaps shared buffers of the tiles' core_clk distribution swappe
 top_timing_summary "after the tile clock's swaps"
 lassign [eco_misses] setup_worst hold_worst slew_violations
 
+# HOLD
+# The hold misses left are the top's own, between registers with little or no logic. One cell of each missing
+# path, the earliest with 25 ps of setup slack at SS at its output, takes RVT. Every path and slack is read on
+# the extraction above before any swap, and nothing is read again: after swaps and a new extraction the timer
+# read 1,589 missing paths where the summary showed a handful (fifth pass), so the finish stage's extraction,
+# in a session of its own, judges the result.
+set candidates {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max -0.0] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+      # The database escapes the brackets that the timer's names carry bare.
+      set full_name [get_full_name $pin]
+      set divider [string last / $full_name]
+      if {$divider < 0} continue
+      set inst_name [string map {[ \\[ ] \\]} [string range $full_name 0 [expr {$divider - 1}]]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { utl::error FLW 906 "no instance $inst_name for pin $full_name" }
+      lappend cells [list $inst $pin]
+    }
+    lappend candidates $cells
+  }
+}
+# The setup slacks are read once every path is read: a query that updates the timer invalidates found paths.
+set candidates [lmap cells $candidates { lmap cell $cells { list [lindex $cell 0] [get_property [lindex $cell 1] slack_max] } }]
+
 # SETUP
+# The setup repair runs on the same extraction, before the hold swaps, and the hold swaps leave alone the cells
+# that it changed.
+set masters {}
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
 if {$setup_worst < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -verbose
 }
 
-# Hold misses elsewhere are left: a loop that slowed one cell a hold path towards RVT (12 swaps on the fourth
-# pass's routed top, hold TNS at FF -384.2 to -272.0 ps, the worst path unchanged) read 1,589 missing paths on
-# the fifth pass's after the tile clock's swaps and one setup swap, where the summary had shown a handful, and
-# took 290 cells; the timer's state after swaps and new parasitics is not trusted for such a loop.
+set hold_swaps 0
+set seen {}
+foreach cells $candidates {
+  foreach cell $cells {
+    lassign $cell inst setup_slack
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || $setup_slack < 25.0} continue
+    if {[[$inst getMaster] getName] ne [dict get $masters $inst]} continue
+    if {[eco_swap $inst L R]} { incr hold_swaps; break }
+  }
+}
+puts "ECO: [llength $candidates] paths miss hold, $hold_swaps cells swapped to RVT for them"
 
-eco_extract after
-top_timing_summary "after the ECO's VT swaps"
-eco_misses
+# No summary follows: the finish stage extracts the swapped layout in a session of its own.
 
 # The database in memory has lost the router's patches to extraction, so the swaps go to a list that
 # top_eco_apply.tcl applies to the routed database.
