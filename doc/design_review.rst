@@ -210,10 +210,15 @@ tile positions. Its two findings are rows 19 and 20.
 Open coverage
 =============
 
-The runs of the back end that cover findings 6, 7 and 11 (global route of the top with its congestion map,
-flat timing of the hops, clock slew at the top) need the routed top. What has been run: the top's global
-route ends with no overflow at the platform's 25% with M3 at 0% (third pass, ``runs/pia_top_route.rst``),
-and at global route every tile-to-tile hop holds with +51.8 ps or more at FF and +158.7 ps or more at SS,
-with the tiles' clock pins fed from leaves in the crossings and margins about 57 um from each pin. Flat
-timing and the clock slew check on the routed top have not been run, so those three findings are fixed in
-the plan and at global route but not yet shown fixed in the routed layout.
+The runs of the back end that cover findings 6, 7 and 11 need the routed top; the fifth pass's
+(``runs/pia_top_route.rst``, route 8a35ada, ECO a58f8ec) were run:
+
+- Finding 6: the top's global route ends with no overflow, and the detailed route with no violation. Flat
+  timing of every hop (``make flat-timing``, both netlists with their SPEF): setup +41.1 ps or more at SS and
+  hold +27.6 ps or more at FF. Covered.
+- Finding 7: the global route has no overflow in the horizontal channels (third to fifth passes, congestion map
+  ``runs/pia_top_congestion.png``). Covered.
+- Finding 11: the tiles' clock pins are fed from leaves in the crossings and margins, about 57 um from each
+  pin. Their slew, read by the flow's timer on the extracted top at SS, is 67.0 to 110.6 ps, over the 60 ps that
+  sign-off holds the registers' clock pins to at TT; sign-off's clock slew check covers the top's 4,020
+  registers (207.7 ps at the worst, 54 over) and not the tiles' pins. Not covered: open.

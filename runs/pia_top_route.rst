@@ -697,3 +697,167 @@ Not run or not checked in this pass
   change that rebuilds the signed-off tile; not done.
 - The clock trunk's double-width rule, which leaves the 6 Rect Only markers and the 30 DRC markers, is not
   changed: a width of one or three times the minimum needs the clock stage and everything after it again.
+
+Fifth pass: clock trunk width, leaf places, gated branches, port buffers, ECO
+============================================================================
+
+Each change answers a miss of the fourth pass's first whole sign-off run or of its own checks. The top was
+taken through ``make top-place top-route top-eco top-final top-gds`` with 6 threads (14 for the detailed
+route), against the same tile views.
+
+What changed
+------------
+
+- The clock trunk's rule ``tile_clock_trunk`` keeps double spacing at the minimum width. At double width it
+  broke the kit's width rules (M4 to M7 widths may not be even multiples of the minimum: 26 DRC markers) and
+  left the router's 6 Rect Only markers where a wide wire met a via.
+- The clock stage names the distribution's nets apart from their buffers (``<buffer>_net``) and connects their
+  supplies before it fixes them, which are the two faults that the finish stage mended in the fourth pass; the
+  finish stage's mends now find nothing to do (0 nets renamed).
+- Port buffers: ``buffer_ports`` after the scan stitch put 63 input and 132 output buffers at the ports (the
+  scan outputs keep the stitch's own), against the 124 ports that met logic directly (8a35ada).
+- Leaf places: the tree builder left 16 leaf buffers of the register trees more than 40 um from the centre of
+  their registers, up to 162.8 um (the import's capture clock leaves stood 120 to 185 um off, 332 ps of clock
+  slew at SS behind 99.7 ps of wire). The clock stage moves such a buffer, with its dummy loads, to that centre.
+- Gated branches: the import's clock gate drove its registers 113.6 ps before the mean of the top's core_clk
+  registers at SS, and load channel 2's gate 45.4 ps; 5 and 2 clock buffers ahead of their clock pins bring
+  them to -2.0 and -2.3 ps (estimated wires). This answers the port register skew (121 ps against 50 ps) and
+  the import's hold into position bank 2 (-22.3 ps at FF).
+- Tile leaves: the distribution's branches differ in length, and the tiles' core_clk pins spread from 430.4 to
+  493.1 ps at SS (estimated wires). Matching every leaf to the latest (a trial, 15.5 ps of spread) made tiles 8
+  to 15 launch 75 ps later into the top's logic, and the worst setup after the clock stage's repair stood at
+  -54.6 ps (tile 15 to a force bank's slot gate). Each leaf is now brought within 20 ps of the latest: 1 buffer
+  for tiles 6 and 7, 2 for tiles 8 to 15 (pins at 480.5 to 493.3 ps at SS, estimated).
+- The electrical repair at global route keeps 20% of the slew and capacitance limits in hand: the fourth
+  pass, repaired to the limit itself, had 151 pins over 320 ps at SS once routed.
+- An ECO stage between the detailed route and the finish (below).
+- The top bench turns the design's assertions off until the first core reset has reached every tile
+  (d0eb5c2): the gate-level runs from ones and random starts stopped on the tiles' drain record collision
+  before the top's reset pipeline reached them. ``signoff run --only bench,gatesim`` on the fourth pass's
+  routed top with this bench: bench 9 of 9 and gatesim 10 of 10 runs pass. The RTL is unchanged. A guard in
+  ``pia_moving`` was tried first: the tile's synthesis of it gave a different netlist, so the signed-off tile
+  would have been rebuilt.
+
+Clock stage, global route and detailed route
+--------------------------------------------
+
+After the clock stage's repair (8a35ada): setup -34.3 ps at SS (tile 15 to a force bank's slot gate), hold
++5.2 ps at SS and +4.8 ps at FF. The global route ended with no overflow (M3 14.26%, M5 18.15%, M7 12.83% of the
+resource); after its repairs, setup -34.3 ps at SS on the port path scan_in[1] to tile 0 and +1.4 ps on paths
+from inside the block, hold +11.7 ps at SS and +0.3 ps at FF. The flow's own 320 ps limit still flags the
+distribution's long nets (the inputs of the ring clock's leaves at 417 to 497 ps, of the core clock's at 409 to
+466 ps, fixed nets that the repair leaves alone), the tiles' hop pins and the scan-in wire to tile 0 (1,415 ps);
+the tile's view gives its pins no limit, so sign-off judges none of the last two.
+
+The detailed route ended with **0 violations** after 51 iterations and 1 h 37 min at 14 threads (the fourth
+pass: 6 after 2 h 52 min):
+
+.. code-block:: text
+
+    iterations 0-4    16,624   5,024   4,490   287   102
+    iterations 5-12   79 41 36 36 31 31 31 30
+    iteration 50      0
+
+ECO stage
+---------
+
+A full ECO was tried first on the fourth pass's routed top (``repair_design`` and ``repair_timing``, then the
+touched nets' wires removed and an incremental global and detailed route): 122 added or resized cells, 222 nets
+rerouted, and the detailed route's first pass stood at 24,249 violations at 10% after 7 minutes, so it routes
+the whole top again. The ECO therefore swaps VTs only (LVT and RVT share footprint and pins, so every wire
+stays), and ``top_eco_apply.tcl`` applies the list of swaps to the routed database, since extraction drops the
+router's patches from the database in memory. Its steps, on the fifth pass's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (commit)
+     - result, flow extraction at SS / FF
+   * - routed, before the ECO
+     - paths from the tiles: hold -32.5 / -5.1 ps (56 endpoints into the spine's registers), setup +72.4 ps;
+       paths into the tiles: hold +29.2 ps at FF. Routed, the tiles' core_clk pins came at 395.5 to 444.0 ps
+       at SS against the top registers' mean of 713.0 ps: the estimate of the clock stage had put them at 480.5
+       to 493.3 ps
+   * - every buffer of the tiles' core_clk distribution to RVT (trial)
+     - overshot: from the tiles hold +55.5 ps but setup -23.4 ps; into them hold -9.7 ps at FF
+   * - shared stages one at a time (8ec61c5): root, trunk_1, centre
+     - from the tiles hold +9.6 / +12.8 ps, setup +25.1 ps; into them hold +9.1 ps at FF
+   * - setup repair by VT swap (1 cell), then finish
+     - setup +10.4 ps, hold -9.0 / -10.9 ps (the top's own registers)
+   * - a first hold loop, one cell a missing path (a69f87e, 16 swaps)
+     - after its swaps the timer read -1,524.7 ps of setup, where the finish stage's extraction of the same
+       swaps read +15.3 ps; on a later run it read 1,589 missing paths. Dropped
+   * - one RVT swap for each missing hold path, all read before any swap (a58f8ec, trial with the finish
+       stage: 15 swaps)
+     - setup +10.4 ps, hold +0.1 / -1.4 ps (1 endpoint at FF)
+
+
+The ECO's own timer was not trusted after swaps: the finish stage, in a session of its own, extracts the
+swapped layout and reads routed and extracted setup +10.4 ps at SS and hold +0.1 ps at SS, -1.4 ps at FF.
+
+Whole sign-off run of the fifth pass
+------------------------------------
+
+``signoff run signoff/pia_top.toml -j 10 --record`` on the data of a58f8ec (route 8a35ada, ECO and GDS
+a58f8ec):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (fourth pass in brackets)
+   * - slack
+     - setup met at SS, TT and FF in both modes (-13.4 ps at SS); hold met at SS and TT, -1.4 ps at FF on one
+       endpoint, ``u_import.write_index[0]`` to force bank 3's ``we_in`` (-9.8 ps SS, -22.3 ps FF, 27
+       endpoints)
+   * - gatesim
+     - 10 of 10 runs pass (all 10 failed)
+   * - electrical
+     - port buffers pass (124 ports unbuffered); 15 pins over 320 ps at SS, worst ``_29905_/A`` 372.0 ps, 1 at
+       TT (151, 53 and 72 at SS, TT and FF)
+   * - clocks
+     - port register skew 50.3 ps at SS (``u_export.done``), 59.7 ps at TT and 66.6 ps at FF
+       (``u_load_bus.tile_load_valid[10]``) against 50 ps (121.3, 89.0, 93.8 ps); clock slew at the registers
+       207.7 ps at TT, 54 of 4,020 pins, the worst at the core reset synchronizer (342.5 ps, 142 pins)
+   * - routing
+     - passes (6 Rect Only markers on the trunk)
+   * - lvs, ir, grid, power, equiv, parasitics, structure, crossings, sdc, constrained, exceptions, corners,
+       macros, placement, size, design, bench, coverage, mutants, rtl
+     - pass
+
+Flat timing and the clock report of the fifth pass
+--------------------------------------------------
+
+``make flat-timing clock-report`` with the top's netlist and the flow's SPEF of a58f8ec beside the tile's
+sign-off netlist and SPEF for each of the 16 instances:
+
+.. code-block:: text
+
+    FAIL flat SS func setup -37.9      (fourth pass -289.6)
+    PASS flat SS shift setup 269.3
+    FAIL flat SS func hold -2.4        (-15.7)
+    FAIL flat FF func hold -14.4       (-22.3)
+    FAIL clock SS core_clk among_tiles 53.1    (99.4)
+    FAIL clock FF core_clk among_tiles 59.4    (85.9)
+    FAIL clock SS core_clk top_to_tiles 64.1   (55.6)
+    FAIL clock FF core_clk top_to_tiles 80.3   (79.5)
+    PASS clock SS ring_clk among_tiles 48.5
+    PASS clock FF ring_clk top_to_tiles 66.5
+
+The setup miss is the scan-in ports' path into tile 0 in the functional mode (scan_in[5], the port's buffer now
+drives the wire), the hold misses are tile 7 into the spine's stage at SS and the spine's ``out_slot`` into tile
+8 at FF, which the tiles' Liberty views do not show at sign-off. Every hop holds with +27.6 ps or more at FF
+and has +41.1 ps or more of setup at SS. Routed, the tiles' core_clk pins came at 442.7 to 491.0 ps at SS after
+the ECO (395.5 to 444.0 before it): the leaves matched on estimated wires spread again on routed ones.
+
+Not done in the fifth pass
+--------------------------
+
+- Buffers in the routed top: an ECO that adds cells routes the whole top again, so the hold miss at FF, the 15
+  slew pins and the scan-in wire into tile 0 wait for a pass that changes the clock stage or the global route.
+- The distribution's nets at the minimum width: at global route the flow's timer read 409 to 497 ps of slew
+  at the inputs of its leaves at SS, and the routed tiles' pins lie 48.3 ps apart at SS. A width of three times
+  the minimum (an odd multiple, which the kit's width rule allows) or balancing the leaves on global-route
+  wires is not tried.
+- The clock slew at the top's registers (207.7 ps at TT at the core reset synchronizer, 54 pins) and the port
+  register skew (50.3 to 66.6 ps) are not traced further in this pass.

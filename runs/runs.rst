@@ -539,3 +539,93 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - ``pia_top_route.rst``
+   * - top placement, fifth pass (port buffers after the scan stitch)
+     - 8a35ada
+     - placement
+     - -3.2
+     - -20.2
+     - n/a
+     - n/a
+     - n/a
+     - 185,527 with the macros
+     - ``pia_top_route.rst``
+   * - top clock stage trial: every tile leaf matched to the latest
+     - 8a35ada + trial
+     - clock tree
+     - -54.6 (tile 15 to a force bank's slot gate)
+     - -907.6
+     - +4.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top global route, fifth pass
+     - 8a35ada
+     - global route
+     - -34.3 (scan_in[1] to tile 0; +1.4 inside the block)
+     - -34.3
+     - +0.3 (FF)
+     - 0
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top detailed route, fifth pass, 14 threads
+     - 8a35ada
+     - detailed route (1 h 37 min, 51 iterations)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 185,973 with the macros
+     - ``pia_top_route.rst``
+   * - top ECO trial with repair and an incremental route (fourth pass's routed top)
+     - a69f87e + trial
+     - stopped in the detailed route's first pass (24,249 violations at 10% after 7 minutes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - top ECO by VT swaps (3 tile clock, 1 setup, 15 hold) and finish, fifth pass
+     - a58f8ec (route 8a35ada)
+     - routed, filled, extracted, GDS
+     - +10.4
+     - 0.0
+     - -1.4 (FF, one endpoint)
+     - 0
+     - 0
+     - 185,973 with the macros
+     - ``pia_top_route.rst``
+   * - flat timing and clock report on the routed top, fifth pass
+     - a58f8ec
+     - flat SS/FF, func/shift
+     - -37.9 (scan_in[5] into tile 0, func)
+     - n/a
+     - -14.4 (FF, spine to tile 8); hops +27.6 or more
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_route.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME, beside the top's detailed route
+     - a69f87e
+     - ``make test``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,112 s, exit 0
+   * - CI, fresh clone, empty ``build/`` and HOME, beside the top's sign-off run
+     - a58f8ec
+     - ``make test``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,029 s, exit 0
