@@ -820,10 +820,22 @@ a58f8ec):
        (``u_load_bus.tile_load_valid[10]``) against 50 ps (121.3, 89.0, 93.8 ps); clock slew at the registers
        207.7 ps at TT, 54 of 4,020 pins, the worst at the core reset synchronizer (342.5 ps, 142 pins)
    * - routing
-     - passes (6 Rect Only markers on the trunk)
-   * - lvs, ir, grid, power, equiv, parasitics, structure, crossings, sdc, constrained, exceptions, corners,
-       macros, placement, size, design, bench, coverage, mutants, rtl
+     - every item passes: 0 opens, shorts and rule violations (6 Rect Only markers on the trunk)
+   * - drc
+     - every item passes: the deck's 258 rules on 576 of the 2,880 windows, GDS against the database (30
+       markers of width and bend rules at the trunk's double width); 578,324 markers in 18 rules that stock
+       blocks break too are not judged
+   * - ir
+     - 0.60% on VDD, 0.67% on VSS, against 2% (0.60% and 0.67%)
+   * - lvs, grid, power, equiv, parasitics, structure, crossings, sdc, constrained, exceptions, corners,
+       macros, placement, size, design, bench, coverage, mutants, rtl, levels, goals
      - pass
+   * - record
+     - 15 figures written to ``runs/signoff.csv`` (setup +16.7 ps, hold -1.4 ps, 116.6 mW)
+   * - verdict
+     - ``SIGNOFF FAIL pia_top (not signed off): 24 passed; failed: routing, drc, record; open: slack, clocks,
+       electrical``. routing, drc and record failed only on pending rows of the fourth pass under which nothing
+       failed any more; 287a4ac removes them and rewrites the open rows from this run
 
 Flat timing and the clock report of the fifth pass
 --------------------------------------------------

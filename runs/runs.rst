@@ -629,3 +629,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - 1,029 s, exit 0
+   * - top whole sign-off run, fifth pass, ``--record``
+     - a58f8ec
+     - SIGNOFF FAIL (open: slack, clocks, electrical; stale pending rows)
+     - +16.7
+     - 0.0
+     - -1.4 (FF, one endpoint)
+     - 0
+     - 0 (routing check and DRC)
+     - n/a
+     - ``pia_top_route.rst``
