@@ -54,7 +54,7 @@ from its whole sign-off run of the fifth pass (data of a58f8ec) unless named oth
 |---|---|---|---|---|
 | throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024) | top bench `workload` (e2eebd6, again on e295d2e) | met |
 | forces | bit-exact against the model | every case file bit-exact, tile and top | both benches (e295d2e) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps at sign-off; top met at SS, TT and FF in both modes (flow extraction +10.4 ps at SS) | tile sign-off (2d613d2); top sign-off run (a58f8ec) | met |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps at sign-off; top +16.7 ps at sign-off, met at SS, TT and FF in both modes (flow extraction +10.4 ps at SS) | tile sign-off (2d613d2); top sign-off run (a58f8ec) | met |
 | hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF at sign-off; top met at SS and TT, -1.4 ps at FF on one endpoint (import to force bank 3's write enable) | tile sign-off (2d613d2); top sign-off run (a58f8ec) | tile met, top open |
 | ring clock | 100 MHz, 300 ps | tile and top: met in both modes at sign-off | tile sign-off (2d613d2), top sign-off run (a58f8ec) | met |
 | port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 50.3 ps at SS, 59.7 ps at TT, 66.6 ps at FF (sign-off allows 50 ps) | tile sign-off (2d613d2); top sign-off run (a58f8ec) | tile met, top open |
