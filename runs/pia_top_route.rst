@@ -873,3 +873,12 @@ Not done in the fifth pass
   wires is not tried.
 - The clock slew at the top's registers (207.7 ps at TT at the core reset synchronizer, 54 pins) and the port
   register skew (50.3 to 66.6 ps) are not traced further in this pass.
+
+A second whole run on the same data with the pending rows of 287a4ac (``signoff run signoff/pia_top.toml -j 14
+--out build/signoff/pia_top_confirm``, run at e595131, 47 min) ends::
+
+    SIGNOFF OPEN pia_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, faults
+
+with the record check passing 17 of 17 items against the recorded row.
+

@@ -639,3 +639,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0 (routing check and DRC)
      - n/a
      - ``pia_top_route.rst``
+   * - top whole sign-off run, fifth pass, with the rewritten pending rows
+     - e595131 (data of a58f8ec)
+     - SIGNOFF OPEN (27 passed; open: slack, clocks, electrical)
+     - +16.7
+     - 0.0
+     - -1.4 (FF, one endpoint)
+     - 0
+     - 0 (routing check and DRC)
+     - n/a
+     - ``pia_top_route.rst``

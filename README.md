@@ -22,7 +22,7 @@ The design is **not signed off**. The tile is: its whole `signoff run` ends **SI
 `runs/signoff.csv`). The top's fifth pass (`runs/pia_top_route.rst`) routed with **0 detailed-route
 violations** (8a35ada, 1 h 37 min) and closed most of the fourth pass's misses by an ECO of VT swaps that keeps
 every wire (a58f8ec). Its whole `signoff run` with `--record` on that data (run at a58f8ec) ends
-SIGNOFF FAIL: its open items (hold at FF on one endpoint, clocks, electrical) are all on the pending list, and the checks routing, drc and record failed only on pending rows left from the fourth pass, under which nothing failed any more; this commit removes those rows. What stands at the commit that carries this README:
+SIGNOFF FAIL: its open items (hold at FF on one endpoint, clocks, electrical) were all on the pending list, and the checks routing, drc and record failed only on pending rows left from the fourth pass, under which nothing failed any more (removed at 287a4ac). A second whole run on the same data with the rows of 287a4ac (run at e595131) ends **SIGNOFF OPEN**: 27 checks pass, record included, and slack, clocks and electrical are open. What stands at the commit that carries this README:
 
 - Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
   `STATIONARY_ENTRIES = 6`, tile and top benches (`FIGURE pairs_per_cycle 16.0000`), mutants and coverage at
@@ -70,7 +70,7 @@ from its whole sign-off run of the fifth pass (data of a58f8ec) unless named oth
 | cells | 28,000 tile, 14,000 top | 39,274 tile, 18,963 top (synthesis) | synthesis (e3f8981, c112591) | over the plan |
 | global route | no overflow | tile 0; top 0 with 25% of the tracks kept back (M3 0%) | tile back end (e3f8981), top fifth pass (8a35ada) | met |
 | detailed route | no violation | tile 0 after 1 h 25 min, DRC 0 beyond stock, LVS passes; top 0 after 1 h 37 min, sign-off routing check passes, LVS passes; sign-off DRC passes in the 576 windows that it ran | tile sign-off (2d613d2), top route (8a35ada) and sign-off run (a58f8ec) | met |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS**; top SIGNOFF FAIL in the recorded run of the fifth pass: hold (-1.4 ps at FF), clocks and electrical open, and three stale pending rows | tile sign-off (2d613d2); top sign-off run (a58f8ec) | open at the top |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS**; top **SIGNOFF OPEN** (27 checks pass; hold -1.4 ps at FF, clocks and electrical open) | tile sign-off (2d613d2); top sign-off runs on the data of a58f8ec (recorded one, and the second at e595131) | open at the top |
 
 ## Building and testing
 
