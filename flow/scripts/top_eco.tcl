@@ -1,7 +1,5 @@
 source [file dirname [info script]]/top_backend_load.tcl
 top_backend_load 5_3_route
-source [file dirname [info script]]/top_geometry.tcl
-set reports $::env(TOP_RESULTS)/reports
 set block [ord::get_db_block]
 
 # ROUTED TIMING
@@ -39,7 +37,6 @@ lassign [eco_misses] setup_worst hold_worst slew_violations
 # as the finish stage does) 7 setup swaps took setup at SS from -13.4 to +2.7 ps.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-set swaps 0
 proc eco_swap {inst from to} {
   set name [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_$from $name]} { return 0 }
@@ -50,14 +47,14 @@ proc eco_swap {inst from to} {
   $inst setDoNotTouch 0
   $inst swapMaster $master
   $inst setDoNotTouch $fixed
-  incr ::swaps
   return 1
 }
 
 # A swap marks its nets for the global router, which must be set up for it; nothing is routed again, since the
-# swaps are applied to the routed database by top_eco_apply.tcl. The timer's figures after a swap are not read
-# until the layout is extracted again: in the fifth pass they showed -1,524.7 ps of setup after 22 swaps, where
-# a new extraction of the same swaps showed +15.3 ps.
+# swaps are applied to the routed database by top_eco_apply.tcl. The timer's figures after a swap are read only
+# on a new extraction, and only for the tile clock's swaps: in the fifth pass the timer showed -1,524.7 ps of
+# setup after 22 swaps without one, where the finish stage's extraction of the same swaps showed +15.3 ps, and
+# after a setup repair even a new extraction read wrong (see HOLD).
 global_route -start_incremental
 
 # TILE CLOCK
@@ -149,9 +146,8 @@ set candidates [lmap cells $candidates { lmap cell $cells { list [lindex $cell 0
 
 # SETUP
 # The setup repair runs on the same extraction, before the hold swaps, and the hold swaps leave alone the cells
-# that it changed.
-set masters {}
-foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+# that it changed. The tile clock's swaps touched do-not-touch buffers only, which the hold swaps skip, so a
+# cell whose master differs from the one it was routed with was changed by the repair.
 if {$setup_worst < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -verbose
 }
@@ -164,7 +160,7 @@ foreach cells $candidates {
     if {[dict exists $seen [$inst getName]]} continue
     dict set seen [$inst getName] 1
     if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || $setup_slack < 25.0} continue
-    if {[[$inst getMaster] getName] ne [dict get $masters $inst]} continue
+    if {[[$inst getMaster] getName] ne [dict get $before [$inst getName]]} continue
     if {[eco_swap $inst L R]} { incr hold_swaps; break }
   }
 }
