@@ -649,3 +649,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0 (routing check and DRC)
      - n/a
      - ``pia_top_route.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME, with the ECO script's clean-up
+     - 0e20da3
+     - ``make test``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 748 s, exit 0

@@ -80,7 +80,7 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`: 1,029 s in a fresh clone with an empty HOME at a58f8ec, beside the top's sign-off run): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
+| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`: 748 s in a fresh clone with an empty HOME at 0e20da3): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, SDC) |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each level, and the project's own checks: flat timing, the cross-level clock report, the targets check, scan shift simulations on the routed databases, the reset check and the top's floorplan check |
 | `make tile-place`, `make top-place` | the tile and the top through synthesis, floorplan, power grid and placement |
