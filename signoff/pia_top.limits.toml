@@ -86,3 +86,7 @@ name = "fakeram_256x128"
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 276800.0
