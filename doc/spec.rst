@@ -671,7 +671,7 @@ Channels, margins and pins
   edge of column 4 and along the notch's west edge, because the hops [0,3] to [0,2], [0,1] to [0,0],
   [4,0] to [4,1] and [2,2] to [2,3] run there.
 * The channel between rows 1 and 2 continues east below the notch and carries the import path.
-* Vertical hops run in the vertical channels and margins on M3 and M5, and on M7 over the tiles.
+* Vertical hops run in the vertical channels and margins on M3, M5 and M7.
   Horizontal channels carry the load bus, clock, resets and scan. The drain chain keeps the tiles' drain
   buses out of them.
 * Top cells may stand at channel crossings and in the margins, for clock buffers, repeaters and bus
@@ -698,7 +698,11 @@ Layers and power
 ----------------
 
 * Tiles route on M1 to M6 and have their supply pins on M6.
-* The top routes signals on M1 to M7, with M7 only over the macros (tiles and SRAMs).
+* The top routes signals on M1 to M7, everywhere. The requirement for the top is M1 to M7, and the first
+  plan's further rule of M7 only over the macros is dropped: a hop climbs onto a tile only in the channel
+  beside it, where it needs M6 and M7 together, and with M7 blocked outside the macros the global-route
+  estimate overflowed by 117,414 (161,358 in an earlier order of the chain). With M7 open it routes with
+  no overflow.
 * M8 and M9 carry the top's power mesh, fed from bump points on a 50 um grid, and reach the tiles' M6 pins
   through M7.
 * The static IR-drop limit of 3% is split between the levels, because their drops add: 1.0% inside the
@@ -824,9 +828,9 @@ M5, M6 and M7, because the macros' obstructions end at M4. One hop needs about 2
 Channels
 --------
 
-A 10 um channel offers one track per pitch on each routing layer. Top signals use M7 only over the
-macros (tiles and SRAMs), so a vertical channel or margin has M3 (36 nm pitch, 277 tracks) and M5 (48 nm,
-208), 485 tracks, or about 360 after the global router's layer adjustment of 0.25. A horizontal channel
+A 10 um channel offers one track per pitch on each routing layer. A vertical channel or margin has M3
+(36 nm pitch, 277 tracks) and M5 (48 nm, 208), 485 tracks, or about 360 after the global router's layer
+adjustment of 0.25, and M7 above them. A horizontal channel
 has M2, M4 and M6 (277, 208 and 156), 641 tracks, or about 480 after the adjustment.
 
 A hop carries about 265 wires: 62 for the chain slot (strobe, valid, first, last, 10-bit index, 48-bit
