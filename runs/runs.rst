@@ -659,3 +659,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - 748 s, exit 0
+   * - tile whole sign-off run, ``--record``, under the locked outline goal (die area at most 10,930 um2)
+     - cd0a811 (tile data of 2d613d2)
+     - SIGNOFF PASS (27 passed, goals 1 of 1; 33 min at ``-j 4``)
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - ``pia_tile_route.rst``
