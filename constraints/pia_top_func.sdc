@@ -45,15 +45,10 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_start ring_in_
 set_output_delay {*}$ring -max 5000 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
 
-# scan chains 0 to 7 on core_clk, chain 8 on ring_clk
-# The chain heads sit in tile 0, next to the spine's south end and about 300 um from the west edge, so the
-# core chains' ports keep 200 ps outside the block.
-set_input_delay {*}$core -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# ring scan chain
+# Chain 8 runs on ring_clk, which keeps 100 MHz in both modes, so its ports keep the shift mode's 5 ns here.
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
@@ -65,10 +60,56 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# CORE SCAN PORTS
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk 0 $core_scan_in
+set_output_delay -clock core_clk 0 $core_scan_out
+
+# The core chains carry no functional data and shift only in the shift mode, which times them at 100 MHz.
+# Here scan_en is low and their ports are quasi-static, so they are bounded to one core period from and to
+# the pin and left out of hold. The delays above count from the clock edge at the pin, not from the mean
+# register arrival, because the bound ignores clock latency on the capture side.
+set_max_delay 1000 -ignore_clock_latency -from $core_scan_in
+set_false_path -hold -from $core_scan_in
+set_max_delay 1000 -ignore_clock_latency -to $core_scan_out
+set_false_path -hold -to $core_scan_out
+
 # CLOCK CROSSINGS
-# The top's ring node hands configuration writes to core_clk by a four-phase handshake with two-flop synchronizers
-# each way, and holds its data stable while the request is up. Its crossing paths are bounded, not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The ring node's request reaches core_clk through a two-flop synchronizer. The path into its first stage
+# is bounded to one core period, so that the stage sees a settled level within a cycle, and is left out of
+# hold, which has no meaning between asynchronous clocks.
+set ring_to_core [get_cells {u_ring_node.u_core_sync.stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# Core reset, acknowledge and sequencer busy flops feed the ring side's synchronizer, with the same bound.
+set core_to_ring [get_cells {u_ring_node.u_ring_sync.stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
+
+# The hold register is stable while the request is up, and the core's copy is loaded under a gate that
+# opens only after the request has passed its synchronizer, so the held address and data get the same bound.
+set held_write [get_cells {u_ring_node.config_address* u_ring_node.config_data*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $held_write
+set_false_path -hold -from [get_clocks ring_clk] -to $held_write
+
+# TILE CROSSINGS IN FLAT TIMING
+# Sign-off and the flow see the tiles as macros, and none of these cells exist there. Flat timing reads the
+# tiles' netlists with this file, so each tile's synchronizers and held registers get the tile's own bounds.
+set tile_ring_to_core [get_cells -quiet -hierarchical {u_ring_node/u_core_sync/stage1*}]
+set tile_core_to_ring [get_cells -quiet -hierarchical {u_ring_node/u_ring_sync/stage1*}]
+set tile_held_write [get_cells -quiet -hierarchical {u_ring_node/config_address* u_ring_node/config_data*}]
+if {[llength $tile_ring_to_core] && [llength $tile_core_to_ring] && [llength $tile_held_write]} {
+  # Each tile's request into its synchronizer, bounded as at the top.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $tile_ring_to_core
+  set_false_path -hold -from [get_clocks ring_clk] -to $tile_ring_to_core
+
+  # Each tile's core-side status into its ring-side synchronizer.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $tile_core_to_ring
+  set_false_path -hold -from [get_clocks core_clk] -to $tile_core_to_ring
+
+  # Each tile's hold register into its core-side copy, loaded only after the synchronized request.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $tile_held_write
+  set_false_path -hold -from [get_clocks ring_clk] -to $tile_held_write
+}

@@ -48,9 +48,39 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
-# The top's ring node hands configuration writes to core_clk by a four-phase handshake with two-flop synchronizers
-# each way, and holds its data stable while the request is up. Its crossing paths are bounded, not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The clocks stay asynchronous in shift, and no chain crosses between them. The ring node's request keeps
+# the functional mode's bound of one core period into its synchronizer's first stage, and no hold check.
+set ring_to_core [get_cells {u_ring_node.u_core_sync.stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# Core reset, acknowledge and sequencer busy flops feed the ring side's synchronizer, with the same bound.
+set core_to_ring [get_cells {u_ring_node.u_ring_sync.stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
+
+# The hold register is stable while the request is up, and the core's copy is loaded under a gate that
+# opens only after the request has passed its synchronizer, so the held address and data get the same bound.
+set held_write [get_cells {u_ring_node.config_address* u_ring_node.config_data*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $held_write
+set_false_path -hold -from [get_clocks ring_clk] -to $held_write
+
+# TILE CROSSINGS IN FLAT TIMING
+# Sign-off and the flow see the tiles as macros, and none of these cells exist there. Flat timing reads the
+# tiles' netlists with this file, so each tile's synchronizers and held registers get the tile's own bounds.
+set tile_ring_to_core [get_cells -quiet -hierarchical {u_ring_node/u_core_sync/stage1*}]
+set tile_core_to_ring [get_cells -quiet -hierarchical {u_ring_node/u_ring_sync/stage1*}]
+set tile_held_write [get_cells -quiet -hierarchical {u_ring_node/config_address* u_ring_node/config_data*}]
+if {[llength $tile_ring_to_core] && [llength $tile_core_to_ring] && [llength $tile_held_write]} {
+  # Each tile's request into its synchronizer, bounded as at the top.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $tile_ring_to_core
+  set_false_path -hold -from [get_clocks ring_clk] -to $tile_ring_to_core
+
+  # Each tile's core-side status into its ring-side synchronizer.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $tile_core_to_ring
+  set_false_path -hold -from [get_clocks core_clk] -to $tile_core_to_ring
+
+  # Each tile's hold register into its core-side copy, loaded only after the synchronized request.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $tile_held_write
+  set_false_path -hold -from [get_clocks ring_clk] -to $tile_held_write
+}

@@ -489,6 +489,14 @@ answers with an acknowledge and an ``accepted`` bit, which return through a sync
 hold register that is stable while the request is up. Status bits (overflow, busy, core in reset) cross the
 other way through synchronizers.
 
+The constraints name each crossing by its receiving registers, not by the pair of clocks. Paths from the
+other clock into a synchronizer's first stage, and from the hold register into the core side's copy, are
+bounded to one ``core_clk`` period with clock latency ignored and have no hold check. The copy is loaded only
+after the request has passed its synchronizer, so the held data has settled by then. Any other path between
+the clocks stays timed as it is, so no exception hides a crossing that misses a synchronizer. Each level
+constrains its own crossings, the top those of its ring node and a tile those of its own node. Flat timing
+reads the tiles' netlists with the top's constraints, which then add the tiles' bounds.
+
 Clock distribution
 ------------------
 
@@ -895,12 +903,21 @@ The top's ports have these budgets outside the block:
      - 4.7 ns from the west edge into the three flip-flops that hold the ring input back, or from tile 15's
        ring output register to the west edge
    * - scan, in ``func``
-     - 200 ps (core chains), 5 ns (ring chain)
-     - 770 ps from the west edge to the chain heads in tile 0, about 300 um away at the spine's south end, and
-       from the last top flip-flop of each chain to the west edge. The chains carry no functional data.
+     - none (core chains), 5 ns (ring chain)
+     - The core chains are bounded to 1 ns from the pin to the chain heads in tile 0, and from the last top
+       flip-flop of each chain to the pin, with clock latency ignored and no hold. The ring chain is timed as
+       in ``shift``.
    * - scan, in ``shift``
      - 5 ns
      - 4.7 ns (ring chain) to 4.97 ns (core chains)
+
+The scan chains carry no functional data, so their ports have no budget in ``func``, and their requirement
+is the one of ``shift``: 100 MHz with 5 ns outside the block. In ``func`` the core chains' ports are
+quasi-static, since ``scan_en`` is low and a scan flip-flop then takes its functional input. Timing them
+against the 1 GHz clock would put a shift path on the functional critical list, so they are bounded like an
+asynchronous input instead. The bound counts from the clock edge at the pin, because clock latency is
+ignored at the capturing register. The ring chain runs on ``ring_clk``, which keeps 100 MHz in both modes,
+and keeps its 5 ns in ``func`` too.
 
 Targets
 -------

@@ -13,14 +13,10 @@ name = "shift"
 sdc = ["constraints/pia_top_shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The chains carry no functional data. Their heads sit in tile 0, about 300 um from the west edge, so the core
-# chains' ports keep 200 ps outside the block; the ring chain's keep the ring's 5 ns.
-[[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-
+# The chains carry no functional data, so their ports have no budget in func beyond the locked driver and
+# load, and their requirement is the shift mode's. The core chains' ports are bounded like quasi-static
+# inputs and outputs in the SDC. The ring chain stays on ring_clk at 100 MHz, so it keeps the shift mode's
+# 5 ns in func as well.
 [[timing.port]]
 name = ["scan_in[8]", "scan_out[8]"]
 modes = ["func"]
@@ -87,6 +83,13 @@ reason = "core reset, acknowledge and busy state back into ring_clk"
 scheme = "qualified"
 from = ["u_ring_node.hold_address", "u_ring_node.hold_data"]
 reason = "held stable while the request is up; captured under a clock gate enabled from the synchronized request"
+
+# The core chains' inputs are bounded in func instead of timed, which makes them asynchronous inputs there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes = ["func"]
+reason = "scan_en is held low in func, so the core chains' inputs reach only scan inputs of tile 0 that are not selected, and the shift mode times them"
 
 # POWER
 # Bump points on M9, written by the power grid step (build/pia_top/results/bumps.toml).
