@@ -72,7 +72,8 @@ top-check-final: top-final
 	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=build/pia_top/results/6_final.odb
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and constraints of both levels, and the tile's Liberty at SS, TT and FF.
+# GDS, LEF, netlist, SPEF and constraints of both levels, the tile's Liberty at SS, TT and FF, and the top's
+# bump points. ASAP7 has one set of extraction rules, so each level has one SPEF, which serves every corner.
 HANDOFF := $(BUILD)/handoff
 handoff: tile-backend top-gds
 	mkdir -p $(HANDOFF)/pia_tile $(HANDOFF)/pia_top
@@ -85,5 +86,6 @@ handoff: tile-backend top-gds
 	cp build/pia_top/results/pia_top.lef $(HANDOFF)/pia_top/pia_top.lef
 	cp build/pia_top/results/6_final.v $(HANDOFF)/pia_top/pia_top.v
 	cp build/pia_top/results/6_final.spef $(HANDOFF)/pia_top/pia_top.spef
+	cp build/pia_top/results/bumps.toml $(HANDOFF)/pia_top/pia_top_bumps.toml
 	cp constraints/pia_top_func.sdc constraints/pia_top_shift.sdc $(HANDOFF)/pia_top/
 	ls -l $(HANDOFF)/pia_tile $(HANDOFF)/pia_top

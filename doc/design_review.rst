@@ -2,13 +2,13 @@
 firenze-PIA design review
 =========================
 
-The architecture plan was reviewed before design work by engineers who had no part in it and saw only the
-requirements and the plan. They worked concrete cases through it and reported only faults they could show.
-A second review, run the same way, covered the interfaces and the schedule as first specified. Each finding
-below is fixed in the specification and names the run that covers it. The reviews worked their cases on the
-plan's figures, with ``E = 8`` and tiles of about 85 um. Where a case depends on ``E``, the table gives it
-at the built ``E = 6``, where blocks hold 96 atoms. Finding 11 keeps the plan's distance, which the built
-tile of 104 um only lengthens.
+The architecture plan was reviewed before design work against the requirements alone, with the plan and the
+requirements as its only input. Concrete cases were worked through the plan, and only faults that a case could
+show were kept. A second review of the same kind covered the interfaces and the schedule as first specified.
+Each finding below is fixed in the specification and names the run that covers it. The reviews worked their
+cases on the plan's figures, with ``E = 8`` and tiles of about 85 um. Where a case depends on ``E``, the table
+gives it at the built ``E = 6``, where blocks hold 96 atoms. Finding 11 keeps the plan's distance, which the
+built tile of 104 um only lengthens.
 
 Architecture review
 ===================

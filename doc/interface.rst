@@ -164,7 +164,7 @@ output. A value that one tile drives on an output in cycle ``t`` is at the next 
    * - ``load_entry``
      - in
      - 4
-     - entry number, 0 to ``E - 1``
+     - entry number, 0 to ``E - 1``. A larger value writes no entry
    * - ``load_atom_valid``
      - in
      - 1
@@ -251,14 +251,17 @@ the next slot, and ``chain_out_force`` none until the next partial.
 
 The rules that the top keeps:
 
-* Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame.
+* Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame. A slot that comes
+  sooner replaces the resident one. The earlier slot's pairs that were already read still reach the
+  stationary accumulators, its other pairs are not evaluated, and neither it nor its partial reaches
+  ``chain_out``.
 * A load earlier than its window overwrites a position that the previous block still reads, and a later
   one is missed. The tile writes W1 one cycle after the load port, and the W1-to-R0 bypass serves a write
   in the cycle of the read. For the first block after reset or after an idle period, the window opens once
   the previous block's reads are over.
 * A drain record is the tag's index (the atom whose total it is) and the total after ``S``'s pair.
 * A tile never sends an upstream record and its own record in one cycle. The schedule rules this out, and
-  the RTL asserts it.
+  the RTL asserts it. Should both meet, the upstream record is passed on and the tile's own record is lost.
 * ``chain_out_force`` of a padding slot carries no meaning, and the top drops it.
 
 
@@ -318,8 +321,9 @@ A core reset clears every entry's position valid and tag valid.
 Configuration ring
 ==================
 
-The ring carries bytes on ``ring_*_data`` with ``ring_*_valid`` high, and ``ring_*_start`` marks byte 0
-of a packet. Gaps with valid low may stand between the bytes of a packet. A packet is 6 bytes.
+The ring carries bytes on ``ring_*_data`` with ``ring_*_valid`` high, and ``ring_*_start`` marks byte 0 of a
+packet. A node reads ``ring_in_start`` and ``ring_in_data`` only while ``ring_in_valid`` is high. Gaps with
+valid low may stand between the bytes of a packet. A packet is 6 bytes.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -347,11 +351,12 @@ of a packet. Gaps with valid low may stand between the bytes of a packet. A pack
      - 7:0
      - 32-bit data, least significant byte first
 
-The ring runs from ``ring_in`` through the top's node and then tiles 0 to 15 in chain order to
-``ring_out``. Each node passes a byte on after 2 ``ring_clk`` cycles (input and output register). The top
-holds ``ring_in`` back by 3 more cycles, so that a ring reset ends at the pins when ``ring_rst_n`` rises
-(specification, section Resets). A byte takes 37 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A start byte begins a new packet, and a packet
-cut short before byte 5 has no effect. Bytes after byte 5 pass unchanged until the next start.
+The ring runs from ``ring_in`` through the top's node and then tiles 0 to 15 in chain order to ``ring_out``.
+Each node passes a byte on after 2 ``ring_clk`` cycles (input and output register). The top holds ``ring_in``
+back by 3 more cycles, so that a ring reset ends at the pins when ``ring_rst_n`` rises (specification, section
+Resets). A byte takes 37 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A start byte begins a new
+packet, and a packet cut short before byte 5 has no effect. Bytes after byte 5 pass unchanged until the next
+start.
 
 Addressing
 ----------
@@ -362,6 +367,8 @@ Addressing
   decrements the hop count modulo 32 and leaves the other bits.
 * The top's node is therefore hop 0 and tile ``k`` is hop ``k + 1``. The hop count of a broadcast packet
   has no effect.
+* A packet that no node handles returns to ``ring_out`` as it was sent, except that its hop count is 17
+  less, modulo 32. A broadcast packet returns with hit set and its hop count one less, from the top's node.
 
 Reads and writes
 ----------------
@@ -392,8 +399,9 @@ A refusal that the core side returns sets ``refused`` when the acknowledge arriv
 ``STATUS`` clear in one cycle leave ``refused`` set.
 
 With the core running, a handshake completes within 12 ``ring_clk`` cycles of byte 5. The host must leave at
-least 16 ``ring_clk`` cycles between the starts of two write packets to one node, and a broadcast counts for
-every tile. Writes to different nodes may follow each other directly.
+least 16 ``ring_clk`` cycles between byte 5 of one write packet and byte 5 of the next to the same node, and a
+broadcast counts for every tile. For packets sent without gaps this is 16 cycles between their starts.
+Writes to different nodes may follow each other directly.
 
 Tile registers
 --------------
@@ -429,6 +437,12 @@ A tile answers at hop ``k + 1`` or to a broadcast.
 ``TABLE`` has no reset. The overflow bit is set by any 32-bit accumulate of the tile that overflows and
 cleared by the rising edge of ``load_busy`` and by a core reset.
 
+A pair takes ``RC2`` and ``SEG_SHIFT`` as they stand five cycles after its R0 read, and its ``TABLE`` words as
+they stand six cycles after it. A write that lands while pairs are in the lane therefore reaches only the
+later pairs, and since the write crosses from ``ring_clk``, its landing cycle is known only to within a few
+core cycles. In the array this cannot happen, because ``load_busy`` is high for the whole frame and every
+such write is refused. A test of the tile alone must likewise configure it with no slot in the lane.
+
 Top registers
 -------------
 
@@ -458,6 +472,10 @@ The top answers at hop 0.
 
 Meeting requests
 ================
+
+The outcomes at a single tile's ports (slots closer than ``E`` cycles, a load in the cycle of its read,
+drain records that meet, a configuration write while pairs are in the lane) are given in sections Tile
+timing and Tile registers. At the top's ports and registers:
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -508,3 +526,26 @@ Meeting requests
    * - a transfer in the first cycle after either reset ends
      - taken as normal. A ring packet whose byte 0 is sampled at the first ``ring_clk`` edge that samples
        ``ring_rst_n`` high is handled.
+
+
+Not covered by the testbenches
+==============================
+
+The tile and top testbenches check the rules above at the ports, with these exceptions, which no run is
+built to reach:
+
+* The W0-to-R1 and W0-to-R2 bypasses. The schedule never makes them act (specification, section
+  Latencies), and a mutant that removes the W0-to-R1 bypass survives the tile bench.
+* Outcomes that the top never causes at a tile: slots closer than ``E`` cycles, a load entry of ``E`` or
+  above, an upstream and an own drain record in one cycle, and a configuration write while pairs are in the
+  lane.
+* A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow in that
+  cycle.
+* A refusal and a ``STATUS`` clear in one cycle.
+* A broadcast read through the whole array. The tile bench checks broadcast reads at one node.
+* Clock ratios other than the nominal 10 to 1. Both benches run ``core_clk`` at 1.0 GHz and ``ring_clk`` at
+  100 MHz with a fixed offset between their edges.
+* Scan. No bench drives ``scan_en``. The scan shift simulation checks every chain's shift on the netlists,
+  and capture is not simulated.
+* At the top, a fault that rewrites a tile's table word of a segment that no case reaches. Such a mutant
+  survives the top bench. The tile bench sweeps every segment after configuration and covers it at the tile.
