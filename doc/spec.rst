@@ -510,14 +510,27 @@ Each level builds its own trees for both clocks, against M5's resistance and wit
   is clocked with the registers that talk to it.
 * The tiles' clock pins get a distribution of their own, since a hop between two tiles takes no buffer (a
   plain channel takes no cell) and its hold rests on the skew between the two tiles' clock pins. The
-  ``core_clk`` pins of rows 0 and 1 (and of rows 2 and 3) face each other across their channel. Each facing
-  pair has one leaf buffer in the crossing or margin beside it, about 57 um from both pins. The leaves hang on
-  one branch buffer each side of the spine and a centre buffer in the spine, with five identical buffers on
-  every path from the port and double width and spacing on the trunk. The ``ring_clk`` pins, near the tiles'
-  corners, share leaves by the stretch of row nearest to them.
+  floorplan keeps a stretch of row 8.6 um long on the middle row of each plain channel beside every tile clock
+  pin, and the distribution's leaves stand there, a few microns from their pins. The ``core_clk`` pins of rows
+  0 and 1 (and of rows 2 and 3) face each other across their channel, so each facing pair shares a leaf. Each
+  ``ring_clk`` pin, near a tile's corner, has its own leaf unless two stretches merge.
+* From the clock port a chain of repeaters runs to a centre buffer in the spine, on the line midway between
+  the two clock channels, and from there up and down the spine to a node on each clock channel. Along a
+  channel each side is a chain with a repeater on every leaf's stretch, which drives that leaf and the next
+  stretch. Cells stand only on the stretches, at crossings, in the margins and in the spine, so every net of
+  the distribution is one span of at most a tile pitch (114 um) with its loads at its far end. This keeps the
+  slew at every tile clock pin within the 60 ps held at the top's registers: a leaf in a crossing, 57 um
+  from its two pins, gave them 67 to 111 ps at SS in the fifth pass. The trunk has double spacing at the
+  minimum width.
+* The leaves further along a chain come later. Each ``core_clk`` leaf more than 20 ps before the latest one
+  gets delay buffers beside it, 22 ps each, once on the placement's estimate in the clock stage and again on
+  the global route's wires, before the repairs there.
 * Buffers between the port and the register tree bring the register tree's mean insertion at SS to the
   tiles' pins plus the tile's own insertion delay, so that paths between the top and the tiles keep their
-  slack.
+  slack. This too is matched on the placement's estimate and again on the global route.
+* Register-tree nets whose loads lie far apart (the reset pipelines and load-bus registers beside the tiles,
+  the ring input registers at the west edge) get a buffer for each group of loads within 30 um, where a load
+  sees more than 45 ps on the estimate, so that no register hangs on a long clock wire.
 
 
 Test and clock gating

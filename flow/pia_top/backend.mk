@@ -7,7 +7,7 @@ TOP_GDS_DEF       := $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.def
 TOP_BACKEND_ENV    = $(TOP_ENV) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
   TOP_GDS_DEF=$(TOP_GDS_DEF)
 TOP_BACKEND_SETTINGS := $(TOP_HOLD_MARGIN) $(TOP_CLOCK_BUFFER) $(TOP_THREADS)
-TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl constraints/pia_top_func.sdc \
+TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl flow/scripts/top_clock.tcl constraints/pia_top_func.sdc \
   $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
 # The detailed route is most of the top's run and takes the whole machine.

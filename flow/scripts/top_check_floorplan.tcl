@@ -76,7 +76,7 @@ foreach inst $tiles {
 # The hops follow the tiles as placed, in the netlist's chain order. A vertical hop runs on the side of the
 # tile's chain output: east in R0 and MX, west in R180 and MY. Hops in one channel
 # or margin must not share a row, since a 10 um channel holds one hop's wires. The spine's two sides are
-# apart, because each hop there runs over its own SRAM column.
+# apart: the west hop runs over the force column and the east one through the bay.
 set hop_rows {}
 for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
   set from [dict get $placed_index $index]
@@ -136,6 +136,9 @@ foreach name {west_margin east_margin notch_margin} {
 }
 
 # SPINE
+# The SRAMs stand in two columns against the spine's edges, upright, with their pins (the master's left edge)
+# facing into the spine. Each force bank faces an open bay: no other SRAM stands across the spine from its pin
+# edge anywhere along its height, so that its accumulate logic stands at its own pins.
 set spine_x0 [[[dict get $place {1 0}] getBBox] xMax]
 set spine_x1 [[[dict get $place {2 0}] getBBox] xMin]
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
@@ -148,22 +151,41 @@ foreach inst $srams {
   set upright [expr {[$inst getOrient] in {R0 MY}}]
   verdict [expr {$inside && $faces_centre && $upright}] sram_orientation \
     "[$inst getName] [$inst getOrient] at [format %.2f [um [$box xMin]]] um"
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set facing {}
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {$pins_east ? [$other_box xMin] >= [$box xMax] : [$other_box xMax] <= [$box xMin]} {
+      lappend facing [$other getName]
+    }
+  }
+  verdict [expr {![llength $facing]}] force_bay \
+    "[$inst getName] faces [expr {[llength $facing] ? [join $facing {, }] : "an open bay"}]"
 }
 
+# The spine's utilization counts the SRAMs and every top cell whose centre lies in the spine, over the spine's
+# full height. Before placement the top's cells stand nowhere yet, and all of them are counted, as the floorplan's
+# width rule counts them.
 set spine_area [expr {double($spine_x1 - $spine_x0) * ([$die yMax] - [$die yMin])}]
 set used 0.0
+set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   if {[$master getName] eq "pia_tile"} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x > $spine_x0 && $x < $spine_x1} {
+  set placed [$inst isPlaced]
+  if {!$placed} { incr unplaced }
+  if {!$placed || ($x > $spine_x0 && $x < $spine_x1)} {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
 }
 puts [format "FIGURE spine_width_um %.3f" [um [expr {$spine_x1 - $spine_x0}]]]
 puts [format "FIGURE spine_utilization_pct %.1f" [expr {100.0 * $used / $spine_area}]]
+puts "spine utilization counts $unplaced unplaced cells"
+puts [format "FIGURE die_area_um2 %.0f" [expr {[um [$die dx]] * [um [$die dy]]}]]
 
 # KEEP-OUTS
 set die_x1 [$die xMax]

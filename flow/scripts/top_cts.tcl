@@ -98,7 +98,9 @@ foreach {pin root} $sram_clock_pins {
 # import's capture clock stood 120 to 185 um from their registers in the crossings, whose clock pins then saw
 # 332 ps of slew at SS behind 99.7 ps of wire (sign-off's clock slew and port register skew). A buffer of the
 # register trees that drives only registers, clock gates and the builder's dummy loads is moved to its loads'
-# centre when it stands more than 40 um from it, with its dummy loads; the legalizer below finds it a place.
+# centre when it stands more than 25 um from it, with its dummy loads; the legalizer below finds it a place. The
+# buffers that the tree builder's net repair adds (wire*) count too: in the fifth pass such buffers drove the import's
+# capture registers and three reset pipelines, whose clock pins saw 125 to 185 ps of slew at SS once routed.
 proc relocate_leaf_buffers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -122,7 +124,7 @@ proc relocate_leaf_buffers {} {
         set leaf 0
       }
     }
-    if {!$leaf || $driver eq "" || ![llength $loads] || ![string match clkbuf_* [$driver getName]]} continue
+    if {!$leaf || $driver eq "" || ![llength $loads] || ![regexp {^(clkbuf_|wire)} [$driver getName]]} continue
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -134,7 +136,7 @@ proc relocate_leaf_buffers {} {
     set centre_y [expr {$sum_y / [llength $loads]}]
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-    if {$distance <= [dbu 40.0]} continue
+    if {$distance <= [dbu 25.0]} continue
     set worst [expr {max($worst, $distance)}]
     foreach inst [concat [list $driver] $dummies] {
       set inst_box [$inst getBBox]
@@ -147,14 +149,96 @@ proc relocate_leaf_buffers {} {
 }
 relocate_leaf_buffers
 
+# SPREAD LOADS
+# Some nets of the register trees reach loads far apart: in the fifth pass a level-3 buffer of the core tree drove
+# the core reset synchronizer and two force banks 328 um apart, and the ring tree's upper levels drove the ring
+# node and the tiles' reset pipelines across 170 um and more, with 170 to 280 ps of slew at SS on the estimate.
+# Where a load of such a net sees more than 45 ps, its loads are grouped by place (30 um from a group's first
+# member), and every group gets a buffer of its own at its centre but the one nearest the driver, when that
+# lies within 30 um of it, so each register's clock pin hangs on a short net. The buffers add one stage to those
+# loads, which the balancing steps below and the hold repair then see.
+proc split_spread_clock_nets {radius limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+  estimate_parasitics -placement
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    if {$driver eq "" || $worst <= $limit || ![regexp {^(clkbuf_|wire)} [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ordered [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm
+    }]]
+    set groups {}
+    foreach entry $ordered {
+      lassign $entry distance x y iterm
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lset groups $index end+1 [list $x $y $iterm]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list [list $x $y $iterm]] }
+    }
+    # The nearest group stays on the driver only when it lies within reach of it.
+    lassign [lindex $groups 0 0] seed_x seed_y
+    set kept [expr {abs($seed_x - $driver_x) + abs($seed_y - $driver_y) <= $radius ? 1 : 0}]
+    if {[llength $groups] > $kept} { lappend split [list $net [lrange $groups $kept end] $worst [llength $groups]] }
+  }
+
+  set added 0
+  foreach entry $split {
+    lassign $entry net groups worst count
+    foreach group $groups {
+      set name clkbuf_split_$added
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      foreach member $group {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "spread clock net %s: %.1f ps at SS, %d groups, %d buffered" [$net getName] $worst $count [llength $groups]]
+  }
+  global_connect
+  puts "spread clock nets split: [llength $split], buffers added: $added"
+}
+split_spread_clock_nets [dbu 30.0] 45.0
+
 # TILE CLOCK DISTRIBUTION
 # The tiles' clock pins face the horizontal channels between rows 0 and 1 and between rows 2 and 3, where no
 # cell can stand. Each group of pins gets a leaf buffer in the crossing, margin or spine edge beside it, and the
 # leaves hang on a tree of identical buffers whose spans are matched as far as the floorplan allows, so the
 # router only joins fixed points. The buffers are made in odb, because insert_buffer crashed in the legalizer.
-set clock_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
-set buffer_width [$clock_master getWidth]
-set tile_clock_buffers {}
+source [file dirname [info script]]/top_clock.tcl
+clock_buffers_setup
 
 # The trunk keeps twice the spacing at the minimum width. In the fourth pass it was drawn at twice the width too,
 # which the kit's width rules forbid (an even multiple of the minimum on M4 to M7: 26 sign-off DRC markers, and
@@ -167,77 +251,6 @@ foreach name {M4 M5 M6 M7} {
   lappend ndr_spacings $name [um [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name tile_clock_trunk -width $ndr_widths -spacing $ndr_spacings
-
-# The stretches of row through the line y, west to east.
-proc row_spans {y} {
-  set spans {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax]} { lappend spans [list [$box xMin] [$box xMax] [$box yMin] $row] }
-  }
-  return [lsort -integer -index 0 $spans]
-}
-
-# Fixed cells by row: taps, end caps and the clock buffers placed below. A buffer goes only where it fits between
-# them and is fixed at once, so the legalizer moves the movable cells around it and never the buffer.
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-    dict lappend fixed_cells $y [list [$box xMin] [$box xMax]]
-  }
-}
-
-# The free place on the row through y nearest to x, on the site grid: {x of the buffer's centre, row}.
-proc standing_place {x y reach} {
-  set best ""
-  foreach span [row_spans $y] {
-    lassign $span x0 x1 row_y row
-    set free [list $x0]
-    foreach cell [lsort -integer -index 0 [expr {[dict exists $::fixed_cells $row_y] ? [dict get $::fixed_cells $row_y] : {}}]] {
-      lassign $cell cell_x0 cell_x1
-      if {$cell_x1 <= $x0 || $cell_x0 >= $x1} continue
-      lappend free $cell_x0 $cell_x1
-    }
-    lappend free $x1
-    foreach {low high} $free {
-      if {$high - $low < $::buffer_width} continue
-      set left [expr {min(max($x - $::buffer_width / 2, $low), $high - $::buffer_width)}]
-      set left [expr {$low + ($left - $low) / $::site_width * $::site_width}]
-      set place [expr {$left + $::buffer_width / 2}]
-      if {$best eq "" || abs($place - $x) < abs([lindex $best 0] - $x)} { set best [list $place $row] }
-    }
-  }
-  if {$best eq "" || abs([lindex $best 0] - $x) > $reach} {
-    utl::error FLW 604 [format "no free row for a clock buffer within %.1f um of (%.1f, %.1f)" [um $reach] [um $x] [um $y]]
-  }
-  return $best
-}
-
-proc place_clock_buffer {inst x y reach} {
-  lassign [standing_place $x $y $reach] place_x row
-  set left [expr {$place_x - $::buffer_width / 2}]
-  set row_y [[$row getBBox] yMin]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $left $row_y
-  $inst setPlacementStatus FIRM
-  dict lappend ::fixed_cells $row_y [list $left [expr {$left + $::buffer_width}]]
-  lappend ::tile_clock_buffers $inst
-}
-
-# The output net is named apart from the buffer: a net that shares an instance's name loses its wires in the
-# SPEF reader (STA-1652, fourth pass).
-proc clock_buffer {name source x y reach} {
-  set block [ord::get_db_block]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set inst [odb::dbInst_create $block $::clock_master $name]
-  [$inst findITerm A] connect $source
-  [$inst findITerm Y] connect $net
-  place_clock_buffer $inst $x $y $reach
-  return $net
-}
 
 # The line midway across the channel that a tile's clock pin faces.
 proc pin_channel {inst pin_name} {
@@ -268,9 +281,8 @@ set spine_centre [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
 
 # Core clock leaves
 # The core clock pins sit at the middle of the tiles' edges, so those of rows 0 and 1 (and of rows 2 and 3) face
-# each other in pairs. A pair's leaf stands in the crossing or margin beside it on the spine's side, or on the
-# far side for the columns next to the spine, whose edges hold the SRAMs. Every leaf is then half a tile and half
-# a channel from both of its pins.
+# each other in pairs across their channel. A pair's leaf stands on the stretch of row that the floorplan keeps in
+# the channel between them.
 set core_pins {}
 foreach inst $tiles {
   dict set core_pins $inst [pin_channel $inst core_clk]
@@ -292,26 +304,8 @@ dict for {lower place} $core_pins {
   }
   set upper [lindex $found 0]
   lappend paired $lower $upper
-  set west_edge [expr {min([[$lower getBBox] xMin], [[$upper getBBox] xMin])}]
-  set east_edge [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax])}]
-  set west ""
-  set east ""
-  foreach span [row_spans $y] {
-    if {[lindex $span 1] <= $west_edge + $site_width} { set west $span }
-    if {$east eq "" && [lindex $span 0] >= $east_edge - $site_width} { set east $span }
-  }
-  set sides [expr {($west_edge + $east_edge) / 2 < $spine_centre ? [list $east $west] : [list $west $east]}]
-  set gap ""
-  foreach candidate $sides {
-    if {$candidate eq ""} continue
-    if {[lindex $candidate 1] > [lindex $spine 0] && [lindex $candidate 0] < [lindex $spine 1]} continue
-    set gap $candidate
-    break
-  }
-  if {$gap eq ""} {
-    utl::error FLW 609 "no crossing or margin beside [$lower getName] and [$upper getName]"
-  }
-  lappend core_leaves [list [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}] $y [list $lower $upper]]
+  lassign [standing_place $x $y [expr {$channel / 2}]] leaf_x
+  lappend core_leaves [list $leaf_x $y [list $lower $upper]]
 }
 if {[llength $paired] != [llength $tiles]} {
   utl::error FLW 608 "[expr {[llength $tiles] - [llength $paired]}] tiles have no facing core clock pin"
@@ -339,82 +333,145 @@ dict for {span members} $ring_groups {
   lappend ring_leaves [list [expr {round($mean)}] $y [lmap member $members { lindex $member 0 }]]
 }
 
-# Trunk
-# One branch for the leaves on each side of the spine, on the line midway between the two channels and midway
-# between its outermost leaves. The centre stands in the spine between the branches, as near to their midpoint as
-# the spine allows, and repeaters split the way from the clock port to the centre into spans no longer than the
-# longest span below it.
-proc build_tile_clock {clock leaves} {
-  global spine spine_centre buffer_width channel row_height
-  set port [[ord::get_db_block] findBTerm $clock]
-  set leaf_ys [lmap leaf $leaves { lindex $leaf 1 }]
-  set branch_y [expr {([tcl::mathfunc::min {*}$leaf_ys] + [tcl::mathfunc::max {*}$leaf_ys]) / 2}]
-  set branches {}
-  foreach side {west east} {
-    set xs {}
-    foreach leaf $leaves {
-      if {($side eq "west") == ([lindex $leaf 0] < $spine_centre)} { lappend xs [lindex $leaf 0] }
-    }
-    if {![llength $xs]} { utl::error FLW 610 "no $clock leaf $side of the spine" }
-    dict set branches $side [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  }
-  set centre_x [expr {([dict get $branches west] + [dict get $branches east]) / 2}]
-  set centre_x [expr {min(max($centre_x, [lindex $spine 0] + $buffer_width), [lindex $spine 1] - $buffer_width)}]
+# Trunk and branches
+# Every net of the distribution is one span with its loads at its far end, so that the slew stays within the 60 ps
+# held at the registers: in the fifth pass one branch buffer a side drove all of its leaves, whose inputs saw 409 to
+# 497 ps at global route. A chain of repeaters runs from the clock port to the centre in the spine, on the line
+# midway between the two clock channels, and from there along the spine's centre to each clock channel. Along a
+# channel each side is a chain with a repeater at every leaf's stretch of row, which drives that leaf and the next
+# stretch; the last leaf hangs on the repeater before it. Cells stand only on those stretches, at crossings, in the
+# margins and in the spine, and a span is at most a tile pitch (114 um).
+set clock_span [dbu 115.0]
 
-  set longest 0
-  foreach leaf $leaves {
-    set x [dict get $branches [expr {[lindex $leaf 0] < $spine_centre ? "west" : "east"}]]
-    set longest [expr {max($longest, abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $branch_y))}]
+# Places along a Manhattan route where a buffer can stand, each as far on as the span allows, short of the
+# route's last point.
+proc route_stands {points span} {
+  set samples {}
+  set along 0
+  set step [dbu 2.0]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set offset $step} {$offset < $length} {incr offset $step} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)) * $offset}]
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)) * $offset}]
+      lappend samples [list [expr {$along + $offset}] $x $y]
+    }
+    set along [expr {$along + $length}]
   }
-  foreach side {west east} {
-    set longest [expr {max($longest, abs([dict get $branches $side] - $centre_x))}]
+  set stands {}
+  set reached 0
+  while {$along - $reached > $span} {
+    set found ""
+    foreach sample $samples {
+      lassign $sample distance x y
+      if {$distance <= $reached || $distance - $reached > $span} continue
+      if {[free_place $x $y [dbu 1.0]] eq ""} continue
+      set found $sample
+    }
+    if {$found eq ""} {
+      utl::error FLW 611 [format "no place for a clock repeater within %.1f um along the route after %.1f um" \
+        [um $span] [um $reached]]
+    }
+    lappend stands [lrange $found 1 2]
+    set reached [lindex $found 0]
   }
+  return $stands
+}
+
+# Repeaters named stem_1, stem_2 and so on from source along the route, short of its last point.
+proc clock_repeaters {stem source points} {
+  set nets {}
+  set index 0
+  foreach stand [route_stands $points $::clock_span] {
+    lassign $stand x y
+    set source [clock_buffer ${stem}_[incr index] $source $x $y [dbu 5.0]]
+    lappend nets $source
+  }
+  return $nets
+}
+
+proc leaf_name {clock members} {
+  return tile_${clock}_leaf_[join [lmap inst $members { name_index [$inst getName] }] _]
+}
+
+proc build_tile_clock {clock leaves} {
+  global spine spine_centre buffer_width channel row_height tile_width
+  set port [[ord::get_db_block] findBTerm $clock]
+  set lines [lsort -unique -integer [lmap leaf $leaves { lindex $leaf 1 }]]
+  set centre_y [expr {([lindex $lines 0] + [lindex $lines end]) / 2}]
+  set centre_x [expr {min(max($spine_centre, [lindex $spine 0] + $buffer_width), [lindex $spine 1] - $buffer_width)}]
+  set reach [expr {$tile_width / 4}]
+
+  # Trunk
+  # From a port on the south edge the trunk runs up the spine; from one on the west edge it runs along the
+  # margin and then the channel between rows 1 and 2.
   set port_box [$port getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set rise [expr {$branch_y - $port_y}]
-  set run [expr {$centre_x - $port_x}]
-  set spans [expr {int(ceil(double(abs($rise) + abs($run)) / $longest))}]
-  set trunk_reach [dbu 20.0]
   set core [[ord::get_db_block] getCoreArea]
+  set root_x [expr {min(max($port_x, [$core xMin] + $buffer_width), [$core xMax] - $buffer_width)}]
   set root_y [expr {min(max($port_y, [$core yMin] + $row_height / 2), [$core yMax] - $row_height / 2)}]
-  set source [clock_buffer tile_${clock}_root [$port getNet] $port_x $root_y $trunk_reach]
-  set trunk_nets [list $source]
-  for {set span 1} {$span < $spans} {incr span} {
-    set along [expr {double($span) * (abs($rise) + abs($run)) / $spans}]
-    if {$along <= abs($rise)} {
-      set x $port_x
-      set y [expr {$port_y + ($rise < 0 ? -1 : 1) * $along}]
-    } else {
-      set x [expr {$port_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
-      set y $branch_y
-    }
-    set source [clock_buffer tile_${clock}_trunk_$span $source $x $y $trunk_reach]
-    lappend trunk_nets $source
+  if {$port_y > [$core yMin] + $channel && $port_y < [$core yMax] - $channel} {
+    set corner [list $root_x $centre_y]
+  } else {
+    set corner [list $centre_x $root_y]
   }
-
-  set branch_reach [expr {$::tile_width / 4}]
-  set centre_net [clock_buffer tile_${clock}_centre $source $centre_x $branch_y $branch_reach]
+  set root_net [clock_buffer tile_${clock}_root [$port getNet] $root_x $root_y [dbu 20.0]]
+  set route [list [list $root_x $root_y] $corner [list $centre_x $centre_y]]
+  set trunk_nets [concat [list $root_net] [clock_repeaters tile_${clock}_trunk $root_net $route]]
+  set centre_net [clock_buffer tile_${clock}_centre [lindex $trunk_nets end] $centre_x $centre_y $reach]
   lappend trunk_nets $centre_net
-  foreach side {west east} {
-    set net [clock_buffer tile_${clock}_$side $centre_net [dict get $branches $side] $branch_y $branch_reach]
-    dict set branch_nets $side $net
-    lappend trunk_nets $net
-  }
-  foreach leaf $leaves {
-    lassign $leaf x y members
-    set side [expr {$x < $spine_centre ? "west" : "east"}]
-    set name tile_${clock}_leaf_[join [lmap inst $members { name_index [$inst getName] }] _]
-    set net [clock_buffer $name [dict get $branch_nets $side] $x $y [expr {$channel / 2}]]
-    foreach inst $members {
-      [$inst findITerm $clock] connect $net
+
+  # Branches
+  set leaf_count 0
+  foreach line $lines {
+    set way [expr {$line > $centre_y ? "north" : "south"}]
+    set route [list [list $centre_x $centre_y] [list $centre_x $line]]
+    set nets [clock_repeaters tile_${clock}_$way $centre_net $route]
+    set node_net [clock_buffer tile_${clock}_${way}_node [lindex [concat [list $centre_net] $nets] end] \
+      $centre_x $line $reach]
+    set trunk_nets [concat $trunk_nets $nets [list $node_net]]
+    foreach side {west east} {
+      set order {}
+      foreach leaf $leaves {
+        lassign $leaf x y members
+        if {$y != $line || ($side eq "west") != ($x < $centre_x)} continue
+        lappend order [list [expr {abs($x - $centre_x)}] $leaf]
+      }
+      set order [lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }]
+      set source $node_net
+      set from_x $centre_x
+      set index 0
+      foreach leaf $order {
+        lassign $leaf x y members
+        incr index
+        set stem tile_${clock}_${way}_${side}_$index
+        set nets [clock_repeaters $stem $source [list [list $from_x $line] [list $x $line]]]
+        set trunk_nets [concat $trunk_nets $nets]
+        if {[llength $nets]} { set source [lindex $nets end] }
+        if {$index < [llength $order]} {
+          set source [clock_buffer ${stem}_on $source $x $line [expr {$channel / 2}]]
+          lappend trunk_nets $source
+        }
+        set net [clock_buffer [leaf_name $clock $members] $source $x $line [expr {$channel / 2}]]
+        foreach inst $members {
+          [$inst findITerm $clock] connect $net
+        }
+        incr leaf_count
+        set from_x $x
+      }
     }
+  }
+  if {$leaf_count != [llength $leaves]} {
+    utl::error FLW 610 "$clock distribution reached $leaf_count of [llength $leaves] leaves"
   }
   foreach net $trunk_nets {
     assign_ndr -ndr tile_clock_trunk -net [$net getName]
   }
-  puts [format "%s tile distribution: %d leaves, %d buffers a path, centre at (%.1f, %.1f)" $clock \
-    [llength $leaves] [expr {$spans + 3}] [um $centre_x] [um $branch_y]]
+  puts [format "%s tile distribution: %d leaves, %d buffers, centre at (%.1f, %.1f)" $clock \
+    [llength $leaves] [expr {[llength $trunk_nets] + $leaf_count}] [um $centre_x] [um $centre_y]]
 }
 
 build_tile_clock core_clk $core_leaves
@@ -425,14 +482,6 @@ estimate_parasitics -placement
 set reach [expr {int([um $tile_width])}]
 detailed_placement -max_displacement [list $reach $reach]
 
-# global_connect skips do-not-touch instances, so the supplies are connected before the buffers are fixed.
-proc fix_clock_buffers {} {
-  global_connect
-  foreach inst $::tile_clock_buffers {
-    $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
-  }
-}
 fix_clock_buffers
 foreach inst $tile_clock_buffers {
   lassign [$inst getLocation] x y
@@ -443,54 +492,6 @@ foreach inst $tile_clock_buffers {
 # The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. The
 # register tree's mean insertion at SS is brought to the same figure by buffers between the clock port and
 # whichever side is early.
-proc view_insertion {file_name} {
-  set file [open $file_name]
-  set text [read $file]
-  close $file
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} { utl::error FLW 612 "$file_name has no core_clk pin" }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 613 "$file_name has no $type rise on core_clk"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
-
-proc mean_arrivals {} {
-  set tile_sum 0
-  set tile_count 0
-  foreach inst $::tiles {
-    set tile_sum [expr {$tile_sum + [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]}]
-    incr tile_count
-  }
-  set register_sum 0
-  set register_count 0
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[[[$pin instance] cell] name] in {pia_tile fakeram_256x64 fakeram_256x128}} continue
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-    incr register_count
-  }
-  return [list [expr {$tile_sum / $tile_count}] [expr {$register_sum / $register_count}]]
-}
-
-proc insert_delay_buffer {name moved index} {
-  set port_box [$::clock_port getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {[$port_box yMax] + (2 + $index) * $::row_height}]
-  set net [clock_buffer $name [$::clock_port getNet] $port_x $port_y [dbu 20.0]]
-  foreach iterm $moved {
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return [[ord::get_db_block] findInst $name]
-}
-
 # GATED BRANCHES
 # The tree builder balances the branches behind clock gates against the free ones only coarsely: in the fourth pass
 # the import's capture registers came 121 ps before the mean of the top's registers at SS, against sign-off's 50 ps
@@ -577,85 +578,10 @@ puts [format "gated branches delayed: %d, %d buffers; register mean at SS %.1f p
 # SS) made tiles 8 to 15 launch 75 ps later into the top's logic, and the worst setup path after the clock
 # stage's repair, tile 15 to a force bank's clock gate, stood at -54.6 ps.
 estimate_parasitics -placement
-set leaf_means {}
-foreach inst $tile_clock_buffers {
-  if {![string match tile_core_clk_leaf_* [$inst getName]]} continue
-  set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
-      lappend pins [get_pins "[[$iterm getInst] getName]/core_clk"]
-    }
-  }
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  dict set leaf_means $inst [expr {$sum / [llength $pins]}]
-}
-set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
-set leaf_buffers 0
-dict for {leaf mean} $leaf_means {
-  if {$latest - $mean <= 20.0} continue
-  set count [expr {int(ceil(($latest - $mean - 20.0) / 22.0))}]
-  set input [$leaf findITerm A]
-  set source [$input getNet]
-  $leaf setDoNotTouch 0
-  $source setDoNotTouch 0
-  lassign [$leaf getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set source [clock_buffer [$leaf getName]_delay_$index $source $x $y [expr {$tile_width / 4}]]
-    incr leaf_buffers
-  }
-  $input disconnect
-  $input connect $source
-  puts [format "leaf %s: %.1f ps before the latest, %d buffers" [$leaf getName] [expr {$latest - $mean}] $count]
-}
-puts "tile leaves delayed: $leaf_buffers buffers"
+delay_early_leaves 20.0
 fix_clock_buffers
 
-set tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
-estimate_parasitics -placement
-lassign [mean_arrivals] tile_mean register_mean
-set gap [expr {$tile_mean + $tile_insertion - $register_mean}]
-puts [format "insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
-  $tile_mean $tile_insertion $register_mean]
-# The register side takes every load of the port but the tile side's first buffer along.
-set clock_port [$block findBTerm core_clk]
-set tile_front [$block findInst tile_core_clk_root]
-set early_side [expr {$gap > 0 ? "register tree" : "tile distribution"}]
-set delay_buffers 0
-while {1} {
-  if {$early_side eq "register tree"} {
-    set moved {}
-    foreach iterm [[$clock_port getNet] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_front} { lappend moved $iterm }
-    }
-  } else {
-    set moved [list [$tile_front findITerm A]]
-  }
-  set inst [insert_delay_buffer tile_core_clk_delay_$delay_buffers $moved $delay_buffers]
-  if {$early_side eq "tile distribution"} { set tile_front $inst }
-  incr delay_buffers
-  estimate_parasitics -placement
-  lassign [mean_arrivals] tile_mean register_mean
-  set last $gap
-  set gap [expr {$tile_mean + $tile_insertion - $register_mean}]
-  if {abs($gap) >= abs($last) || $last * $gap <= 0 || $delay_buffers >= 16} break
-}
-if {abs($gap) > abs($last)} {
-  # The last buffer overshot: take it out again.
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect [$clock_port getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  set tile_clock_buffers [lrange $tile_clock_buffers 0 end-1]
-  incr delay_buffers -1
-  set gap $last
-}
-puts [format "delay buffers ahead of the %s: %d, remaining difference %.1f ps" $early_side $delay_buffers $gap]
+match_insertion
 
 estimate_parasitics -placement
 detailed_placement -max_displacement [list $reach $reach]
@@ -666,6 +592,17 @@ foreach clock {core_clk ring_clk} {
   puts "tile $clock pins at SS (ps): [lmap pin $tile_pins { format %.1f [get_property $pin arrival_max_rise] }]"
   puts "tile $clock pins at FF (ps): [lmap pin $tile_pins { format %.1f [get_property $pin arrival_min_rise] }]"
 }
+
+# Clock slew at the registers and at the tiles' clock pins, at SS on the estimate
+set slews {}
+foreach pin [concat [all_registers -clock_pins] [lmap inst $tiles { get_pins "[$inst getName]/core_clk" }] \
+  [lmap inst $tiles { get_pins "[$inst getName]/ring_clk" }]] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over [llength [lsearch -all -inline -regexp $slews {^(4[5-9]|[5-9][0-9]|[0-9]{3,})\.}]]
+puts [format "clock pins over 45 ps at SS: %d of %d; the worst:" $over [llength $slews]]
+foreach entry [lrange $slews 0 9] { puts [format "  %.1f ps %s" {*}$entry] }
 
 foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene

@@ -68,6 +68,32 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(TOP_RESULTS)/6_final.v
 write_abstract_lef -bloat_occupied_layers $::env(TOP_RESULTS)/pia_top.lef
 
+# ABSTRACT OUTLINE
+# The writer blocks every layer that holds a shape over the block's bounding box, notch included. The node
+# router stands in the notch, so each of those rectangles is cut to the L.
+set microns [$block getDbUnitsPerMicron]
+set notch_x0 [expr {[[odb::dbIntProperty_find $block notch_x0] getValue] / double($microns)}]
+set notch_y0 [expr {[[odb::dbIntProperty_find $block notch_y0] getValue] / double($microns)}]
+set lef [open $::env(TOP_RESULTS)/pia_top.lef]
+set lines [split [read -nonewline $lef] \n]
+close $lef
+set cut {}
+set in_obstructions 0
+foreach line $lines {
+  if {$line eq "  OBS"} { set in_obstructions 1 }
+  if {$line eq "  END"} { set in_obstructions 0 }
+  if {$in_obstructions && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1] &&
+      $x1 > $notch_x0 && $y1 > $notch_y0} {
+    if {$y0 < $notch_y0} { lappend cut "${indent}RECT  $x0 $y0 $x1 $notch_y0 ;" }
+    if {$x0 < $notch_x0} { lappend cut "${indent}RECT  $x0 [expr {max($y0, $notch_y0)}] $notch_x0 $y1 ;" }
+    continue
+  }
+  lappend cut $line
+}
+set lef [open $::env(TOP_RESULTS)/pia_top.lef w]
+puts $lef [join $cut \n]
+close $lef
+
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -9,15 +9,9 @@ source [file dirname [info script]]/top_scan.tcl
 top_scan_replace
 
 # SPINE WIDTH
-# The spine holds the SRAMs and the top's own cells at the planned utilization. Its SRAM columns stand against the
-# tiles, two halos away. The centre between them takes the SRAM pin escapes and the force accumulate logic at the
-# force banks' pins, and holds the export pins at every second M5 track. With one channel width there the global
-# placer could not fit that logic and threw it across the die. With two channel widths the global route filled M3
-# there to 93-98% of its tracks and the detailed router left 8,682 markers in that stretch after three
-# iterations (runs/pia_top_route.rst, third pass). The centre is therefore three channel widths, which takes the
-# vertical demand there from 44 to 32 wires a micron and M3 to at most 78% (fourth pass). The spine's utilization
-# falls below the plan's 52% for it. The spine-side hops and the head and tail buses cross the SRAM columns above
-# M4, where the SRAMs have no obstruction.
+# The spine holds the SRAMs and the top's own cells at the planned utilization, but it is never wider than the
+# locked die goal allows. With the scan flops counted, 52% asks for 48.7 um and the goal allows 47.6 um, so the
+# goal sets the width and the spine runs at about 53%.
 set export_pins [concat {force_out_valid force_out_ready core_clk core_rst_n} [bus_bits force_out_data]]
 set block [ord::get_db_block]
 set cell_area 0
@@ -31,30 +25,41 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set die_height [expr {4 * $tile_height + 3 * $channel}]
+set spine_height [expr {4 * $tile_height + 3 * $channel}]
+set spine_by_area [snap_up [expr {($cell_area + $sram_area) / ($spine_utilization * $spine_height)}] $site_width]
+
+# The core starts one row inside the die, so the outermost rails and their vias lie within it. One spare row at
+# the top takes the last row of tiles if place_macro lifts it onto the tracks.
+set edge $row_height
+set die_height [snap_up [expr {$edge + $spine_height + $row_height + $edge}] $row_height]
+set limits [open signoff/pia_top.limits.toml]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_goal]} {
+  error "no die_area_um2 goal in signoff/pia_top.limits.toml"
+}
+close $limits
+set widest_die [snap_down [expr {$die_area_goal * $dbu * $dbu / $die_height}] $site_width]
+set spine_by_goal [snap_down [expr {$widest_die - 2 * $margin - 5 * $tile_width - 3 * $channel}] $site_width]
+set spine_width [expr {min($spine_by_area, $spine_by_goal)}]
+
 set sram_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
-set spine_by_area [expr {($cell_area + $sram_area) / ($spine_utilization * $die_height)}]
 set sram_gap [expr {2 * $macro_halo_x}]
-set export_span [expr {[llength $export_pins] * 2 * [[[ord::get_db_tech] findLayer M5] getPitch] + 2 * $macro_halo_x}]
-set spine_by_columns [expr {2 * ($sram_gap + $sram_width) + max(3 * $channel, $export_span)}]
-set spine_width [snap_up [expr {max($spine_by_area, $spine_by_columns)}] $site_width]
-puts [format "spine: cells %.0f um2, SRAMs %.0f um2, %.2f um by area, %.2f um by columns, width %.2f um" \
-  [um2 $cell_area] [um2 $sram_area] [um $spine_by_area] [um $spine_by_columns] [um $spine_width]]
+if {$spine_width < 2 * ($sram_gap + $sram_width + $macro_halo_x)} {
+  error "spine of [um $spine_width] um leaves no centre between the SRAM columns"
+}
+puts [format "spine: cells %.0f um2, SRAMs %.0f um2, %.2f um by area, %.2f um by the die goal, width %.2f um, %.1f%%" \
+  [um2 $cell_area] [um2 $sram_area] [um $spine_by_area] [um $spine_by_goal] [um $spine_width] \
+  [expr {100.0 * ($cell_area + $sram_area) / ($spine_width * $spine_height)}]]
 
 # DIE
 set column_x [list $margin]
 foreach gap [list $channel $spine_width $channel $channel] {
   lappend column_x [expr {[lindex $column_x end] + $tile_width + $gap}]
 }
-# The core starts one row inside the die, so the outermost rails and their vias lie within it.
-set edge $row_height
 set row_y [list $edge]
 foreach gap [list $channel $channel $channel] {
   lappend row_y [expr {[lindex $row_y end] + $tile_height + $gap}]
 }
 set die_width [snap_up [expr {[lindex $column_x 4] + $tile_width + $margin}] $site_width]
-# One spare row at the top takes the last row of tiles if place_macro lifts it onto the tracks.
-set die_height [snap_up [expr {[lindex $row_y 3] + $tile_height + $row_height + $edge}] $row_height]
 set spine_x0 [expr {[lindex $column_x 1] + $tile_width}]
 set spine_x1 [lindex $column_x 2]
 set notch_x0 [lindex $column_x 3]
@@ -75,8 +80,10 @@ set tiles [instances_of pia_tile]
 if {[llength $tiles] != [llength $chain_grid]} {
   error "found [llength $tiles] pia_tile instances, the floorplan has [llength $chain_grid]"
 }
+set tile_at {}
 foreach inst $tiles {
   set position [lindex $chain_grid [name_index [$inst getName]]]
+  dict set tile_at $position $inst
   lassign $position column row
   set orientation [expr {$row % 2 ? "R180" : "R0"}]
   place_macro -macro_name [$inst getName] -orientation $orientation \
@@ -85,23 +92,27 @@ foreach inst $tiles {
 }
 
 # SRAMS
-# Two upright columns with the pins (left edge of the master) towards the spine's centre. Force banks stand at the
-# south end beside the export pins, position banks start at the channel that brings the import path into the spine.
+# The force banks stack in the west column from the south edge with their pins to the east, so that each faces an
+# open bay over its own height and no two of them share a stretch of the spine. Two force banks facing each other
+# across a centre needed three channel widths there to route. Two position banks stand above the force banks and
+# two at the north end of the east column, and only these face each other across the centre. The west hop, the
+# tail and drain buses cross the west column above M4, where the SRAMs have no obstruction.
 set sram_x [list [expr {$spine_x0 + $sram_gap}] [expr {$spine_x1 - $sram_gap - $sram_width}]]
-set sram_orientation {MY R0}
-set force_base $edge
-set position_base [lindex $row_y 2]
-foreach {master base} [list fakeram_256x128 $force_base fakeram_256x64 $position_base] {
-  foreach inst [instances_of $master] {
-    set bank [name_index [$inst getName]]
-    set column [expr {$bank / 2}]
-    set level [expr {$bank % 2}]
-    set y [snap_up [expr {$base + $level * ([[$inst getMaster] getHeight] + 2 * $macro_halo_y)}] $row_height]
-    place_macro -macro_name [$inst getName] -orientation [lindex $sram_orientation $column] \
-      -location [list [um [lindex $sram_x $column]] [um $y]]
-    $inst setPlacementStatus FIRM
-  }
+set position_banks [instances_of fakeram_256x64]
+set y $edge
+foreach inst [concat [instances_of fakeram_256x128] [lrange $position_banks 0 1]] {
+  place_macro -macro_name [$inst getName] -orientation MY -location [list [um [lindex $sram_x 0]] [um $y]]
+  $inst setPlacementStatus FIRM
+  set y [snap_up [expr {$y + [[$inst getMaster] getHeight] + 2 * $macro_halo_y}] $row_height]
 }
+set y [expr {$die_height - $edge}]
+foreach inst [lreverse [lrange $position_banks 2 3]] {
+  set y [snap_down [expr {$y - [[$inst getMaster] getHeight]}] $row_height]
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list [um [lindex $sram_x 1]] [um $y]]
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - 2 * $macro_halo_y}]
+}
+set bay_x0 [expr {[lindex $sram_x 0] + $sram_width + $macro_halo_x}]
 
 # NOTCH
 # The node router sits here: nothing of the top is placed or routed inside it.
@@ -114,6 +125,39 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer {*}$notch
   }
+}
+
+# CLOCK LEAF ROWS
+# The tiles' clock pins face the plain channels. The clock distribution's last buffers stand on a short stretch of
+# the channel's middle row beside each pin, so that a pin hangs on a few microns of wire: from a crossing, about
+# 57 um away, the pins saw 67 to 111 ps of slew at SS in the fifth pass, against the 60 ps held at the registers.
+# A stretch holds the leaves and the repeaters that pass along the channel, up to nine clock buffers, and
+# stretches that overlap are merged. The placer may put cells there too (load bus registers beside the tiles'
+# load pins); the clock stage's legalizer moves them aside for the fixed clock buffers.
+set leaf_row_width [snap_up [dbu 8.64] $site_width]
+set leaf_row_count 0
+set core [$block getCoreArea]
+proc clock_leaf_rows {insts x0 x1} {
+  set spans {}
+  foreach inst $insts {
+    foreach pin {core_clk ring_clk} {
+      set box [[$inst findITerm $pin] getBBox]
+      set left [snap_down [expr {([$box xMin] + [$box xMax] - $::leaf_row_width) / 2}] $::site_width]
+      if {$left < $x0} { set left [snap_up $x0 $::site_width] }
+      if {$left + $::leaf_row_width > $x1} { set left [snap_down [expr {$x1 - $::leaf_row_width}] $::site_width] }
+      lappend spans [list $left [expr {$left + $::leaf_row_width}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {[llength $merged] && $left <= [lindex $merged end]} {
+      lset merged end [expr {max([lindex $merged end], $right)}]
+    } else {
+      lappend merged $left $right
+    }
+  }
+  return $merged
 }
 
 # PLAIN CHANNELS
@@ -131,9 +175,30 @@ foreach position $chain_grid {
     remove_rows {*}$segment
   }
   if {[dict exists $occupied [list $column [expr {$row + 1}]]]} {
-    set segment [list [lindex $column_x $column] $y0 $x0 [lindex $row_y [expr {$row + 1}]]]
-    odb::dbBlockage_create $block {*}$segment
+    set y1 [lindex $row_y [expr {$row + 1}]]
+    set segment [list [lindex $column_x $column] $y0 $x0 $y1]
+    set leaf_y [expr {[$core yMin] + [snap_down [expr {($y0 + $y1) / 2 - [$core yMin]}] $row_height]}]
+    set leaf_orientation ""
+    foreach existing [$block getRows] {
+      if {[[$existing getBBox] yMin] == $leaf_y} { set leaf_orientation [$existing getOrient] }
+    }
     remove_rows {*}$segment
+    set leaf_rows [clock_leaf_rows [list [dict get $tile_at $position] \
+      [dict get $tile_at [list $column [expr {$row + 1}]]]] [lindex $segment 0] [lindex $segment 2]]
+    foreach {leaf_x0 leaf_x1} $leaf_rows {
+      odb::dbRow_create $block leaf_row_[incr leaf_row_count] $site $leaf_x0 $leaf_y $leaf_orientation \
+        HORIZONTAL [expr {($leaf_x1 - $leaf_x0) / $site_width}] $site_width
+    }
+    # The placement blockage covers the channel but the stretches.
+    set left [lindex $segment 0]
+    foreach {leaf_x0 leaf_x1} [concat $leaf_rows [list [lindex $segment 2] [lindex $segment 2]]] {
+      if {$leaf_x0 > $left} { odb::dbBlockage_create $block $left $y0 $leaf_x0 $y1 }
+      if {$leaf_x1 > $leaf_x0} {
+        odb::dbBlockage_create $block $leaf_x0 $y0 $leaf_x1 $leaf_y
+        odb::dbBlockage_create $block $leaf_x0 [expr {$leaf_y + $row_height}] $leaf_x1 $y1
+      }
+      set left $leaf_x1
+    }
   }
 }
 
@@ -173,11 +238,10 @@ foreach name $import_pins index [lsearch -all $import_pins *] {
   }
 }
 
-# Export, core clock and reset on the south edge between the SRAM columns, ring and scan on the west edge at the
-# channel between rows 1 and 2, which is free of load traffic.
-set centre_x0 [expr {[lindex $sram_x 0] + $sram_width + $macro_halo_x}]
-set centre_x1 [expr {[lindex $sram_x 1] - $macro_halo_x}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [um $centre_x0] [um $centre_x1]] -pin_names $export_pins
+# Export, core clock and reset on the south edge below the bay, ring and scan on the west edge at the channel
+# between rows 1 and 2, which is free of load traffic.
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [um $bay_x0] [um [expr {$spine_x1 - $macro_halo_x}]]] \
+  -pin_names $export_pins
 
 set ring_pins [concat {ring_clk ring_rst_n ring_in_valid ring_in_start ring_out_valid ring_out_start scan_en} \
   [bus_bits ring_in_data] [bus_bits ring_out_data] [bus_bits scan_in] [bus_bits scan_out]]

@@ -11,11 +11,39 @@ global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_ite
 estimate_parasitics -global_routing
 top_timing_summary "after global route, before repair"
 
+# CLOCK BALANCE ON THE ROUTE
+# The clock stage matched the tiles' leaves and the two levels' insertion on estimated wires. Routed, the fifth
+# pass's tile pins came 395.5 to 444.0 ps at SS, against the registers' mean of 713 ps and the 238 ps of the tile's
+# view, and the leaves spread again to 48 ps. Both are matched again here on the global route's wires, and the
+# new buffers are routed incrementally.
+source [file dirname [info script]]/top_clock.tcl
+clock_buffers_setup
+proc tile_clock_arrivals {label} {
+  foreach clock {core_clk ring_clk} {
+    set pins [lmap inst $::tiles { get_pins "[$inst getName]/$clock" }]
+    puts "tile $clock pins at SS $label (ps): [lmap pin $pins { format %.1f [get_property $pin arrival_max_rise] }]"
+  }
+}
+tile_clock_arrivals "on the global route"
+global_route -start_incremental
+delay_early_leaves 20.0
+match_insertion_at_once
+fix_clock_buffers
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_clock.rpt
+estimate_parasitics -global_routing
+tile_clock_arrivals "after the balance"
+lassign [insertion_gap] gap
+puts [format "insertion difference after the balance: %.1f ps" $gap]
+
 # ELECTRICAL REPAIR
 # With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
-# at SS (worst 442.1 ps, fourth pass), so the repair keeps a fifth of the limit in hand.
+# at SS (worst 442.1 ps, fourth pass). With a fifth of the limit in hand the fifth pass kept 15 pins over it, the
+# worst at 372 ps, 45% above the 256 ps that the repair aimed at: tile 15's drain outputs into the force
+# accumulate (138 to 150 um from pin to pin) and the sequencer's chain position flops that also drive the scan
+# chain (114 to 118 um). The repair now keeps 30% in hand, and the placement's last repair buffers every net
+# longer than 100 um (with global-route parasitics a wire length limit stops the repair with EST-0104).
 top_protect_hops
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
@@ -23,9 +51,10 @@ estimate_parasitics -global_routing
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-# Hold is repaired to the uncertainty alone here. With global-route parasitics every buffer costs an incremental
-# route, and repairing 512 endpoints to the clock stage's margin ran at two buffers a minute.
-repair_timing -hold -verbose
+# With global-route parasitics every buffer costs an incremental route, and repairing 512 endpoints to the clock
+# stage's margin ran at two buffers a minute. The fifth pass ended this repair at +0.3 ps at FF and was -1.4 ps
+# once routed, so hold keeps 3 ps beyond the uncertainty here.
+repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose

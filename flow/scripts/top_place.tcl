@@ -23,11 +23,13 @@ proc report_stage {name} {
 # force is flat and cannot move them out. They are set just outside before the placer spreads the cells.
 # On its default grid of 512 bins a side (bins of about 1 um, finer than the halos and gaps between the macros) the
 # placer diverged in every run, throwing the force accumulate logic across the die. Bins of about 5 um converge.
-# The force accumulate logic gathers between the force banks' pin edges. At a density of 0.70 that stretch of the
-# spine held cells on 58% of its area (67% after the repairs) and 90% of the detailed router's markers. At 0.55
-# it held 45%, and in the centre widened to three channels 44%, since the placer fills the stretch up to the
-# density it is given. At 0.45 it holds 37%. A partial blockage over the stretch instead took it to 24-27% but
-# left the register tree 250 ps apart there (-313.5 ps setup after the clock stage's repair).
+# The force accumulate logic gathers at the force banks' pins, and the placer fills that stretch up to the density
+# it is given. With the force banks facing each other across the centre, 0.70 covered 58% of that stretch (90% of
+# the detailed router's markers) and 0.45 in a centre of three channel widths 37%. In the bay beside the force
+# column 0.45 covers 35-45% of the rows up to 240 um. At 0.35 the logic spread over 300 um at 30-36% and M3
+# there fell from 91% to 86% at global route, but the register tree's insertion rose from 556 to 848 ps at SS,
+# and the clock stage's repair left port paths at -116.4 ps (-7.4 ps at 0.45) with 1,785 hold buffers (1,296).
+# A partial blockage over the old centre left the register tree 250 ps apart there (-313.5 ps setup).
 set bins 128
 set density 0.45
 global_placement -skip_nesterov_place
@@ -80,9 +82,11 @@ top_write_stage 4_4_detailed
 report_stage detailed
 
 # TIMING REPAIR
-# Legalisation moved some cells far from their drivers, so slew and capacitance are repaired again first.
+# Legalisation moved some cells far from their drivers, so slew and capacitance are repaired again first. Nets
+# longer than 100 um get buffers here: in the fifth pass the routed top kept 15 pins over the 320 ps slew limit
+# at SS, all on nets of 114 to 150 um (tile 15's drain outputs, the sequencer's chain position flops).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement [list $reach $reach]
 check_placement -verbose

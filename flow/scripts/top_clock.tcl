@@ -1,0 +1,272 @@
+# CLOCK BUFFERS
+# The clock stage and the global-route stage place the tiles' clock distribution and its delay buffers by these
+# procedures. The buffers are made in odb, because insert_buffer crashed in the legalizer, and each one is fixed
+# where it stands, so that the legalizer moves the movable cells around it and never the buffer.
+proc clock_buffers_setup {} {
+  set ::clock_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+  set ::buffer_width [$::clock_master getWidth]
+  set ::tiles [instances_of pia_tile]
+  set ::clock_port [[ord::get_db_block] findBTerm core_clk]
+  set ::tile_clock_buffers {}
+  set ::fixed_cells {}
+  set ::delay_index [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] \
+    {^(tile_core_clk|core_clk_register)_delay_[0-9]+$}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(tile_|core_clk_register_delay_)} [$inst getName]] && [$inst getMaster] eq $::clock_master} {
+      lappend ::tile_clock_buffers $inst
+    }
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+      dict lappend ::fixed_cells $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# The stretches of row through the line y, west to east.
+proc row_spans {y} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} { lappend spans [list [$box xMin] [$box xMax] [$box yMin] $row] }
+  }
+  return [lsort -integer -index 0 $spans]
+}
+
+# The free place on the row through y nearest to x, on the site grid: {x of the buffer's centre, row}, or an
+# empty list when there is none within reach.
+proc free_place {x y reach} {
+  set best ""
+  foreach span [row_spans $y] {
+    lassign $span x0 x1 row_y row
+    set free [list $x0]
+    foreach cell [lsort -integer -index 0 [expr {[dict exists $::fixed_cells $row_y] ? [dict get $::fixed_cells $row_y] : {}}]] {
+      lassign $cell cell_x0 cell_x1
+      if {$cell_x1 <= $x0 || $cell_x0 >= $x1} continue
+      lappend free $cell_x0 $cell_x1
+    }
+    lappend free $x1
+    foreach {low high} $free {
+      if {$high - $low < $::buffer_width} continue
+      set left [expr {min(max($x - $::buffer_width / 2, $low), $high - $::buffer_width)}]
+      set left [expr {$low + ($left - $low) / $::site_width * $::site_width}]
+      set place [expr {$left + $::buffer_width / 2}]
+      if {$best eq "" || abs($place - $x) < abs([lindex $best 0] - $x)} { set best [list $place $row] }
+    }
+  }
+  if {$best eq "" || abs([lindex $best 0] - $x) > $reach} { return {} }
+  return $best
+}
+
+proc standing_place {x y reach} {
+  set best [free_place $x $y $reach]
+  if {$best eq ""} {
+    utl::error FLW 604 [format "no free row for a clock buffer within %.1f um of (%.1f, %.1f)" [um $reach] [um $x] [um $y]]
+  }
+  return $best
+}
+
+proc place_clock_buffer {inst x y reach} {
+  lassign [standing_place $x $y $reach] place_x row
+  set left [expr {$place_x - $::buffer_width / 2}]
+  set row_y [[$row getBBox] yMin]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::fixed_cells $row_y [list $left [expr {$left + $::buffer_width}]]
+  lappend ::tile_clock_buffers $inst
+}
+
+# The output net is named apart from the buffer: a net that shares an instance's name loses its wires in the
+# SPEF reader (STA-1652, fourth pass).
+proc clock_buffer {name source x y reach} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $::clock_master $name]
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  place_clock_buffer $inst $x $y $reach
+  return $net
+}
+
+# global_connect skips do-not-touch instances, so the supplies are connected before the buffers are fixed.
+proc fix_clock_buffers {} {
+  global_connect
+  foreach inst $::tile_clock_buffers {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# INSERTION DELAY
+# The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. The
+# register tree's mean insertion at SS is brought to the same figure by buffers between the clock port and
+# whichever side is early.
+proc view_insertion {file_name} {
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} { utl::error FLW 612 "$file_name has no core_clk pin" }
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  set text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 613 "$file_name has no $type rise on core_clk"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc mean_arrivals {} {
+  set tile_sum 0
+  set tile_count 0
+  foreach inst $::tiles {
+    set tile_sum [expr {$tile_sum + [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]}]
+    incr tile_count
+  }
+  set register_sum 0
+  set register_count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[$pin instance] cell] name] in {pia_tile fakeram_256x64 fakeram_256x128}} continue
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+  return [list [expr {$tile_sum / $tile_count}] [expr {$register_sum / $register_count}]]
+}
+
+# The first buffer of the tiles' side on the clock port's net: the distribution's root, or the delay buffer
+# furthest ahead of it.
+proc tile_front {} {
+  set inst [[ord::get_db_block] findInst tile_core_clk_root]
+  while {[[$inst findITerm A] getNet] ne [$::clock_port getNet]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+  }
+  return $inst
+}
+
+# One delay buffer beside the clock port ahead of the register trees (side registers) or of the tiles'
+# distribution (side tiles). Returns the buffer.
+proc delay_side {side} {
+  set port_box [$::clock_port getBBox]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y [expr {[$port_box yMax] + (2 + [incr ::delay_index]) * $::row_height}]
+  set front [tile_front]
+  if {$side eq "registers"} {
+    set name core_clk_register_delay_$::delay_index
+    set moved {}
+    foreach iterm [[$::clock_port getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $front} { lappend moved $iterm }
+    }
+  } else {
+    set name tile_core_clk_delay_$::delay_index
+    set moved [list [$front findITerm A]]
+  }
+  set net [clock_buffer $name [$::clock_port getNet] $x $y [dbu 20.0]]
+  foreach iterm $moved {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [[ord::get_db_block] findInst $name]
+}
+
+proc insertion_gap {} {
+  lassign [mean_arrivals] tile_mean register_mean
+  return [list [expr {$tile_mean + $::tile_insertion - $register_mean}] $tile_mean $register_mean]
+}
+
+# On the placement's estimate: delay buffers one at a time until the difference stops shrinking, the last one
+# taken out again when it overshot.
+proc match_insertion {} {
+  set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
+  estimate_parasitics -placement
+  lassign [insertion_gap] gap tile_mean register_mean
+  puts [format "insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
+    $tile_mean $::tile_insertion $register_mean]
+  set side [expr {$gap > 0 ? "registers" : "tiles"}]
+  set count 0
+  while {1} {
+    set inst [delay_side $side]
+    incr count
+    estimate_parasitics -placement
+    set last $gap
+    set gap [lindex [insertion_gap] 0]
+    if {abs($gap) >= abs($last) || $last * $gap <= 0 || $count >= 16} break
+  }
+  if {abs($gap) > abs($last)} {
+    set input [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    set ::tile_clock_buffers [lsearch -all -inline -not -exact $::tile_clock_buffers $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr count -1
+    set gap $last
+  }
+  puts [format "delay buffers ahead of the %s: %d, remaining difference %.1f ps" $side $count $gap]
+}
+
+# On the global route: the buffers that the difference asks for, at 22 ps each, in one step, since a new
+# buffer's nets have no route until the incremental route ends.
+proc match_insertion_at_once {} {
+  set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
+  lassign [insertion_gap] gap tile_mean register_mean
+  puts [format "insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
+    $tile_mean $::tile_insertion $register_mean]
+  set side [expr {$gap > 0 ? "registers" : "tiles"}]
+  set count [expr {int(round(abs($gap) / 22.0))}]
+  for {set index 0} {$index < $count} {incr index} { delay_side $side }
+  puts [format "delay buffers ahead of the %s: %d for %.1f ps" $side $count $gap]
+}
+
+# TILE LEAVES
+# Each core_clk leaf whose tiles' mean arrival at SS lies more than window before the latest leaf's gets clock
+# buffers ahead of it, beside it, enough of them at 22 ps each (a BUFx12 stage at SS) to bring it within the
+# window. The caller brings the parasitics up to date first.
+proc delay_early_leaves {window} {
+  set leaf_means {}
+  foreach inst $::tile_clock_buffers {
+    if {![regexp {^tile_core_clk_leaf_[0-9_]+$} [$inst getName]]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/core_clk"]
+      }
+    }
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    dict set leaf_means $inst [expr {$sum / [llength $pins]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
+  set added 0
+  dict for {leaf mean} $leaf_means {
+    if {$latest - $mean <= $window} continue
+    set count [expr {int(ceil(($latest - $mean - $window) / 22.0))}]
+    set input [$leaf findITerm A]
+    set source [$input getNet]
+    $leaf setDoNotTouch 0
+    $source setDoNotTouch 0
+    set first [llength [lsearch -all [lmap inst $::tile_clock_buffers { $inst getName }] [$leaf getName]_delay_*]]
+    lassign [$leaf getLocation] x y
+    for {set index $first} {$index < $first + $count} {incr index} {
+      set source [clock_buffer [$leaf getName]_delay_$index $source $x $y [expr {$::tile_width / 4}]]
+      incr added
+    }
+    $input disconnect
+    $input connect $source
+    puts [format "leaf %s: %.1f ps before the latest, %d buffers" [$leaf getName] [expr {$latest - $mean}] $count]
+  }
+  puts "tile leaves delayed: $added buffers"
+  return $added
+}
