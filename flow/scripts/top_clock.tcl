@@ -228,6 +228,7 @@ proc match_insertion_at_once {} {
   set count [expr {int(round(abs($gap) / 22.0))}]
   for {set index 0} {$index < $count} {incr index} { delay_side $side }
   puts [format "delay buffers ahead of the %s: %d for %.1f ps" $side $count $gap]
+  return $count
 }
 
 # TILE LEAVES

@@ -25,15 +25,16 @@ proc tile_clock_arrivals {label} {
   }
 }
 tile_clock_arrivals "on the global route"
-global_route -start_incremental
-delay_early_leaves 20.0
-match_insertion_at_once
-fix_clock_buffers
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_clock.rpt
-estimate_parasitics -global_routing
-tile_clock_arrivals "after the balance"
-lassign [insertion_gap] gap
-puts [format "insertion difference after the balance: %.1f ps" $gap]
+set added [expr {[delay_early_leaves 20.0] + [match_insertion_at_once]}]
+if {$added} {
+  fix_clock_buffers
+  global_route -start_incremental
+  detailed_placement -max_displacement [list $reach $reach]
+  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_clock.rpt
+  estimate_parasitics -global_routing
+  tile_clock_arrivals "after the balance"
+  puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
+}
 
 # ELECTRICAL REPAIR
 # With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
