@@ -8,7 +8,7 @@ TOP_BACKEND_ENV    = $(TOP_ENV) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_CLOCK_BUF
   TOP_GDS_DEF=$(TOP_GDS_DEF)
 TOP_BACKEND_SETTINGS := $(TOP_HOLD_MARGIN) $(TOP_CLOCK_BUFFER) $(TOP_THREADS)
 TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl flow/scripts/top_clock.tcl constraints/pia_top_func.sdc \
-  $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+  $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_INSERTION)
 
 # The detailed route is most of the top's run and takes the whole machine.
 TOP_ROUTE_THREADS := 14

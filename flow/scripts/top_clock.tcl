@@ -103,22 +103,16 @@ proc fix_clock_buffers {} {
 # The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. The
 # register tree's mean insertion at SS is brought to the same figure by buffers between the clock port and
 # whichever side is early.
-proc view_insertion {file_name} {
+# The tile's mean core_clk register latency, which the view script writes beside the Liberty view.
+proc view_insertion {library} {
+  set file_name [file rootname $library]
+  regsub {_([A-Z]+)$} $file_name {_insertion_\1.txt} file_name
+  if {![file exists $file_name]} { utl::error FLW 612 "no tile insertion file $file_name" }
   set file [open $file_name]
   set text [read $file]
   close $file
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} { utl::error FLW 612 "$file_name has no core_clk pin" }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 613 "$file_name has no $type rise on core_clk"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  if {![regexp {core_clk ([0-9.]+)} $text -> value]} { utl::error FLW 613 "$file_name gives no core_clk latency" }
+  return $value
 }
 
 proc mean_arrivals {} {
