@@ -89,8 +89,28 @@ foreach {pin root} $sram_clock_pins {
   }
   if {$best eq "" && $nearest ne ""} { set best $nearest; set best_flops $nearest_flops }
   if {$best eq ""} { utl::error FLW 601 "no leaf of [$root getName] within 60 um of [[$pin getInst] getName]" }
-  $pin connect $best
-  puts "[[$pin getInst] getName]/clk on [$best getName] ($best_flops flops)"
+  # The SRAM's clock pin takes a buffer of its own beside it, fed like that leaf: on the leaf's own net two
+  # position banks and 13 flops saw 116 to 140 ps of slew at SS in the closure pass's first clock stage.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $pin connect $net
+  puts "[[$pin getInst] getName]/clk beside [$best getName] ($best_flops flops)"
+}
+
+# A buffer of the register trees: the tree builder's own (clkbuf_*) and those of its net repair (wire*,
+# load_slew*, max_length*), but not the tiles' distribution and the delay buffers of the steps below.
+proc register_tree_buffer {inst} {
+  set name [$inst getName]
+  expr {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^(tile_|core_clk_register_delay_|gate_delay_)} $name]}
 }
 
 # LEAF PLACES
@@ -99,8 +119,9 @@ foreach {pin root} $sram_clock_pins {
 # 332 ps of slew at SS behind 99.7 ps of wire (sign-off's clock slew and port register skew). A buffer of the
 # register trees that drives only registers, clock gates and the builder's dummy loads is moved to its loads'
 # centre when it stands more than 25 um from it, with its dummy loads; the legalizer below finds it a place. The
-# buffers that the tree builder's net repair adds (wire*) count too: in the fifth pass such buffers drove the import's
-# capture registers and three reset pipelines, whose clock pins saw 125 to 185 ps of slew at SS once routed.
+# buffers that the tree builder's net repair adds (wire*, load_slew*) count too: in the fifth pass such buffers drove
+# the import's capture registers and three reset pipelines, whose clock pins saw 125 to 185 ps of slew at SS once
+# routed.
 proc relocate_leaf_buffers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -124,7 +145,7 @@ proc relocate_leaf_buffers {} {
         set leaf 0
       }
     }
-    if {!$leaf || $driver eq "" || ![llength $loads] || ![regexp {^(clkbuf_|wire)} [$driver getName]]} continue
+    if {!$leaf || $driver eq "" || ![llength $loads] || ![register_tree_buffer $driver]} continue
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -174,7 +195,7 @@ proc split_spread_clock_nets {radius limit} {
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
     }
-    if {$driver eq "" || $worst <= $limit || ![regexp {^(clkbuf_|wire)} [[$driver getInst] getName]]} continue
+    if {$driver eq "" || $worst <= $limit || ![register_tree_buffer [$driver getInst]]} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set ordered [lsort -integer -index 0 [lmap iterm $loads {
       lassign [$iterm getAvgXY] found x y
