@@ -25,16 +25,6 @@ proc tile_clock_arrivals {label} {
   }
 }
 tile_clock_arrivals "on the global route"
-set added [expr {[delay_early_leaves 20.0] + [match_insertion_at_once]}]
-if {$added} {
-  fix_clock_buffers
-  global_route -start_incremental
-  detailed_placement -max_displacement [list $reach $reach]
-  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_clock.rpt
-  estimate_parasitics -global_routing
-  tile_clock_arrivals "after the balance"
-  puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
-}
 
 # ELECTRICAL REPAIR
 # With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
@@ -45,10 +35,19 @@ if {$added} {
 # longer than 100 um (with global-route parasitics a wire length limit stops the repair with EST-0104).
 top_protect_hops
 repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# The clock's delay buffers join the repair's incremental route: an incremental route of their own ahead of
+# the repair left the parasitics inconsistent for it (EST-0104). The clock nets are the global route's, since
+# the repair leaves them alone.
+delay_early_leaves 20.0
+match_insertion_at_once
+fix_clock_buffers
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
 estimate_parasitics -global_routing
+tile_clock_arrivals "after the balance"
+puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
