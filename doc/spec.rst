@@ -533,6 +533,28 @@ Each level builds its own trees for both clocks, against M5's resistance and wit
   sees more than 45 ps on the estimate, so that no register hangs on a long clock wire.
 
 
+Skew bounds between the levels
+------------------------------
+
+Sign-off times the top against the tiles' views, so each path between the levels is checked where it is. The
+project's clock report (``make clock-report``) also holds the mean clock arrival at each tile's registers to
+two bounds, derived from the budgets of the paths that cross a tile's edge:
+
+* Neighbours in the chain. A hop runs from a tile's output register to the next tile's input register with
+  no cell between them, so the skew between the two tiles comes straight off the hop's hold margin at FF. In
+  the tile's FF view the earliest clock-to-output of a chain output is 178.3 ps and the hold requirement of
+  the matching chain input 90.2 ps (``chain_out_position[5]``). With the top's early derate on the output
+  arc (0.95) and the 8 ps hold uncertainty this leaves 71 ps. Less the views' tolerance against the tile's
+  netlist (3.7 ps), neighbours may differ by at most 65 ps on ``core_clk``. The ring's hops leave 117.5 ps
+  (``ring_out_data[0]``, 154.2 ps against 20.9 ps), so 110 ps on ``ring_clk``. Setup of a hop is no bound:
+  the worst leaves 424 ps at SS.
+* Top to tiles. A tile's inputs were closed with a minimum delay of 0 outside, counted from its registers'
+  mean clock. The top's fastest launch is a scan flip-flop's clock-to-output, 26.8 ps at FF for ``SDFHx1``
+  (25.5 ps with the early derate), so a tile's registers may lie at most 25 ps after the top's registers.
+  The report holds the difference to 25 ps either way on both clocks. Paths from the tiles into the top's
+  registers, and any path that needs more margin, take hold buffers, which sign-off judges.
+
+
 Test and clock gating
 =====================
 
@@ -567,11 +589,12 @@ carries placement and routing blockages on every layer.
    row 0   [0,0] [1,0] |N| [2,0] [3,0] [4,0]
                        |E|
 
-Tiles are named ``[column,row]``. The spine holds the SRAMs in two upright columns along its edges. The
-force banks stand at the south end next to the export pins and the position banks at the middle next to
-the import path, with the sequencer and accumulator between and beside them. The macros' pins all lie on
-one long edge. The west column is mirrored (MY) and the east column is not, and both face the spine's
-centre.
+Tiles are named ``[column,row]``. The spine holds the SRAMs in two upright columns along its edges, with
+their pins (all on one long edge of the master) facing into the spine. The four force banks stack in the west
+column from the south edge, so that each faces an open bay across the rest of the spine, where the
+accumulator, export and sequencer stand. The position banks stand at the north end in facing pairs, two
+above the force banks and two in the east column. The west column is mirrored (MY) and the east column is
+not.
 
 Chain order
 -----------
@@ -631,7 +654,7 @@ finding 18).
      - [2,1]
      - R180
      - east
-     - north, along the spine's east edge over the SRAM column
+     - north, along the spine's east edge through the bay
    * - 6
      - [2,2]
      - R0
@@ -661,7 +684,7 @@ finding 18).
      - [1,2]
      - R0
      - west
-     - south, along the spine's west edge over the SRAM column
+     - south, along the spine's west edge over the force banks
    * - 12
      - [1,1]
      - R180
@@ -800,29 +823,61 @@ With a tile of width ``sx`` and height ``sy`` and a spine width ``w``:
 The floorplan script draws each channel one M4 pitch (48 nm) under 10 um, because ``place_macro`` may move
 a tile by up to a pitch to put its pins on the tracks. It also adds one row at the south edge and two at
 the north edge, for the outer rails and a tile row lifted onto the tracks. With the tile of 104.166 um by
-104.220 um and ``w = 67.66 um`` the die is 638.3 um by 447.7 um, the notch 228.3 um by 219.0 um, and the L
-covers 285,800 - 50,000 = 235,800 um2 (628.3 um wide and 231,300 um2 with the centre of two channel widths
-that the third pass used). The plan's tile of 87.2 um and spine of 55 um gave 541 um by 379 um.
+104.220 um and ``w = 47.63 um`` the die is 618.3 um by 447.66 um (276,788 um2, against the goal of
+276,800 um2), the notch 228.3 um by 219.0 um, and the L covers 276,788 - 50,004 = 226,784 um2. The fifth
+pass's spine of 67.66 um gave a die of 638.3 um by 447.7 um (285,757 um2). The plan's tile of 87.2 um and
+spine of 55 um gave 541 um by 379 um.
 
 Spine
 -----
 
-The spine's width is the larger of two rules, which the top's floorplan script applies:
+The spine's width comes from the plan's utilization, but the locked die goal of 276,800 um2 caps it:
 
 * Area: the top's own cells and the SRAMs fill 52% of it,
   ``w = (cell area + SRAM area) / (0.52 * (4 sy + 30))``.
-* Columns: the two SRAM columns, their gaps to the tiles and a centre of at least three channel widths,
-  ``2 * (2.16 + 16.72) + 3 * 9.952 = 67.62 um``, 67.66 um on the site grid. The export pins on every second M5 track need only 14.8 um
-  of the centre (132 pins and two halos).
+* Goal: the die, ``5 sx + 50 + w`` wide and 447.66 um high, stays within 276,800 um2, so ``w <= 47.63 um``
+  on the site grid.
 
-The centre was first one channel wide. With the 104 um tile the area rule then gave a spine of 48 to 49 um
-and a centre of 13 um. Global placement crowded the force accumulate logic (about 1,800 cells at the force
-banks' pins) into that centre and threw cells across the die, with WNS from -836 to -1,906 ps in every run.
-A finer placer grid removed the divergence itself, and the centre was then kept at two channel widths for
-the export pins and the force accumulate logic. With two channel widths the top did not route: the global
-route filled M3 in the centre to 93-98% of its tracks, and the detailed router left four fifths of its
-markers there (the third pass in the top's route record). With three channel widths and a placement density
-of 0.45 the global route of the clock-tree database uses at most 78% of M3 there (fourth pass).
+With the cells counted after the scan swap (2,886 um2) the area rule asks for 48.71 um, so the goal sets
+47.63 um and the spine's utilization is 53.2% by the rule's count. The goal was derived from the
+synthesized cells before the scan swap (2,614 um2, 47.5 um). At the routed fifth pass's 3,503 um2, with the
+clock tree and the repair and hold buffers, the rule would ask for 51.4 um.
+
+Between two SRAM columns with their gaps to the tiles, such a spine leaves a centre of 9.87 um (7.7 um of
+rows inside the halos), and beside one column a bay of 27.67 um (26.6 um of rows). The force banks and
+their logic set the arrangement:
+
+* Each force bank has 3.5 pins a micron along its lowest 76 um (read data from 0 to 36.6 um, write data from
+  39.2 to 75.8 um, 120 of 128 bits used each way). The horizontal layers give 62 tracks a micron (M2 25.9,
+  M4 20.8, M6 15.6), so the escapes take 6% of them, or 11% from two facing banks. The escapes are not what
+  binds.
+* The logic at the force banks' pins is about 2,150 um2 once routed, 540 um2 a bank (fifth pass). The
+  fifth pass routed that logic clean at a placed density of 39-45% of the rows beside the force banks.
+* Two facing force banks would put that logic into the 9.87 um centre, 164% of its rows over the banks'
+  170 um. SRAM columns back to back in the middle, with their pins towards 4.9 um strips along the tiles,
+  would fill the strips to 129%.
+
+The force banks therefore stack in the west column from the south edge (0.27 to 340.2 um) with their pins to
+the east, and no two of them share a stretch of the spine's height. East of them the bay runs up to 362 um,
+with about 9,000 um2 of rows beside the force banks. The four position banks, 171 um with their halos, do
+not fit above the force banks in one column: two stand above them in the west column and two at the north
+end of the east column, where they face each other across the centre. The chain head's pins on tile [2,0],
+the import channel and the export pins meet the bay directly. The tail and drain buses and the hop from
+[1,2] to [1,1] cross the force banks on M5 to M7, where the SRAMs have no obstruction, and the hop from
+[2,1] to [2,2] runs through the bay.
+
+The placer fills the rows at the force banks' pins up to the density it is given, in the bay as in the
+former centre: at 0.45 it covers 35-45% of the bay's lower 240 um. The global route before detailed routing
+(after the clock stage and the repairs) then uses at most 94% of M3's tracks in the bay and 97% where the bay
+narrows between the position pairs, against 91% in the fifth pass's centre of three channel widths on the same
+count (the top's spine record). A density of 0.35 spread the logic to 30-36% but lengthened the register tree
+by almost 300 ps, and is not used.
+
+The centre was first one channel wide, with the force banks facing each other. Global placement crowded the
+force accumulate logic into that 13 um centre and threw cells across the die. With two channel widths the
+global route filled M3 there to 93-98% of its tracks and the detailed router left four fifths of its
+markers there (third pass), and the fourth and fifth passes routed only with three channel widths
+(67.66 um, 285,757 um2), which the die goal does not allow.
 
 * SRAMs: four ``fakeram_256x64`` of 16.72 by 42.00 um and four ``fakeram_256x128`` of 16.72 by
   84.00 um, 8,427 um2 in all (8,424 um2 in the first estimate, which rounded the width).
@@ -831,19 +886,14 @@ of 0.45 the global route of the clock-tree database uses at most 78% of M3 there
   export queue as a circular buffer and the import's control registered, synthesizes to 18,691 cells and
   2,556 um2, a third above the estimate.
 * The floorplan script counts the top's cells after the scan flops replace the plain ones, 2,886 um2 in the
-  current netlist. The area rule then gives 48.7 um and the column rule 67.62 um, so the spine is 67.66 um
-  wide.
-* The top's placement of the fourth pass, against the routed tile, puts the SRAMs and 2,963 um2 of cells
-  inside the spine, 37.6% of its area (``make top-check-floorplan``; 44.0% with the centre of two channel
-  widths). This misses the 52% target by the width that the centre rule adds, and the miss stays open.
+  current netlist.
+* The top's placement puts the SRAMs and the top's cells inside the spine at 53.6% of its area
+  (``make top-check-floorplan``), against 37.6% in the fifth pass. Before placement the check counts every
+  top cell in the spine, as the width rule does (53.1%).
 * Top cells that stand in the channel crossings and margins count outside the spine.
 
 The SRAM columns stand against the spine's edges, 2.16 um (two halos of 1.08 um) from the tiles, which leaves
-room for the tiles' edge pins to reach the upper layers. Their pins face the centre, where the pin escapes,
-hold buffers and the spine logic sit. A column stacks two force banks (168 um) from the south edge and two
-position banks (84 um) from the channel between rows 1 and 2, 252 um of the height. The spine-side hops
-([1,2] to [1,1] and [2,1] to [2,2]) and the buses of the chain head and tail run over the SRAM columns on
-M5, M6 and M7, because the macros' obstructions end at M4. One hop needs about 23 um of M7 at 75% use, or
+room for the tiles' edge pins to reach the upper layers. One hop needs about 23 um of M7 at 75% use, or
 17 um of M5, which offers 348 tracks over a column.
 
 Channels

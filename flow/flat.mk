@@ -11,11 +11,11 @@ FLAT_VT         := LVT RVT SLVT
 FLAT_PATH_COUNT := 20
 FLAT_THREADS    := 1
 FLAT_CLOCKS     := core_clk ring_clk
-FLAT_LIMITS     := signoff/pia_top.limits.toml
 
-# The limits have no skew entry of their own, so each clock's skew between levels is held to the setup
-# uncertainty that they give for it in the functional mode (30 ps core_clk, 300 ps ring_clk).
-FLAT_SKEW_LIMITS ?= $(shell python3 -c 'import sys, tomllib; limits = tomllib.load(open(sys.argv[1], "rb")); print(" ".join("%s %g" % (clock["name"], 1000 * clock["uncertainty_ns"][1]) for clock in limits["timing"]["clock"] if "func" in clock.get("modes", ["func"])))' $(FLAT_LIMITS))
+# Skew limits, derived in the specification (section Clock distribution) from the hop and interface budgets:
+# tiles next to each other in the chain within the hold margin of their hops at FF, less the views' tolerance,
+# and the tiles' registers within the top's fastest launch of the top's registers.
+FLAT_SKEW_LIMITS ?= core_clk top_to_tiles 25 core_clk neighbours 65 ring_clk top_to_tiles 25 ring_clk neighbours 110
 
 FLAT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
   FLAT_REPORTS=$(FLAT_OUT) FLAT_VT="$(FLAT_VT)" FLAT_TILE_COUNT=$(FLAT_TILE_COUNT) FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
@@ -75,7 +75,7 @@ flat-timing-fault:
 	awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_TILE_RUN)/parasitics/$(FLAT_SPEF_SS).spef > $(FLAT_FAULT)/one_net/parasitics/$(FLAT_SPEF_SS).spef
 	$(call flat_session,flat_timing.tcl,SS,func,$(FLAT_FAULT)/no_spef.log,FLAT_TILE_RUN=$(FLAT_FAULT)/no_spef FLAT_REPORTS=$(FLAT_FAULT))
 	$(call flat_session,flat_timing.tcl,SS,func,$(FLAT_FAULT)/one_net.log,FLAT_TILE_RUN=$(FLAT_FAULT)/one_net FLAT_REPORTS=$(FLAT_FAULT))
-	$(call flat_session,flat_clocks.tcl,SS,func,$(FLAT_FAULT)/tight_skew.log,FLAT_SKEW_LIMITS="core_clk 0.1 ring_clk 0.1" FLAT_REPORTS=$(FLAT_FAULT))
+	$(call flat_session,flat_clocks.tcl,SS,func,$(FLAT_FAULT)/tight_skew.log,FLAT_SKEW_LIMITS="core_clk top_to_tiles 0.1 core_clk neighbours 0.1 ring_clk top_to_tiles 0.1 ring_clk neighbours 0.1" FLAT_REPORTS=$(FLAT_FAULT))
 	grep -H '^FAIL ' $(FLAT_FAULT)/no_spef.log $(FLAT_FAULT)/one_net.log $(FLAT_FAULT)/tight_skew.log || true
 	grep -q -v '^0$$' $(FLAT_FAULT)/no_spef.rc && grep -q '^FAIL flat SS func read missing .*parasitics/$(FLAT_SPEF_SS).spef' $(FLAT_FAULT)/no_spef.log
 	grep -q -v '^0$$' $(FLAT_FAULT)/one_net.rc && grep -q '^FAIL flat SS func read parasitics: ' $(FLAT_FAULT)/one_net.log

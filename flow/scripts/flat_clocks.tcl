@@ -1,7 +1,8 @@
 source [file dirname [info script]]/flat_load.tcl
 
 set report $reports/clocks_${corner}.rpt
-array set skew_limit $::env(FLAT_SKEW_LIMITS)
+# {clock check limit} triples, check being top_to_tiles or neighbours
+foreach {clock check limit} $::env(FLAT_SKEW_LIMITS) { set skew_limit($clock,$check) $limit }
 
 # SRAM CLOCK PINS
 array set is_sram {}
@@ -22,7 +23,9 @@ puts $file "behind clock gates held closed by constants get no edge and are left
 set results {}
 foreach clock $::env(FLAT_CLOCKS) {
   if {[get_clocks -quiet $clock] eq ""} { flat_fail "no clock $clock" }
-  if {![info exists skew_limit($clock)]} { flat_fail "no skew limit for $clock" }
+  foreach check {top_to_tiles neighbours} {
+    if {![info exists skew_limit($clock,$check)]} { flat_fail "no $check skew limit for $clock" }
+  }
   array unset arrivals
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -62,8 +65,9 @@ foreach clock $::env(FLAT_CLOCKS) {
   }
 
   # SKEW
-  # Skew between groups is the difference of their mean arrivals. The spread inside each group is the
-  # level's own skew and is reported only.
+  # Skew between groups is the difference of their mean arrivals. Tiles are held against the top's registers
+  # and against their neighbours in chain order (the hops); the spread among all tiles and inside each group is
+  # reported only.
   set top_skew 0.0
   set top_worst ""
   set first [lindex $tile_names 0]
@@ -78,21 +82,30 @@ foreach clock $::env(FLAT_CLOCKS) {
     if {$mean($name) < $mean($early)} { set early $name }
     if {$mean($name) > $mean($late)} { set late $name }
   }
-  set tile_skew [expr {$mean($late) - $mean($early)}]
-  puts $file [format "  top registers to tiles: %.1f ps (%s), limit %.1f ps" $top_skew $top_worst $skew_limit($clock)]
-  puts $file [format "  among tiles:            %.1f ps (%s to %s), limit %.1f ps" $tile_skew $early $late $skew_limit($clock)]
+  set hop_skew 0.0
+  set hop_worst ""
+  foreach from [lrange $tile_names 0 end-1] to [lrange $tile_names 1 end] {
+    set offset [expr {abs($mean($to) - $mean($from))}]
+    if {$offset >= $hop_skew} {
+      set hop_skew $offset
+      set hop_worst "$from to $to"
+    }
+  }
+  puts $file [format "  top registers to tiles: %.1f ps (%s), limit %.1f ps" $top_skew $top_worst $skew_limit($clock,top_to_tiles)]
+  puts $file [format "  chain neighbours:       %.1f ps (%s), limit %.1f ps" $hop_skew $hop_worst $skew_limit($clock,neighbours)]
+  puts $file [format "  among all tiles:        %.1f ps (%s to %s)" [expr {$mean($late) - $mean($early)}] $early $late]
   if {[info exists arrivals(sram)]} {
     puts $file [format "  SRAM clock pins against top registers: %+.1f ps" [expr {$mean(sram) - $mean(top)}]]
   }
   puts $file ""
-  lappend results $clock top_to_tiles $top_skew $clock among_tiles $tile_skew
+  lappend results $clock top_to_tiles $top_skew $clock neighbours $hop_skew
 }
 close $file
 
 # VERDICT
 set failed 0
 foreach {clock check skew} $results {
-  set verdict [expr {$skew > $skew_limit($clock) ? "FAIL" : "PASS"}]
+  set verdict [expr {$skew > $skew_limit($clock,$check) ? "FAIL" : "PASS"}]
   if {$verdict eq "FAIL"} { incr failed }
   puts [format "%s clock %s %s %s %.1f" $verdict $corner $clock $check $skew]
 }
