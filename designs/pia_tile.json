@@ -46,6 +46,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=blocks",
       "+test=window",
       "+test=ring",

@@ -65,3 +65,10 @@ reason = "core reset, acknowledge, busy and overflow state back into ring_clk th
 scheme = "qualified"
 from = ["u_ring_node.hold_address", "u_ring_node.hold_data"]
 reason = "held stable while the request is up and captured under a clock gate that the synchronized request enables"
+
+# POWER
+# Activity of the workload's sustained phase only, leaving out reset, ring configuration and the final drain.
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

@@ -249,6 +249,17 @@ module pia_tile_tb;
   bit     load_busy_level = 1'b0;
   bit     load_busy_previous = 1'b0;
   bit     core_reset_flag = 1'b0;
+  // when clear, idle inputs hold their last beat, as a neighbour tile's registers do
+  bit     idle_noise = 1'b1;
+
+  // sustained phase of the workload
+  longint sustained_first = 1 << 30;
+  longint sustained_end = 1 << 30;
+  real    sustained_start_ns = 0.0;
+  real    sustained_end_ns = 0.0;
+  int     sustained_slots = 0;
+  int     sustained_active_start = 0;
+  int     sustained_active_end = 0;
 
   slot_t       slot_plan[longint];
   load_t       load_plan[longint];
@@ -516,14 +527,15 @@ module pia_tile_tb;
       end
     end else begin
       chain_in_slot = 1'b0;
-      {chain_in_valid, chain_in_first, chain_in_last, chain_in_index, chain_in_position} = 61'(next_noise());
+      if (idle_noise)
+        {chain_in_valid, chain_in_first, chain_in_last, chain_in_index, chain_in_position} = 61'(next_noise());
     end
 
     // the upstream partial is driven in its own cycle only
     if (upstream_due.exists(cycle)) begin
       chain_in_force = upstream_due[cycle];
       upstream_due.delete(cycle);
-    end else begin
+    end else if (idle_noise) begin
       chain_in_force = noise96();
     end
 
@@ -541,7 +553,8 @@ module pia_tile_tb;
       end
     end else begin
       load_valid = 1'b0;
-      {load_entry, load_atom_valid, load_index, load_position} = 63'(next_noise());
+      if (idle_noise)
+        {load_entry, load_atom_valid, load_index, load_position} = 63'(next_noise());
     end
 
     if (drain_plan.exists(cycle)) begin
@@ -554,8 +567,10 @@ module pia_tile_tb;
         post_drain(cycle + DRAIN_PASS_LATENCY, record);
     end else begin
       drain_in_valid = 1'b0;
-      drain_in_index = 10'(next_noise());
-      drain_in_force = noise96();
+      if (idle_noise) begin
+        drain_in_index = 10'(next_noise());
+        drain_in_force = noise96();
+      end
     end
 
     load_busy = load_busy_level;
@@ -608,11 +623,27 @@ module pia_tile_tb;
       void'(flights.pop_front());
   endfunction
 
+  // Slots are counted where they leave at chain_out, and active pairs from the lane's first read of the phase.
+  function automatic void measure_sustained();
+    if (core_cycle == sustained_first)
+      sustained_start_ns = $realtime;
+    if (core_cycle == sustained_end)
+      sustained_end_ns = $realtime;
+    if (core_cycle >= sustained_first + CHAIN_LATENCY && core_cycle < sustained_end + CHAIN_LATENCY &&
+        chain_out_slot === 1'b1)
+      sustained_slots++;
+    if (core_cycle == sustained_first + 2)
+      sustained_active_start = active_pairs;
+    if (core_cycle == sustained_end + 2)
+      sustained_active_end = active_pairs;
+  endfunction
+
   always @(negedge core_clk) begin
     bit in_reset;
     core_cycle++;
     in_reset = core_reset_plan.exists(core_cycle);
     check_core_outputs();
+    measure_sustained();
     // a load seen last cycle is written now and serves this cycle's read through the bypass
     if (pending_load_valid) begin
       model_entry[pending_load.entry] = pending_load.atom;
@@ -658,7 +689,7 @@ module pia_tile_tb;
       beat = ring_queue.pop_front();
     end else begin
       beat = '0;
-      beat.data = 8'(next_noise());
+      beat.data = idle_noise ? 8'(next_noise()) : ring_in_data;
     end
     ring_rst_n = !beat.reset;
     ring_in_valid = beat.valid;
@@ -1693,6 +1724,58 @@ module pia_tile_tb;
     end
   endtask
 
+  // Two frames streamed back to back into tile 7, with the top workload's kernel range and atom density.
+  task automatic test_workload();
+    Block blocks[$];
+    logic [31:0] rc2;
+    longint spread;
+    longint first_slot;
+    longint cycles;
+    int frame_atoms[2];
+    int slots;
+    real pairs_per_cycle;
+    real active_per_cycle;
+
+    idle_noise = 1'b0;
+    start_up();
+    rc2 = (32'd32 << 24) - 32'd12345;
+    configure_kernel(5'd24, rc2, kernel_bound(isqrt(rc2)));
+    check_status("after configuration");
+
+    // atoms in a cube 2.5 cutoff radii wide, as in the top's 1,024-atom case
+    spread = isqrt(rc2) * 5 / 4;
+    frame_atoms = '{1024, 970};
+    foreach (frame_atoms[frame])
+      frame_blocks(blocks, 7, frame_atoms[frame], 48'(next_random()), spread, 7, LOAD_RANDOM);
+    slots = 0;
+    foreach (blocks[b])
+      slots += blocks[b].slots.size();
+
+    load_busy_level = 1'b1;
+    first_slot = core_cycle + 3 + STATIONARY_ENTRIES;
+    sustained_first = first_slot;
+    sustained_end = first_slot + longint'(slots) * STATIONARY_ENTRIES;
+    run_blocks(blocks, first_slot);
+    if (last_slot_cycle != sustained_end - STATIONARY_ENTRIES)
+      mismatch($sformatf("bench schedule: last slot in cycle %0d, expected %0d", last_slot_cycle,
+                         sustained_end - STATIONARY_ENTRIES));
+    load_busy_level = 1'b0;
+    settle();
+    check_status("after the workload");
+
+    cycles = sustained_end - sustained_first;
+    pairs_per_cycle = real'(STATIONARY_ENTRIES * sustained_slots) / real'(cycles);
+    active_per_cycle = real'(sustained_active_end - sustained_active_start) / real'(cycles);
+    $display("sustained phase: cycles %0d to %0d, %0d slots in, %0d out", sustained_first, sustained_end, slots,
+             sustained_slots);
+    $display("FIGURE sustained_start_ns %0.1f", sustained_start_ns);
+    $display("FIGURE sustained_end_ns %0.1f", sustained_end_ns);
+    $display("FIGURE pairs_per_cycle %0.4f", pairs_per_cycle);
+    $display("FIGURE active_pairs_per_cycle %0.4f", active_per_cycle);
+    if (pairs_per_cycle < 1.0)
+      mismatch($sformatf("pairs_per_cycle %0.4f is below 1", pairs_per_cycle));
+  endtask
+
   // RUN
   initial begin
     longint unsigned seed;
@@ -1707,6 +1790,14 @@ module pia_tile_tb;
     load_busy_level = 1'b0;
     load_busy_previous = 1'b0;
     core_reset_flag = 1'b0;
+    idle_noise = 1'b1;
+    sustained_first = 1 << 30;
+    sustained_end = 1 << 30;
+    sustained_start_ns = 0.0;
+    sustained_end_ns = 0.0;
+    sustained_slots = 0;
+    sustained_active_start = 0;
+    sustained_active_end = 0;
     pending_load_valid = 1'b0;
     ring_reset_previous = 1'b0;
     ring_reset_before_previous = 1'b0;
@@ -1777,6 +1868,7 @@ module pia_tile_tb;
       "overflow": test_overflow();
       "widef": test_widef();
       "random": test_random();
+      "workload": test_workload();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
 
