@@ -43,6 +43,9 @@ delay_early_leaves 20.0
 match_insertion_at_once
 fix_clock_buffers
 global_route -start_incremental
+# The repair strings buffers along its long nets, also where they cross a tile or the notch; the legalizer
+# failed to place 107 of them within a tile's width (DPL-0036, closure pass), so they start from the blocked area's edge.
+puts "moved [pull_out_of_blocked] cells out of blocked areas"
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
 estimate_parasitics -global_routing
@@ -56,6 +59,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # once routed, so hold keeps 3 ps beyond the uncertainty here.
 repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
+puts "moved [pull_out_of_blocked] cells out of blocked areas"
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose
 estimate_parasitics -global_routing
