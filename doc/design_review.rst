@@ -207,6 +207,85 @@ tile positions. Its two findings are rows 19 and 20.
        to 3, tiles 8 to 11 west rows 2 to 3, tiles 12 to 15 west rows 0 to 1.
      - top bench (every run loads all 16 tiles) and the top's placement
 
+Spine and clock distribution review
+===================================
+
+The outline goal led to a new spine (the force banks in one column facing a logic bay), and the closure of the
+clock classes to a new distribution to the tiles' clock pins (leaves on stretches of row in the plain
+channels, one span of at most a tile pitch per net). The changed part of the plan was reviewed in the same way
+before the closure pass was routed, against the requirements and the changed text alone, with figures from
+the kit's Liberty and LEF files. The review checked the die arithmetic, the SRAM sizes and stack, the chain
+order against R0 and R180, the hop arithmetic and the paths from the banks to the export and the chain head,
+and found them sound. It did not check the tile's pin positions, the M7 strap pitch or any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 29 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - With the top's registers matched to the tiles' insertion (670 to 880 ps at SS), an export register's
+       data reaches ``force_out`` 300 to 500 ps after the 470 ps that a 500 ps output delay leaves from the
+       port edge.
+     - serious as stated, not a fault of the design
+     - The port budgets count from the mean clock arrival at the top's registers, not from the port edge
+       (``at_mean_arrival`` in the constraints, section Top port budgets of the specification), so the tree's
+       insertion does not consume them. What remains is the skew of the port registers against that mean,
+       which sign-off holds to 50 ps.
+     - sign-off's port budgets and port register skew on the closure pass
+   * - 22
+     - The levels are matched at SS. About 130 ps of the tiles' clock path is wire, which does not shrink at
+       FF, while the buffers that delay the register tree do, so at FF the tiles' registers land 35 to 40 ps
+       after the top's, and the derate on the paths that the levels do not share adds about 38 ps.
+     - moderate
+     - The paths between the levels take hold buffers, which sign-off judges. The clock report holds the
+       levels within 25 ps at both SS and FF. Taking the register tree's root from the distribution's trunk,
+       so that the wire becomes common, was not done.
+     - ``make clock-report`` at FF and sign-off's hold at FF on the closure pass
+   * - 23
+     - An SRAM clock pin (25 fF) joined to a register leaf takes that leaf's slew to 60 to 66 ps and comes 16
+       to 35 ps after its registers, and every SRAM input then needs 48 to 68 ps of hold delay at FF.
+     - moderate
+     - Each SRAM clock pin has a buffer of its own beside it, fed like the leaf it joins. Scheduling the
+       SRAMs about 40 ps early was not done.
+     - sign-off's clock slew and hold at FF on the closure pass
+   * - 24
+     - The global route of the new spine fills M3 to 94% in the bay and 97% between the position banks, inside
+       the range (93 to 98%) where the third pass did not route.
+     - serious
+     - The arrangement is taken through the detailed route in the closure pass before it is kept.
+     - the closure pass's detailed route (``runs/pia_top_route.rst``)
+   * - 25
+     - The spine holds its cells and SRAMs at 53.2% (53.6% placed) against the 52% of the requirements. At 52%
+       the spine would be 48.71 um wide and the die 277,271 um2, over the locked outline goal of 276,800 um2,
+       which was derived from the cell area before the scan flip-flops replaced the plain ones.
+     - moderate
+     - The outline goal sets the width. The conflict between the two figures is listed in
+       ``signoff/pending``.
+     - ``make top-check-floorplan``
+   * - 26
+     - The plan names no supply for the stretches of row in the channels or for the SRAMs' M4 pins, whose
+       rails and pins the M7 to M9 grid does not reach.
+     - moderate
+     - The top's grid has M5 stripes every 2.16 um over the whole core and M2 to M5 vias, which reach every
+       stretch's rails, and a macro grid joins the SRAMs' M4 pins from M5. The plan text now names them.
+     - the finish stage's supply check, sign-off's grid and IR checks on the closure pass
+   * - 27
+     - Two chain neighbours share only the distribution's trunk, so the derate on about 200 ps of each one's
+       own clock path at FF takes about 20 ps of the 71 ps hop margin, and the bound of 65 ps was too loose.
+       Also minor: the SRAMs' pins take 17% of M4 at a bank, not 6% over three layers; a 10 um channel has
+       259 M2 tracks, not 277; a 114 um span may reach 62 ps of slew at its far end on M5 at SS; the kit has
+       no ``OVERLAP`` layer for an L-shaped abstract.
+     - minor
+     - The neighbour bound is 45 ps on ``core_clk`` and 80 ps on ``ring_clk``. The spans end at buffer
+       inputs, and the 60 ps holds at the registers' and tiles' clock pins. The abstract's obstructions are
+       cut to the L, and the integration notes ask the chip to let the router overlap the bounding box.
+     - ``make clock-report``, sign-off's clock slew, the notch check of the abstract
+
 Open coverage
 =============
 

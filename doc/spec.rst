@@ -544,15 +544,18 @@ two bounds, derived from the budgets of the paths that cross a tile's edge:
   no cell between them, so the skew between the two tiles comes straight off the hop's hold margin at FF. In
   the tile's FF view the earliest clock-to-output of a chain output is 178.3 ps and the hold requirement of
   the matching chain input 90.2 ps (``chain_out_position[5]``). With the top's early derate on the output
-  arc (0.95) and the 8 ps hold uncertainty this leaves 71 ps. Less the views' tolerance against the tile's
-  netlist (3.7 ps), neighbours may differ by at most 65 ps on ``core_clk``. The ring's hops leave 117.5 ps
-  (``ring_out_data[0]``, 154.2 ps against 20.9 ps), so 110 ps on ``ring_clk``. Setup of a hop is no bound:
-  the worst leaves 424 ps at SS.
+  arc (0.95) and the 8 ps hold uncertainty this leaves 71 ps. Two neighbours share only the distribution's
+  trunk, so about 200 ps of each one's clock path at FF is its own, and the 5% derate takes 20 ps of the
+  margin there. Less that and the views' tolerance against the tile's netlist (3.7 ps), neighbours may differ
+  by at most 45 ps on ``core_clk``. The ring's hops leave 117.5 ps (``ring_out_data[0]``, 154.2 ps against
+  20.9 ps), and with about 300 ps of own clock path a side, 80 ps on ``ring_clk``. Setup of a hop is no
+  bound: the worst leaves 424 ps at SS.
 * Top to tiles. A tile's inputs were closed with a minimum delay of 0 outside, counted from its registers'
   mean clock. The top's fastest launch is a scan flip-flop's clock-to-output, 26.8 ps at FF for ``SDFHx1``
   (25.5 ps with the early derate), so a tile's registers may lie at most 25 ps after the top's registers.
-  The report holds the difference to 25 ps either way on both clocks. Paths from the tiles into the top's
-  registers, and any path that needs more margin, take hold buffers, which sign-off judges.
+  The report holds the difference to 25 ps either way on both clocks. The derate on the clock paths that
+  the two levels do not share takes more than that margin at FF, so the paths from the top into the tiles
+  and back take hold buffers, which sign-off judges.
 
 
 Test and clock gating
@@ -748,7 +751,9 @@ Layers and power
   estimate overflowed by 117,414 (161,358 in an earlier order of the chain). With M7 open it routes with
   no overflow.
 * M8 and M9 carry the top's power mesh, fed from bump points on a 50 um grid, and reach the tiles' M6 pins
-  through M7.
+  through M7. The top's own rows have M1 and M2 rails, with M5 stripes every 2.16 um and M6 stripes every
+  4.32 um over the whole core, so the rails of the crossings, the margins, the spine and the stretches in
+  the channels are all reached through M2 to M5 vias. A macro grid joins the SRAMs' M4 supply bars from M5.
 * The static IR-drop limit of 3% is split between the levels, because their drops add: 1.0% inside the
   tile and 2.0% at the top (7 mV and 14 mV of the 0.7 V supply). Each SRAM is counted at 3 mW.
 * The tile flow's estimate at placement is 0.64% with M5 straps every 10 rows. The sign-off drop of the
@@ -848,9 +853,9 @@ rows inside the halos), and beside one column a bay of 27.67 um (26.6 um of rows
 their logic set the arrangement:
 
 * Each force bank has 3.5 pins a micron along its lowest 76 um (read data from 0 to 36.6 um, write data from
-  39.2 to 75.8 um, 120 of 128 bits used each way). The horizontal layers give 62 tracks a micron (M2 25.9,
-  M4 20.8, M6 15.6), so the escapes take 6% of them, or 11% from two facing banks. The escapes are not what
-  binds.
+  39.2 to 75.8 um, 120 of 128 bits used each way). The pins are on M4 at a pitch of 0.288 um, so they take
+  17% of M4's tracks beside a bank, and the horizontal layers together give 62 tracks a micron (M2 25.9,
+  M4 20.8, M6 15.6). The escapes are not what binds.
 * The logic at the force banks' pins is about 2,150 um2 once routed, 540 um2 a bank (fifth pass). The
   fifth pass routed that logic clean at a placed density of 39-45% of the rows beside the force banks.
 * Two facing force banks would put that logic into the 9.87 um centre, 164% of its rows over the banks'
@@ -902,7 +907,7 @@ Channels
 A 10 um channel offers one track per pitch on each routing layer. A vertical channel or margin has M3
 (36 nm pitch, 277 tracks) and M5 (48 nm, 208), 485 tracks, or about 360 after the global router's layer
 adjustment of 0.25, and M7 above them. A horizontal channel
-has M2, M4 and M6 (277, 208 and 156), 641 tracks, or about 480 after the adjustment.
+has M2, M4 and M6 (259, 208 and 156), 623 tracks, or about 470 after the adjustment.
 
 A hop carries about 265 wires: 62 for the chain slot (strobe, valid, first, last, 10-bit index, 48-bit
 position), 96 for the moving force and 107 for the drain (valid, index, 96-bit force).
