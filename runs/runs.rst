@@ -669,3 +669,33 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0
      - 6,291 (die 10,856.2)
      - ``pia_tile_route.rst``
+   * - top spine attempt 1, force column facing a bay, 47.63 um (die 276,788 um2)
+     - 884a499 (scripts run from cd0a811 with the change)
+     - early global route
+     - -1.3 placed, -34.4 global route
+     - -1.3 placed, -34.4 global route
+     - n/a
+     - 0
+     - n/a
+     - spine 53.6% placed
+     - ``pia_top_spine.rst``
+   * - top spine attempt 2, checkerboard of force banks
+     - cd0a811 with the record's patch
+     - early global route
+     - -2.0 placed, -20.6 global route
+     - -2.0 placed, -65.6 global route
+     - n/a
+     - 0
+     - n/a
+     - spine 53.5% placed
+     - ``pia_top_spine.rst``
+   * - top spine attempt 3, force column at placement density 0.35
+     - cd0a811 with the record's patch
+     - early global route
+     - -1.5 placed, -59.9 global route
+     - -1.5 placed, -567.0 global route
+     - n/a
+     - 0
+     - n/a
+     - spine 53.3% placed
+     - ``pia_top_spine.rst``
