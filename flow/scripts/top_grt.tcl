@@ -31,10 +31,12 @@ tile_clock_arrivals "on the global route"
 # at SS (worst 442.1 ps, fourth pass). With a fifth of the limit in hand the fifth pass kept 15 pins over it, the
 # worst at 372 ps, 45% above the 256 ps that the repair aimed at: tile 15's drain outputs into the force
 # accumulate (138 to 150 um from pin to pin) and the sequencer's chain position flops that also drive the scan
-# chain (114 to 118 um). The repair now keeps 30% in hand, and the placement's last repair buffers every net
-# longer than 100 um (with global-route parasitics a wire length limit stops the repair with EST-0104).
+# chain (114 to 118 um). The placement's last repair now buffers every net longer than 100 um (with global-route
+# parasitics a wire length limit stops the repair with EST-0104). A margin of 30% here put 107 buffers along
+# wires in the plain channels, further from any row than the repair's own legalizer reaches (DPL-0036, closure
+# pass), so the repair keeps a fifth, and the ECO after the detailed route buffers what is left.
 top_protect_hops
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # The clock's delay buffers join the repair's incremental route: an incremental route of their own ahead of
 # the repair left the parasitics inconsistent for it (EST-0104). The clock nets are the global route's, since
@@ -43,9 +45,6 @@ delay_early_leaves 20.0
 match_insertion_at_once
 fix_clock_buffers
 global_route -start_incremental
-# The repair strings buffers along its long nets, also where they cross a tile or the notch; the legalizer
-# failed to place 107 of them within a tile's width (DPL-0036, closure pass), so they start from the blocked area's edge.
-puts "moved [pull_out_of_blocked] cells out of blocked areas"
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
 estimate_parasitics -global_routing
@@ -59,7 +58,6 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # once routed, so hold keeps 3 ps beyond the uncertainty here.
 repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
-puts "moved [pull_out_of_blocked] cells out of blocked areas"
 detailed_placement -max_displacement [list $reach $reach]
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose
 estimate_parasitics -global_routing
