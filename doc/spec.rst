@@ -533,6 +533,35 @@ Each level builds its own trees for both clocks, against M5's resistance and wit
   sees more than 45 ps on the estimate, so that no register hangs on a long clock wire.
 
 
+Tile timing views
+-----------------
+
+The top is timed with the tile's Liberty views, one for each corner (SS, TT and FF). Each view is written by
+``write_timing_model`` from the routed tile's database and SPEF, in a session that has only that corner's libraries
+loaded. The session reads the tile's functional SDC, less its driving cells and output loads, with clocks
+propagated. The model writer counts a driving cell into every arc. It also counts an output load twice, once in
+the arrival and again on the table's load axis.
+
+The model writer drops the derates and keeps only the latest clock-to-output path. For that reason the views are
+completed in the same session, as follows:
+
+* Each setup and hold value at an input carries the tile's 5% derate of its internal data and clock paths. The
+  top derates the model's delay arcs but never its checks.
+* Each check is a table over the slew at the tile's clock pin (0 to 150 ps) and at the data pin (0 to 800 ps).
+* Each output has a second clock arc for its earliest path, so that hold at the top sees the tile's fastest
+  clock-to-output. The clock arcs are tables over the clock pin's slew and the output load.
+* The clock arcs are written without derates, so the top's own 5% is applied to them exactly once.
+
+The insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) is the earliest and
+latest register of the tile at zero clock slew, without derates. The same session writes the mean latency of the
+tile's ``core_clk`` registers at 45 ps of clock slew beside each view (274.4 ps at SS), and the top's clock tree
+balances its registers against that figure.
+
+We hold the views to flat timing of the same tile netlist and SPEF within 5 ps at every boundary pin, at SS
+and FF. The comparison takes both sides with the same boundary conditions: clock and data slews within the
+views' grid, 4 fF on the outputs, and 5% derates.
+
+
 Skew bounds between the levels
 ------------------------------
 
