@@ -50,8 +50,8 @@ top-ci: | tile-ci
 # SIGN-OFF
 # Both levels from the checkout to GDS, the command on each level and the project's own checks. The tile's run
 # stays in build/signoff/pia_tile, where the top's run reads its verdict. make -k runs every check past a miss.
-signoff: signoff-tile-full signoff-top-full flat-timing clock-report targets-check scan-tile-final scan-top-final xprop \
-  top-check-final
+signoff: signoff-tile-full signoff-top-full flat-timing clock-report views-check targets-check scan-tile-final \
+  scan-top-final xprop top-check-final
 
 signoff-tile-full: tile-backend
 	signoff run signoff/pia_tile.toml -j $(SIGNOFF_CORES)

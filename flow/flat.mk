@@ -82,3 +82,88 @@ flat-timing-fault:
 	grep -q -v '^0$$' $(FLAT_FAULT)/one_net.rc && grep -q '^FAIL flat SS func read parasitics: ' $(FLAT_FAULT)/one_net.log
 	grep -q -v '^0$$' $(FLAT_FAULT)/tight_skew.rc && grep -q '^FAIL clock SS core_clk ' $(FLAT_FAULT)/tight_skew.log
 	@echo "flat-timing-fault: both scripts failed on each bad input as expected"
+
+# VIEWS CHECK
+# The tile's Liberty views against flat timing of the tile's netlist and SPEF at every boundary pin, at SS and
+# FF. Each case is CORNER_DATASLEW_CLOCKSLEW in ps: zero slew, and the pair off the views' slew grid that gave
+# the largest difference at that corner when the views were measured (runs/pia_tile_views.rst).
+VIEWS_TILE_RUN  ?= $(FLAT_TILE_RUN)
+VIEWS_DIR       ?= build/pia_tile/views
+VIEWS_SDC       ?= constraints/pia_tile_func.sdc
+VIEWS_OUT       ?= build/views_check
+VIEWS_SLEWS_SS  ?= 0_0 36_100
+VIEWS_SLEWS_FF  ?= 0_0 300_70
+VIEWS_TOLERANCE ?= 5
+VIEWS_CASES = $(addprefix SS_,$(VIEWS_SLEWS_SS)) $(addprefix FF_,$(VIEWS_SLEWS_FF))
+
+VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_TILE_RUN=$(VIEWS_TILE_RUN) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_SDC=$(VIEWS_SDC) VIEWS_VT="$(FLAT_VT)"
+views_word = $(word $(1),$(subst _, ,$(2)))
+
+# $(call views_session,SIDE,CASE,LOG[,SETTINGS]): the table goes beside LOG
+views_session = $(VIEWS_ENV) VIEWS_SIDE=$(1) VIEWS_CORNER=$(call views_word,1,$(2)) \
+  VIEWS_SPEF=$(FLAT_SPEF_$(call views_word,1,$(2))) VIEWS_DATA_SLEW=$(call views_word,2,$(2)) \
+  VIEWS_CLOCK_SLEW=$(call views_word,3,$(2)) VIEWS_TABLE=$(basename $(3)).tsv $(4) \
+  $(FLAT_STA) flow/scripts/views_check.tcl > $(3) 2>&1; echo $$? > $(basename $(3)).rc
+
+# $(call views_compare,CASE,FLAT_TABLE,VIEW_TABLE,LOG): the differences pin by pin go beside LOG
+views_compare = python3 flow/scripts/views_compare.py \
+  "$(call views_word,1,$(1)) $(call views_word,2,$(1))/$(call views_word,3,$(1))" $(2) $(3) \
+  --tolerance $(VIEWS_TOLERANCE) --detail $(basename $(4)).tsv > $(4) 2>&1; echo $$? > $(basename $(4)).rc
+
+.PHONY: views-check views-check-fault
+
+$(VIEWS_OUT)/flat_%.log: flat-always
+	@mkdir -p $(VIEWS_OUT)
+	$(call views_session,flat,$*,$@)
+
+$(VIEWS_OUT)/view_%.log: flat-always
+	@mkdir -p $(VIEWS_OUT)
+	$(call views_session,view,$*,$@)
+
+$(VIEWS_OUT)/compare_%.log: $(VIEWS_OUT)/flat_%.log $(VIEWS_OUT)/view_%.log
+	$(call views_compare,$*,$(VIEWS_OUT)/flat_$*.tsv,$(VIEWS_OUT)/view_$*.tsv,$@)
+
+# Each comparison gives four checks: setup and hold at the inputs, latest and earliest clock-to-output. The
+# sessions' logs are named here too, so that make keeps them and the verdict reads their exit codes.
+views-check: $(foreach case,$(VIEWS_CASES),$(addprefix $(VIEWS_OUT)/,flat_$(case).log view_$(case).log compare_$(case).log))
+	@grep -h '^NOTE ' $^ || true
+	$(call flat_verdict,views check,$^,$$((4 * $(words $(VIEWS_CASES)))))
+
+# FAULT RUN
+# The check must fail on a copy of the SS view whose first setup table is 10 ps lower, which makes that
+# input 10 ps optimistic, on a view folder without its Liberty, and on a flat table that lacks its last
+# line or has a line that does not parse. Each case passes only with its own FAIL line.
+VIEWS_FAULT := $(VIEWS_OUT)/fault
+views-check-fault:
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)/optimistic $(VIEWS_FAULT)/no_view
+	awk -v pin_file=$(VIEWS_FAULT)/optimistic/pin.txt ' \
+	  /^ *pin\("/ { pin = $$0; sub(/^[^"]*"/, "", pin); sub(/".*/, "", pin) } \
+	  /timing_type : setup_rising;/ && !done { armed = 1 } \
+	  armed && /values\(/ { \
+	    line = ""; rest = $$0; \
+	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 10); \
+	      rest = substr(rest, RSTART + RLENGTH) \
+	    } \
+	    $$0 = line rest; armed = 0; done = 1; print pin > pin_file \
+	  } \
+	  { print }' $(VIEWS_DIR)/pia_tile_SS.lib > $(VIEWS_FAULT)/optimistic/pia_tile_SS.lib
+	$(call views_session,flat,SS_0_0,$(VIEWS_FAULT)/flat.log)
+	$(call views_session,view,SS_0_0,$(VIEWS_FAULT)/optimistic.log,VIEWS_DIR=$(VIEWS_FAULT)/optimistic)
+	$(call views_session,view,SS_0_0,$(VIEWS_FAULT)/no_view.log,VIEWS_DIR=$(VIEWS_FAULT)/no_view)
+	head -n -1 $(VIEWS_FAULT)/flat.tsv > $(VIEWS_FAULT)/short.tsv
+	{ cat $(VIEWS_FAULT)/flat.tsv; echo 'scan_in[0]	input	max	rise'; } > $(VIEWS_FAULT)/unparsed.tsv
+	$(call views_compare,SS_0_0,$(VIEWS_FAULT)/flat.tsv,$(VIEWS_FAULT)/optimistic.tsv,$(VIEWS_FAULT)/compare_optimistic.log)
+	$(call views_compare,SS_0_0,$(VIEWS_FAULT)/flat.tsv,$(VIEWS_FAULT)/no_view.tsv,$(VIEWS_FAULT)/compare_no_view.log)
+	$(call views_compare,SS_0_0,$(VIEWS_FAULT)/short.tsv,$(VIEWS_FAULT)/flat.tsv,$(VIEWS_FAULT)/compare_short.log)
+	$(call views_compare,SS_0_0,$(VIEWS_FAULT)/unparsed.tsv,$(VIEWS_FAULT)/flat.tsv,$(VIEWS_FAULT)/compare_unparsed.log)
+	grep -H '^FAIL ' $(VIEWS_FAULT)/*.log || true
+	grep -q -v '^0$$' $(VIEWS_FAULT)/compare_optimistic.rc && grep '^FAIL views SS 0/0 setup +' $(VIEWS_FAULT)/compare_optimistic.log \
+	  | grep -q -F " ps at $$(cat $(VIEWS_FAULT)/optimistic/pin.txt) rise,"
+	grep -q -v '^0$$' $(VIEWS_FAULT)/no_view.rc && grep -q '^FAIL views SS 0/0 view read missing .*/no_view/pia_tile_SS.lib' $(VIEWS_FAULT)/no_view.log
+	grep -q -v '^0$$' $(VIEWS_FAULT)/compare_no_view.rc && grep -q '^FAIL views SS 0/0 table .*no_view.tsv: No such file' $(VIEWS_FAULT)/compare_no_view.log
+	grep -q -v '^0$$' $(VIEWS_FAULT)/compare_short.rc && grep -q '^FAIL views SS 0/0 [a-z_]* .* timed on one side only' $(VIEWS_FAULT)/compare_short.log
+	grep -q -v '^0$$' $(VIEWS_FAULT)/compare_unparsed.rc && grep -q '^FAIL views SS 0/0 table .*unparsed.tsv:[0-9]*: unparsed line' $(VIEWS_FAULT)/compare_unparsed.log
+	@echo "views-check-fault: the check failed on each bad input as expected"

@@ -699,3 +699,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - spine 53.3% placed
      - ``pia_top_spine.rst``
+   * - tile whole sign-off run, ``--record``, with the bench's sustained workload run feeding power
+     - ef48896 (tile data of 2d613d2)
+     - SIGNOFF PASS (27 passed; 37 min at ``-j 3``); power 13.76 mW at TT (4.11 mW before, on a run that was mostly reset)
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - ``pia_tile_route.rst``, ``signoff.csv``
