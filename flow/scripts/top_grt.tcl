@@ -26,6 +26,16 @@ proc tile_clock_arrivals {label} {
 }
 tile_clock_arrivals "on the global route"
 
+# An incremental route that ends with overflow (GRT-0116: the closure pass's repair moved 26 buffers up to 58 um
+# to legal rows) gives way to a full route of every net with the first route's rip-up passes.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report -verbose} message]} {
+    utl::warn FLW 706 "incremental route ended with $message; routing every net again"
+    global_route -congestion_report_file $report -congestion_iterations 100 -verbose
+  }
+}
+
+
 # ELECTRICAL REPAIR
 # With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
 # at SS (worst 442.1 ps, fourth pass). With a fifth of the limit in hand the fifth pass kept 15 pins over it, the
@@ -65,7 +75,7 @@ match_insertion_at_once
 fix_clock_buffers
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
+end_incremental_route $reports/5_2_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 tile_clock_arrivals "after the balance"
 puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
@@ -78,7 +88,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose
+end_incremental_route $reports/5_2_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
