@@ -14,8 +14,7 @@ top_timing_summary "after global route, before repair"
 # CLOCK BALANCE ON THE ROUTE
 # The clock stage matched the tiles' leaves and the two levels' insertion on estimated wires. Routed, the fifth
 # pass's tile pins came 395.5 to 444.0 ps at SS, against the registers' mean of 713 ps and the 238 ps of the tile's
-# view, and the leaves spread again to 48 ps. Both are matched again here on the global route's wires, and the
-# new buffers are routed incrementally.
+# view, and the leaves spread again to 48 ps. Both are matched again here on the global route's wires.
 source [file dirname [info script]]/top_clock.tcl
 clock_buffers_setup
 proc tile_clock_arrivals {label} {
@@ -25,16 +24,6 @@ proc tile_clock_arrivals {label} {
   }
 }
 tile_clock_arrivals "on the global route"
-
-# An incremental route that ends with overflow (GRT-0116: the closure pass's repair moved 26 buffers up to 58 um
-# to legal rows) gives way to a full route of every net with the first route's rip-up passes.
-proc end_incremental_route {report} {
-  if {[catch {global_route -end_incremental -congestion_report_file $report -verbose} message]} {
-    utl::warn FLW 706 "incremental route ended with $message; routing every net again"
-    global_route -congestion_report_file $report -congestion_iterations 100 -verbose
-  }
-}
-
 
 # ELECTRICAL REPAIR
 # With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
@@ -67,15 +56,15 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
 }
 foreach net $tile_nets { $net setDoNotTouch 0 }
 
-# The clock's delay buffers join the repair's incremental route: an incremental route of their own ahead of
-# the repair left the parasitics inconsistent for it (EST-0104). The clock nets are the global route's, since
-# the repair leaves them alone.
+# The clock's delay buffers are placed with the repair's buffers, and every net is routed again after each
+# repair. An incremental route left the parasitics inconsistent for the next repair (EST-0104) when it came
+# before the electrical repair, and when it ended with overflow (GRT-0116: the legalization below moved 26 of the
+# repair's buffers up to 58 um) and a full route followed.
 delay_early_leaves 20.0
 match_insertion_at_once
 fix_clock_buffers
-global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
-end_incremental_route $reports/5_2_congestion_repair_design.rpt
+global_route -congestion_report_file $reports/5_2_congestion_repair_design.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 tile_clock_arrivals "after the balance"
 puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
@@ -86,9 +75,8 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # stage's margin ran at two buffers a minute. The fifth pass ended this repair at +0.3 ps at FF and was -1.4 ps
 # once routed, so hold keeps 3 ps beyond the uncertainty here.
 repair_timing -hold -hold_margin 3 -verbose
-global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
-end_incremental_route $reports/5_2_congestion_repair_timing.rpt
+global_route -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 
 # ANTENNAS
