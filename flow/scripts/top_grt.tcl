@@ -11,10 +11,10 @@ global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_ite
 estimate_parasitics -global_routing
 top_timing_summary "after global route, before repair"
 
-# CLOCK BALANCE ON THE ROUTE
+# CLOCK ON THE ROUTE
 # The clock stage matched the tiles' leaves and the two levels' insertion on estimated wires. Routed, the fifth
 # pass's tile pins came 395.5 to 444.0 ps at SS, against the registers' mean of 713 ps and the 238 ps of the tile's
-# view, and the leaves spread again to 48 ps. Both are matched again here on the global route's wires.
+# view, and the leaves spread again to 48 ps. Both are measured again here on the global route's wires.
 source [file dirname [info script]]/top_clock.tcl
 clock_buffers_setup
 proc tile_clock_arrivals {label} {
@@ -26,48 +26,16 @@ proc tile_clock_arrivals {label} {
 tile_clock_arrivals "on the global route"
 
 # ELECTRICAL REPAIR
-# With the global route's parasitics the repair met the 320 ps limit, and the routed top still had 151 pins over it
-# at SS (worst 442.1 ps, fourth pass). With a fifth of the limit in hand the fifth pass kept 15 pins over it, the
-# worst at 372 ps: tile 15's drain outputs into the force accumulate (138 to 150 um from pin to pin) and the
-# sequencer's chain position flops that also drive the scan chain (114 to 118 um). The placement's last repair now
-# buffers every net longer than 100 um (a wire length limit here stops the repair with EST-0104), and the ECO
-# after the detailed route buffers what is left.
-# Nets into a tile are left out of this repair: a tile's view gives its pins no slew limit, so sign-off judges none
-# there, and on the force-column spine the repair strung buffers along such nets in the plain channels (41 at a
-# margin of 20%, 107 at 30%), further from any row than its own legalizer reaches (DPL-0036 inside repair_design).
-set block [ord::get_db_block]
-top_protect_hops
-set tile_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
-      $net setDoNotTouch 1
-      lappend tile_nets $net
-      break
-    }
-  }
-}
-puts "nets into the tiles left out of the electrical repair: [llength $tile_nets]"
-# Should the repair's legalizer still fail, its buffers stay where the repair put them, and the legalization
-# below, which may move a cell a tile's width, places them; the log says so.
-if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
-  utl::warn FLW 705 "the electrical repair stopped in its own legalization ($message); the stage's legalization places its buffers"
-}
-foreach net $tile_nets { $net setDoNotTouch 0 }
-
-# The clock's delay buffers are placed with the repair's buffers, and every net is routed again after each
-# repair. An incremental route left the parasitics inconsistent for the next repair (EST-0104) when it came
-# before the electrical repair, and when it ended with overflow (GRT-0116: the legalization below moved 26 of the
-# repair's buffers up to 58 um) and a full route followed.
-delay_early_leaves 20.0
-match_insertion_at_once
-fix_clock_buffers
-detailed_placement -max_displacement [list $reach $reach]
-global_route -congestion_report_file $reports/5_2_congestion_repair_design.rpt -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
-tile_clock_arrivals "after the balance"
-puts [format "insertion difference after the balance: %.1f ps" [lindex [insertion_gap] 0]]
+# None here. On the force-column spine the resizer's electrical repair strung buffers along wires in the plain
+# channels and stopped in its own legalizer (DPL-0036: 107 buffers at a slew margin of 30%, 41 at 20%, 26 with
+# the nets into the tiles left out), and a repair cut short so left the parasitics inconsistent for the timing
+# repair after it (EST-0104). The placement's last repair, which buffers every net longer than 100 um, stands, and
+# the slew misses that remain after the detailed route are listed there (runs/pia_top_route.rst, closure pass).
+# The clock's balance is measured here and not changed: the leaves and the levels came within 20 ps of the clock
+# stage's estimate, and a delay buffer added here needs a route of its own ahead of the timing repair, which
+# stopped that repair with EST-0104 as well.
+set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
+puts [format "insertion difference on the global route: %.1f ps" [lindex [insertion_gap] 0]]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
@@ -75,8 +43,9 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # stage's margin ran at two buffers a minute. The fifth pass ended this repair at +0.3 ps at FF and was -1.4 ps
 # once routed, so hold keeps 3 ps beyond the uncertainty here.
 repair_timing -hold -hold_margin 3 -verbose
+global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]
-global_route -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -congestion_iterations 100 -verbose
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -verbose
 estimate_parasitics -global_routing
 
 # ANTENNAS
