@@ -709,3 +709,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0
      - 6,291 (die 10,856.2)
      - ``pia_tile_route.rst``, ``signoff.csv``
+   * - top closure pass, force-column spine, new clock distribution, corrected tile views
+     - a3bb513
+     - global route (detailed route running)
+     - +7.5
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - n/a
+     - spine 53.2%, die 276,788
+     - ``pia_top_route.rst`` (Closure pass)
