@@ -457,16 +457,18 @@ Open items
 The README keeps the results against the targets, and ``signoff/pending`` lists every miss with its
 figure. For integration these matter most, all of the fifth pass (data of a58f8ec) unless named:
 
-* The abstract blocks the notch (section Outline), and its supply pins leave out the M9 straps under the
-  bumps (section Power).
+* The abstract of the fifth pass blocks the notch (section Outline), and its supply pins leave out the M9
+  straps under the bumps (section Power). The finish stage now cuts the obstructions to the L (from the
+  closure pass on).
 * The hand-off SDCs are not yet written out for the chip (section Hand-off views).
-* The power figures and the IR drop rest on a tile run that is mostly configuration (section Power).
+* The tile's sign-off power now rests on its bench's sustained workload (13.76 mW at TT, ef48896). The top's
+  power and drop below are still those of the fifth pass, with the tiles at 4.11 mW.
 * Hold misses by 1.4 ps at FF on one endpoint (import to force bank 3's write enable).
 * 15 pins are over the 320 ps slew limit at SS and 1 at TT. Clock slew at the registers reaches 207.7 ps at
   TT against 60 ps, and the port registers' spread is over 50 ps at every corner.
-* Flat timing across both levels misses setup by 37.9 ps at SS in ``func`` on ``scan_in[5]`` into tile 0,
-  and hold by 2.4 ps at SS and 14.4 ps at FF. The ``core_clk`` spread among the tiles is 53.1 ps at SS and
-  59.4 ps at FF against our own 30 ps.
-* The spine is at 38.8% utilization against 52%, and the bounding box of 285,757 um2 is above the goal of
-  276,800 um2. The spine is being redesigned, which will move the outline and the pins.
+* Flat timing across both levels misses hold by 2.4 ps at SS and 14.4 ps at FF, which the corrected tile views
+  now show at the top too. Setup is met since the scan ports are bounded in ``func`` (603ebd6).
+* The bounding box of 285,757 um2 is above the goal of 276,800 um2. The closure pass (a3bb513) moves to a spine
+  of 47.63 um (die 618.3 um by 447.66 um, 276,788 um2), which moves the export, clock and reset pins on the
+  south edge to below the spine's logic bay. Its figures replace these once it is through sign-off.
 * Both levels have more cells than the plan (39,274 in the tile and 18,963 at the top, synthesized).
