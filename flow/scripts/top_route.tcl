@@ -33,6 +33,38 @@ if {$worst < -50} {
   utl::error FLW 702 "setup WNS at SS is $worst ps at global route, beyond -50 ps"
 }
 
+# PIN ACCESS
+# The import pins on the notch's west edge stood 18 nm off the M4 tracks, since the floorplan counts them from
+# the notch's corner, which lies off the track grid, and the router left atom_in_data[37] unconnected after its
+# first pass (DRT-0206, closure pass). Each port shape off its layer's tracks moves onto the nearest track.
+set block [ord::get_db_block]
+set off_track {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      lassign [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set off [expr {(($horizontal ? $y : $x) - $origin) % $step}]
+      if {$off == 0} continue
+      set shift [expr {$off > $step / 2 ? $step - $off : -$off}]
+      if {$horizontal} { incr y $shift } else { incr x $shift }
+      lappend off_track [list [$bterm getName] [$layer getName] $x $y [$box getDX] [$box getDY]]
+    }
+  }
+}
+set microns [$block getDbUnitsPerMicron]
+foreach pin $off_track {
+  lassign $pin name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -pin_size [list [expr {double($width) / $microns}] [expr {double($height) / $microns}]]
+}
+puts "port shapes moved onto their tracks: [llength $off_track]"
+
 # DETAILED ROUTE
 detailed_route \
   -output_drc $reports/5_3_route_drc.rpt \
