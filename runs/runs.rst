@@ -719,3 +719,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - spine 53.2%, die 276,788
      - ``pia_top_route.rst`` (Closure pass)
+   * - tile sign-off run with ``--release`` (the release bars, nothing may be open)
+     - 597ba40 (tile data of 2d613d2)
+     - SIGNOFF PASS (28 passed, record 20 of 20; 41 min at ``-j 2``)
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - ``signoff.csv``

@@ -20,15 +20,18 @@ The design is **not signed off**, and release 1.0 is not made yet.
 
 - Tile: **SIGNOFF PASS** under the locked limits with the outline goal (die 10,856.2 um2 against 10,930 um2),
   recorded at ef48896 on the routed tile of 2d613d2, with the bench's sustained workload run feeding power
-  (13.76 mW at TT). Its views now match the tile's netlist within 3.7 ps at every pin (`make views-check`).
+  (13.76 mW at TT), and again with `--release` at 597ba40 (28 checks pass, nothing open). Its views now match
+  the tile's netlist within 3.7 ps at every pin (`make views-check`).
 - Top: the last top with a whole `signoff run` is the fifth pass (data of a58f8ec): **SIGNOFF OPEN**, 27 checks
   pass, and slack (hold -1.4 ps at FF on one endpoint), clocks and electrical are open, as is the outline goal
   (285,757 um2 against 276,800 um2).
-- Top, closure pass (a3bb513, `runs/pia_top_route.rst`, section Closure pass): the force-column spine of 47.63 um
-  (die 276,788 um2, spine 53.2%), the rebuilt clock distribution with a leaf beside every tile clock pin, the
-  corrected tile views, the narrowed crossing constraints and the scan ports bounded in the functional mode. It
-  reached global route with no overflow, setup +7.5 ps at SS and hold +3.1 ps at FF, and is in its detailed route
-  at the commit that carries this README.
+- Top, closure pass (a3bb513 to global route, fd2d9be from the detailed route on; `runs/pia_top_route.rst`,
+  section Closure pass): the force-column spine of 47.63 um (die 276,788 um2, spine 53.2%), the rebuilt clock
+  distribution with a leaf beside every tile clock pin, the corrected tile views, the narrowed crossing
+  constraints and the scan ports bounded in the functional mode. It reached global route with no overflow, setup
+  +7.5 ps at SS and hold +3.1 ps at FF. Its first detailed route stopped after one pass on an import pin off the
+  M4 tracks (DRT-0206); the route stage now moves such pins onto their tracks, and the second detailed route is
+  running at the commit that carries this README (22,567 violations after its first pass).
 
 Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
 `STATIONARY_ENTRIES = 6` (RTL freeze e295d2e), tile and top benches (`FIGURE pairs_per_cycle 16.0000` at the top,
@@ -66,7 +69,7 @@ Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal 
 | cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (e3f8981, c112591) | under the ceilings, over the estimates |
 | global route | no overflow | tile 0; top 0 (fifth pass and closure pass) | tile back end (e3f8981), top (8a35ada, a3bb513) | met |
 | detailed route | no violation | tile 0 after 1 h 25 min; top 0 after 1 h 37 min (fifth pass), sign-off DRC passes in the 576 windows that it ran | tile sign-off (ef48896), top route (8a35ada) and sign-off run (a58f8ec) | met on the fifth pass |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS**; top **SIGNOFF OPEN** (fifth pass) | tile sign-off (ef48896); top sign-off run (e595131, data of a58f8ec) | open at the top |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF OPEN** (fifth pass) | tile sign-off (ef48896, 597ba40); top sign-off run (e595131, data of a58f8ec) | open at the top |
 
 ## Building and testing
 
