@@ -233,7 +233,7 @@ and found them sound. It did not check the tile's pin positions, the M7 strap pi
        port edge.
      - serious as stated, not a fault of the design
      - The port budgets count from the mean clock arrival at the top's registers, not from the port edge
-       (``at_mean_arrival`` in the constraints, section Top port budgets of the specification), so the tree's
+       (``at_mean_arrival`` in the constraints, section Timing of the specification), so the tree's
        insertion does not consume them. What remains is the skew of the port registers against that mean,
        which sign-off holds to 50 ps.
      - sign-off's port budgets and port register skew on the closure pass

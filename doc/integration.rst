@@ -44,10 +44,14 @@ outline. An ``OVERLAP`` obstruction could give the L, but the kit's technology L
 layer. The chip's placement must therefore allow the router to overlap the bounding box in the notch, for
 example with both macros fixed.
 
-The abstract's obstructions must leave the notch free, so that the router and its wires can use it. We
-checked this with a short OpenROAD script that reads the kit's technology LEF and ``pia_top.lef`` with
-``read_lef`` and lists every obstruction or pin shape of ``pia_top`` that covers area inside the notch. It
-fails on any such shape and on an abstract with no obstruction at all. The results:
+The abstract's obstructions must leave the notch free, so that the router and its wires can use it. The
+abstract writer covers every layer that holds a shape with the block's bounding box, so the finish stage cuts
+each of those rectangles to the L. ``make top-check-abstract`` reads the final database, takes the notch from
+its placement blockage in the north-east corner, reads ``pia_top.lef`` with ``read_lef`` and fails on any
+obstruction or pin shape of ``pia_top`` that covers area inside the notch, on an abstract with no
+obstruction or no pin shape, and on a macro whose size is not the die's. ``make top-check-abstract-fault``
+adds one M3 rectangle in the notch to a copy and must see the check fail on it. It is part of
+``make signoff``.
 
 .. list-table:: Notch check of the abstract
    :header-rows: 1
@@ -55,17 +59,20 @@ fails on any such shape and on an abstract with no obstruction at all. The resul
 
    * - Abstract
      - Result
-   * - fifth pass (data of a58f8ec)
+   * - fifth pass (data of a58f8ec), as the writer leaves it
      - fails, with 15 obstructions in the notch, one for each of M1 to M9 and the six VT layers, each covering
        the whole bounding box
    * - the same, each obstruction cut to the L
      - passes, with 30 obstruction rectangles and 5,770 pin shapes, none in the notch
    * - the cut copy with one M3 rectangle added in the notch
      - fails on that rectangle
-
-The abstract of the fifth pass is therefore not yet fit for the chip. Its writer covers every layer that
-holds a shape with the block's bounding box, and the finish stage has to cut those rectangles to the L
-before the abstract is handed off.
+   * - the closure pass's floorplan in CI, written as the writer leaves it (``make top-check-abstract`` on
+       the abstract of ``3_pdn.odb``)
+     - fails, with 16 obstructions in the notch covering the whole bounding box
+   * - the same, cut to the L as the finish stage does
+     - passes, with 32 obstruction rectangles and 5,770 pin shapes, none in the notch
+   * - the cut copy with one M3 rectangle added in the notch
+     - fails with ``FAIL notch_obstructions 1 in the notch: M3 600.000 400.000 610.000 410.000``
 
 
 Pins and layers
@@ -446,9 +453,12 @@ ASAP7 has one set of extraction rules, so each level has one SPEF, and it serves
 views are written from an SDC without a driving cell on the clock port, because the timing model would
 otherwise count that cell into every arc.
 
-The SDCs are the project's constraints by mode. They set the port delays against the register clock pin
-nearest the mean arrival and find that pin with a procedure of the sign-off installation, so they need the
-built design and that installation to be read. The chip needs them written out with the pin resolved.
+The project's SDCs set the port delays against the register clock pin nearest the mean arrival, and they find
+that pin with a procedure of the sign-off installation. The hand-off SDCs are written out from them by
+OpenSTA on the final netlist and SPEF with both corners loaded (``flow/scripts/handoff_sdc.tcl``), one mode a
+session. They are plain SDC, with propagated clocks and each port delay given as a number against the chosen
+register clock pin (``-reference_pin``), so they need the block's netlist and nothing of the installation.
+The script stops when a constraint names an object that the netlist lacks (``make handoff-sdc-fault``).
 
 
 Open items
@@ -460,7 +470,6 @@ figure. For integration these matter most, all of the fifth pass (data of a58f8e
 * The abstract of the fifth pass blocks the notch (section Outline), and its supply pins leave out the M9
   straps under the bumps (section Power). The finish stage now cuts the obstructions to the L (from the
   closure pass on).
-* The hand-off SDCs are not yet written out for the chip (section Hand-off views).
 * The tile's sign-off power now rests on its bench's sustained workload (13.76 mW at TT, ef48896). The top's
   power and drop below are still those of the fifth pass, with the tiles at 4.11 mW.
 * Hold misses by 1.4 ps at FF on one endpoint (import to force bank 3's write enable).

@@ -84,7 +84,7 @@ A transfer on ``atom_in`` or ``force_out`` takes place at a rising edge of ``cor
 ready are both high. The sender holds valid and data while ready is low. ``force_out_data`` stays stable
 while ``force_out_valid`` is high and ``force_out_ready`` low.
 
-Import accepts exactly ``N`` records after ``START``, the first as atom 0. ``atom_in_ready`` stays low after
+Import accepts ``N`` records after ``START``, the first as atom 0. ``atom_in_ready`` stays low after
 the ``N``-th transfer. Export sends ``N`` records in index order, the first as atom 0, and
 ``force_out_valid`` stays low after the ``N``-th transfer.
 
@@ -92,7 +92,7 @@ the ``N``-th transfer. Export sends ``N`` records in index order, the first as a
 Tile ports
 ==========
 
-Every tile port except clocks, resets and scan is registered inside the tile, at the input and at the
+Each tile port except clocks, resets and scan is registered inside the tile, at the input and at the
 output. A value that one tile drives on an output in cycle ``t`` is at the next tile's input in cycle
 ``t``, except across the spine, where the top adds one register stage between tiles 7 and 8.
 
@@ -111,7 +111,7 @@ output. A value that one tile drives on an output in cycle ``t`` is at the next 
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous core reset, active low, synchronized at the top with the same depth to every tile
+     - synchronous core reset, active low, synchronized at the top with the same depth to all tiles
    * - ``ring_clk``
      - in
      - 1
@@ -211,7 +211,7 @@ output. A value that one tile drives on an output in cycle ``t`` is at the next 
      - 9
      - tied low in the RTL until scan insertion
 
-At the chain head the top drives ``chain_in_force`` with zero, ``drain_in_valid`` low, and the tail's
+At the chain head the top drives ``chain_in_force`` with zero and ``drain_in_valid`` low. The tail's
 outputs go to the force accumulator.
 
 
@@ -249,19 +249,19 @@ and partial presented in the same cycle as ``S`` belong to different slots, beca
 slot by 17 cycles. After a core reset, the chain outputs other than ``chain_out_slot`` carry no meaning until
 the next slot, and ``chain_out_force`` none until the next partial.
 
-The rules that the top keeps:
+The top keeps these rules:
 
 * Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame. A slot that comes
-  sooner replaces the resident one. The earlier slot's pairs that were already read still reach the
-  stationary accumulators, its other pairs are not evaluated, and neither it nor its partial reaches
+  sooner replaces the resident one. Pairs of the earlier slot that were already read still reach the
+  stationary accumulators. Its other pairs are not evaluated, and neither it nor its partial reaches
   ``chain_out``.
 * A load earlier than its window overwrites a position that the previous block still reads, and a later
   one is missed. The tile writes W1 one cycle after the load port, and the W1-to-R0 bypass serves a write
   in the cycle of the read. For the first block after reset or after an idle period, the window opens once
   the previous block's reads are over.
 * A drain record is the tag's index (the atom whose total it is) and the total after ``S``'s pair.
-* A tile never sends an upstream record and its own record in one cycle. The schedule rules this out, and
-  the RTL asserts it. Should both meet, the upstream record is passed on and the tile's own record is lost.
+* An upstream record and the tile's local record do not leave in the same cycle. The schedule rules this
+  out, and the RTL asserts it. If both meet, the upstream record is passed on and the local record is lost.
 * ``chain_out_force`` of a padding slot carries no meaning, and the top drops it.
 
 
@@ -309,13 +309,13 @@ part ``{tag_valid, tag_index[9:0], fx, fy, fz}`` (32 bits each).
    * - W0 and W1
      - both take effect, because they write disjoint fields
    * - W0 and R0, W1 and R1, W1 and R2
-     - no interaction, disjoint fields
+     - no interaction, because the fields are disjoint
    * - R0, R1 and R2 together
      - each reads, with the bypasses above
    * - two writes on one port
-     - cannot occur, a port writes one entry a cycle
+     - cannot occur, because a port writes one entry a cycle
 
-A core reset clears every entry's position valid and tag valid.
+A core reset clears the position valid and tag valid of all entries.
 
 
 Configuration ring
@@ -340,7 +340,7 @@ valid low may stand between the bytes of a packet. A packet is 6 bytes.
      - 1 for a write, 0 for a read
    * - 0
      - 5
-     - broadcast to every tile
+     - broadcast to all tiles
    * - 0
      - 4:0
      - hop count
@@ -361,7 +361,7 @@ start.
 Addressing
 ----------
 
-* A tile handles every broadcast packet. The top's node passes a broadcast packet on unhandled.
+* A tile handles all broadcast packets. The top's node passes a broadcast packet on unhandled.
 * Any node handles a packet without the broadcast bit when its hop count is 0 and hit is clear.
 * A node that handles a packet sets hit and leaves the hop count. A node that passes a packet unhandled
   decrements the hop count modulo 32 and leaves the other bits.
@@ -373,35 +373,35 @@ Addressing
 Reads and writes
 ----------------
 
-A read replaces bytes 2 to 5 with the register's value: the handling node's ``STATUS`` in bits 3:0 and
-zero elsewhere. Only ``STATUS`` can be read, and any other address reads 0. A broadcast read returns tile
-15's ``STATUS``, because every tile replaces the data in turn.
+A read replaces bytes 2 to 5 with the handling node's ``STATUS`` in bits 3:0 and zero elsewhere. Only
+``STATUS`` can be read, and any other address reads 0. A broadcast read returns tile 15's ``STATUS``,
+because each tile replaces the data in turn.
 
 A write to ``STATUS`` acts in the ring domain when byte 5 arrives, with no handshake. Writing 1 to bit 0
 clears ``refused``.
 
 Any other write enters the core domain. The node captures address and data in a hold register and starts a
-four-phase handshake: it raises a request, the core side answers with an acknowledge and an ``accepted``
-bit, and the request falls, then the acknowledge. Each direction passes a two-flop synchronizer, and the
-hold register stays stable while the request is up. A write that the core side accepts is performed in the
-core in full. Writes to addresses that the node does not decode pass the handshake like others and are
-then ignored.
+four-phase handshake. The node raises a request, the core side answers with an acknowledge and an
+``accepted`` bit, the request falls, and then the acknowledge falls. Each direction passes a two-flop
+synchronizer, and the hold register stays stable while the request is up. A write that the core side
+accepts is performed in the core in full. Writes to addresses that the node does not decode pass the
+handshake like others and are then ignored.
 
 A write is refused, not performed, and sets the node's sticky ``refused`` bit when:
 
 * the node's previous handshake is still pending (request or acknowledge up) when byte 5 arrives,
 * the core is in reset, as seen through a synchronizer in the ring domain,
-* the core side answers ``accepted = 0``, because the core is busy (top: a frame is running, tile:
-  ``load_busy`` high), or because the request was already up when the core side left reset. The core side
-  accepts only a request that it saw low after its reset.
+* the core side answers ``accepted = 0``, because the core is busy (a frame is running at the top,
+  ``load_busy`` is high at a tile), or because the request was already up when the core side left reset.
+  The core side accepts only a request that it saw low after its reset.
 
 A refusal that the core side returns sets ``refused`` when the acknowledge arrives. A refusal and a
 ``STATUS`` clear in one cycle leave ``refused`` set.
 
 With the core running, a handshake completes within 12 ``ring_clk`` cycles of byte 5. The host must leave at
-least 16 ``ring_clk`` cycles between byte 5 of one write packet and byte 5 of the next to the same node, and a
-broadcast counts for every tile. For packets sent without gaps this is 16 cycles between their starts.
-Writes to different nodes may follow each other directly.
+least 16 ``ring_clk`` cycles between byte 5 of one write packet and byte 5 of the next to the same node,
+and a broadcast counts as a write to each tile. For packets sent without gaps this is 16 cycles between
+their starts. Writes to different nodes may follow each other directly.
 
 Tile registers
 --------------
@@ -439,9 +439,9 @@ cleared by the rising edge of ``load_busy`` and by a core reset.
 
 A pair takes ``RC2`` and ``SEG_SHIFT`` as they stand five cycles after its R0 read, and its ``TABLE`` words as
 they stand six cycles after it. A write that lands while pairs are in the lane therefore reaches only the
-later pairs, and since the write crosses from ``ring_clk``, its landing cycle is known only to within a few
-core cycles. In the array this cannot happen, because ``load_busy`` is high for the whole frame and every
-such write is refused. A test of the tile alone must likewise configure it with no slot in the lane.
+later pairs. Because the write crosses from ``ring_clk``, its landing cycle is known only to within a few
+core cycles. In the array this cannot happen, because ``load_busy`` is high for the whole frame and the
+tiles refuse such writes. A test of the tile alone must likewise configure it with no slot in the lane.
 
 Top registers
 -------------
@@ -486,7 +486,7 @@ timing and Tile registers. At the top's ports and registers:
    * - a partial from the chain tail and a drain total for one force word, in any order or cycle
      - both are added, and the order is free because a 40-bit sum of given records does not depend on it
    * - two records of any kind for one force word in consecutive cycles
-     - both are added, the accumulator forwards the newer sum to the younger record
+     - both are added, and the accumulator forwards the newer sum to the younger record
    * - configuration write (``TABLE``, ``RC2``, ``SEG_SHIFT``, ``ATOM_COUNT``) during a frame
      - refused, ``refused`` set, the frame unchanged
    * - ``START`` while busy
@@ -494,25 +494,25 @@ timing and Tile registers. At the top's ports and registers:
    * - any core-domain write while the core is in reset
      - refused, ``refused`` set
    * - ``STATUS`` write during a frame or a core reset
-     - performed, it acts in the ring domain
+     - performed in the ring domain
    * - ``STATUS`` read while a handshake of that node is pending
      - returns the bits as they stand when byte 2 passes the node. A refusal returned later shows in the
        next read
    * - an overflow in a tile in the cycle in which ``load_busy`` rises
-     - the overflow bit is cleared and set again, so it ends up set
+     - the overflow bit is cleared and then set again, and it ends up set
    * - a second write to one node while its handshake is pending
-     - the second is refused and sets ``refused``, the first completes
+     - the second is refused and sets ``refused``, and the first completes
    * - a broadcast write and a write to one tile within 16 ``ring_clk`` cycles
      - whichever reaches that tile's byte 5 second is refused there
    * - a tile write whose handshake completes as ``START`` is accepted
-     - the tile performs it if it saw ``load_busy`` low, otherwise refuses it. A performed write lands before
-       the frame's first pair, because import and the first loads take longer than the load bus. The host
-       finishes configuration, and reads ``STATUS``, before it writes ``START``.
+     - the tile performs it if it saw ``load_busy`` low and refuses it otherwise. A performed write lands
+       before the frame's first pair, because import and the first loads take longer than the load bus. The
+       host finishes configuration, and reads ``STATUS``, before it writes ``START``.
    * - a core reset during a write's handshake
      - the write is performed in full or not at all
    * - a ring reset during a write's handshake
-     - the pending request is dropped. If the core side had seen it, the write completes in full, otherwise it
-       does not happen
+     - the pending request is dropped. If the core side had seen it, the write completes in full. Otherwise
+       it does not happen
    * - ``atom_in`` during a core reset
      - not accepted, ``atom_in_ready`` is low. A frame in progress is abandoned, and a new ``START`` is needed
    * - ``force_out`` during a core reset
@@ -534,10 +534,10 @@ Not covered by the testbenches
 The tile and top testbenches check the rules above at the ports, with these exceptions, which no run is
 built to reach:
 
-* The W0-to-R1 and W0-to-R2 bypasses. The schedule never makes them act (specification, section
+* The W0-to-R1 and W0-to-R2 bypasses. The schedule does not exercise them (specification, section
   Latencies), and a mutant that removes the W0-to-R1 bypass survives the tile bench.
-* Outcomes that the top never causes at a tile: slots closer than ``E`` cycles, a load entry of ``E`` or
-  above, an upstream and an own drain record in one cycle, and a configuration write while pairs are in the
+* Outcomes that the top does not cause at a tile: slots closer than ``E`` cycles, a load entry of ``E`` or
+  above, an upstream and a local drain record in one cycle, and a configuration write while pairs are in the
   lane.
 * A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow in that
   cycle.
@@ -545,7 +545,7 @@ built to reach:
 * A broadcast read through the whole array. The tile bench checks broadcast reads at one node.
 * Clock ratios other than the nominal 10 to 1. Both benches run ``core_clk`` at 1.0 GHz and ``ring_clk`` at
   100 MHz with a fixed offset between their edges.
-* Scan. No bench drives ``scan_en``. The scan shift simulation checks every chain's shift on the netlists,
+* Scan. No bench drives ``scan_en``. The scan shift simulation checks the shift of each chain on the netlists,
   and capture is not simulated.
 * At the top, a fault that rewrites a tile's table word of a segment that no case reaches. Such a mutant
-  survives the top bench. The tile bench sweeps every segment after configuration and covers it at the tile.
+  survives the top bench. The tile bench sweeps each segment after configuration and covers it at the tile.

@@ -14,7 +14,7 @@ The array is built at two levels:
 * ``pia_tile`` is hardened once and placed 16 times. It holds ``E`` stationary atoms in a register file
   of flip-flops, one pair lane, the kernel table and a node of the configuration ring.
 * ``pia_top`` holds the sequencer, four position banks and four force banks (SRAM macros), the load bus,
-  the force accumulator, import, export, its own ring node and the 16 tile instances.
+  the force accumulator, import, export, a ring node and the 16 tile instances.
 
 The tiles form a systolic chain. A moving atom enters the chain head, stays ``E`` cycles in each tile and
 meets one stationary entry per cycle. Its lane forms the force of each pair, adds it to the stationary
@@ -32,7 +32,7 @@ into 40-bit force words.
      - Meaning
    * - ``STATIONARY_ENTRIES`` (``E``)
      - 6 (6 to 12 allowed)
-     - stationary entries per tile, a parameter of ``pia_tile`` that is never overridden at instantiation
+     - stationary entries per tile, set in ``pia_tile`` and not overridden at instantiation
    * - ``TILES``
      - 16
      - tiles in the chain
@@ -47,8 +47,8 @@ into 40-bit force words.
      - largest force component allowed by the force rule
 
 A block is ``16 * E`` atoms, 96 at ``E = 6``. Because a moving atom advances one hop per ``E`` cycles, the
-pair rate stays at 16 per cycle for any ``E``. We set ``E = 6`` from the first synthesis of the tile, which
-section Sizes and budgets gives.
+pair rate stays at 16 per cycle for any ``E``. We set ``E = 6`` from the first synthesis of the tile
+(section Sizes and budgets).
 
 
 Arithmetic
@@ -104,7 +104,7 @@ between -2^32 and 2^32 - 1 and is carried to the multipliers without truncation.
 ``d = (22, 4, 0)``, we get ``r2 = 500``, ``seg = 31``, ``frac = 16,384`` and ``f = 2^31 + 16,383``. Then
 ``Fx = +720,901`` and ``Fy = +131,073``. A 32-bit ``f`` would turn them into -720,891 and -131,071.
 
-For an inactive pair ``seg`` and ``frac`` are of no interest, and ``F`` is forced to 0.
+For an inactive pair, ``seg`` and ``frac`` are don't-care values and ``F`` is forced to 0.
 
 Accumulation
 ------------
@@ -120,12 +120,12 @@ Configuration rules
 
 The host must keep two rules. The model checks both and lists each violation.
 
-* Cutoff rule: ``rc2 <= 32 << seg_shift``. An active pair then has ``r2 >> seg_shift < 32``, and the
+* The cutoff rule is ``rc2 <= 32 << seg_shift``. An active pair then has ``r2 >> seg_shift < 32``, and the
   segment index does not alias.
-* Force rule: ``|F| <= FORCE_LIMIT`` for every active pair and axis, with
-  ``FORCE_LIMIT = floor((2^31 - 1) / 1,023) = 2,099,202``. An atom has at most 1,023 partners, and
-  1,023 * 2,099,202 = 2,147,483,646, and no 32-bit sum can overflow. Results are then exact and
-  independent of the order and grouping of the additions.
+* The force rule is ``|F| <= FORCE_LIMIT`` for each active pair and axis, with
+  ``FORCE_LIMIT = floor((2^31 - 1) / 1,023) = 2,099,202``. Because an atom has at most 1,023 partners and
+  1,023 * 2,099,202 = 2,147,483,646, no 32-bit sum can overflow. Results are then exact and independent of
+  the order and grouping of the additions.
 
 Outside the force rule the hardware wraps. The model reproduces the hardware's grouping, which is fixed by
 the schedule:
@@ -136,7 +136,8 @@ the schedule:
 * The total of stationary atom ``s`` for block ``b`` is the sum of ``F`` over the moving atoms of the block
   in index order. Only valid entries are drained.
 * ``force(i)`` is the sum modulo 2^40 of the sign-extended partials of ``i`` from each block that it passed
-  through as a moving atom, and of the sign-extended total of ``i`` from its own block.
+  through as a moving atom, and of the sign-extended total of ``i`` from the block in which ``i`` is
+  stationary.
 * Tile ``k``'s overflow bit is set when any 32-bit step in that order overflowed in tile ``k`` during the
   frame. Stationary sums run in moving-index order, and a partial runs through entries 0 to ``E - 1`` of
   tile ``k``, starting from the partial that it brought from upstream.
@@ -178,7 +179,7 @@ A later write of ``ATOM_COUNT`` does not change the running frame. The interface
 Configuration ring, gives the registers and the refusal rules.
 
 While the core is busy, the top drives ``load_busy`` high to all tiles, and the tiles refuse configuration
-writes. A moving atom then meets one kernel in all 16 tiles. The rising edge of ``load_busy`` also
+writes. A moving atom then meets the same kernel in all 16 tiles. The rising edge of ``load_busy`` also
 clears the tiles' overflow bits, and each bit covers one frame.
 
 
@@ -200,7 +201,7 @@ The frame's atoms are cut into ``B = ceil(N / 16E)`` blocks, and block ``b`` hol
   block is padded. Padding means that no block has a single slot.
 
 A pair ``(s, m)`` with ``s < m`` is evaluated once, in the block of ``s``, when ``m`` passes. The index rule
-masks the block's own lower triangle and the self pairs.
+masks the lower triangle of the block and the self pairs.
 
 The number of injections is
 
@@ -328,17 +329,17 @@ the start of the next frame, because only a ``last`` slot triggers a drain and a
 Bursts cannot collide. Let a block's last slot reach tile ``k`` in cycle ``c_k``, and let tile ``k`` send
 its records in cycles ``c_k + a`` to ``c_k + a + E - 1``, where ``a = 21`` is the fixed offset of the tile
 timing. A burst of tile ``j < k`` reaches tile ``k``'s drain output ``2 (k - j)`` cycles after it leaves
-``j``, and ``c_k - c_j = (k - j)(E + 2)``. The spine crossing adds one cycle to both paths and cancels. So
-tile ``j``'s burst occupies ``c_k + a - (k - j) E`` to ``c_k + a - (k - j) E + E - 1`` at tile ``k``, a
-window of ``E`` cycles just ahead of tile ``j + 1``'s. The bursts of one block form a train of ``16E``
-cycles with no overlap, six records a tile and 96 cycles in all at ``E = 6``.
+``j``, and ``c_k - c_j = (k - j)(E + 2)``. The spine crossing adds one cycle to both paths and cancels.
+Tile ``j``'s burst therefore occupies ``c_k + a - (k - j) E`` to ``c_k + a - (k - j) E + E - 1`` at tile
+``k``, a window of ``E`` cycles just ahead of tile ``j + 1``'s. The bursts of one block form a train of
+``16E`` cycles with no overlap, with six records a tile and 96 cycles in all at ``E = 6``.
 
 The next block has ``n`` slots, and its last slot reaches each tile ``nE`` cycles later. At tile 15 its train
 starts in cycle ``c_15 + nE + a - 15E`` and the old train ends in cycle ``c_15 + a + E - 1``. They stay
-apart when ``nE > 16E - 1``, that is ``n >= 16``. A short last block would break this, which is why it is
-padded to 16 slots. At ``E = 6`` the padding acts for every ``N`` whose last block holds 1 to 15 atoms,
-such as ``N = 97`` to 111. A tile's records and records from upstream do not leave in one cycle, and the RTL
-asserts this.
+apart when ``nE > 16E - 1``, that is ``n >= 16``. A short last block would break this, and it is therefore
+padded to 16 slots. At ``E = 6`` the padding acts whenever the last block holds 1 to 15 atoms, such as
+``N = 97`` to 111. A tile's records and records from upstream do not leave in one cycle, and the RTL asserts
+this.
 
 End of the frame
 ----------------
@@ -388,8 +389,8 @@ For a pair read (R0) in cycle ``t``, R1 reads the accumulator in ``t + 15``, the
 writes in ``t + 17``. For the pair of a ``last`` slot, R2 reads the tag and total in ``t + 18``. The next
 pair on the same entry reads it in ``t + E + 15``, which is ``t + 21`` at ``E = 6``, four cycles after the
 write-back and three after the drain read. The W0-to-R1 and W0-to-R2 bypasses are built as the interface
-specifies, but the schedule never makes them act, because an entry's R1 comes two cycles before its own
-W0 and its R2 one cycle after. No test reaches them.
+specifies, but the schedule does not exercise them. On each entry, the R1 read of a pair comes two cycles
+before the W0 write of the same pair, and its R2 read one cycle after it. No test reaches them.
 
 The register file keeps each entry's position and accumulator part and has three read ports (R0 lane
 position, R1 accumulator, R2 drain) and two write ports (W0 write-back with tag, W1 load). W1 bypasses to R0
@@ -415,7 +416,7 @@ because the two frames have 5 and 10 block changes. The RTL's compute time is ``
 cycles: one slot period for each injection, the drain wait of ``16E + 58`` cycles and 8 more cycles between
 the last ``atom_in`` beat and the first slot and between the end of the wait and ``force_out_valid``. At
 ``E = 6`` this gives 9,954 cycles for ``N = 512`` and 36,066 for ``N = 1,024``. The difference is
-``6 * 4,352 = 26,112`` cycles, and the figure is exactly ``96 * 4,352 / 26,112 = 16.0``.
+``6 * 4,352 = 26,112`` cycles, and the figure is ``96 * 4,352 / 26,112 = 16.0``.
 
 The run prints the figure as ``FIGURE pairs_per_cycle`` and the active-pair rate beside it as
 ``FIGURE active_pairs_per_cycle``. It measured 16.0000 and 3.0091 on the RTL, with the compute times above.
@@ -426,7 +427,7 @@ Resets
 ======
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the top's pins. Each is synchronized at the top by two
-flip-flops on its own clock and sent to the tiles through a pipeline of equal depth. The core reset reaches
+flip-flops in its clock domain and sent to the tiles through a pipeline of equal depth. The core reset reaches
 the top's logic and all tiles 4 ``core_clk`` cycles after the pin (two synchronizer flip-flops and two
 pipeline stages), and the ring reset reaches all nodes 3 ``ring_clk`` cycles after it (two and one). All
 tiles leave reset in the same cycle. Inside both levels the reset is synchronous, and no scan flip-flop has an
@@ -453,15 +454,18 @@ are refused.
 
 A ring reset alone clears the ring side of all nodes: the byte pipeline (a packet in flight is lost), the
 ``refused`` bit and a pending request, which is dropped. The hold register has no reset. If the core side
-had already seen the request, it completes the same write in full, otherwise the write does not happen, and
-no write is ever partial. The core keeps running its frame.
+had already seen the request, it completes that write in full. Otherwise the write does not happen. No
+write is partial. The core keeps running its frame.
 
-No port accepts a transfer while the logic behind it is in reset. ``atom_in_ready`` and ``force_out_valid``
-are low while the internal core reset is asserted, the tiles ignore chain, load and drain inputs while
-theirs is, and a ring node ignores ring bytes while its ring reset is asserted. After either reset ends, a
-transfer in the first cycle is taken as normal. For the ring this holds at the pins, as above. After a core
-reset no frame runs, so the first transfer that the top can take is a ring packet, and ``atom_in`` waits for
-the next ``START``.
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``atom_in_ready`` and ``force_out_valid`` are low while the internal core reset is asserted.
+* A tile ignores its chain, load and drain inputs while its internal core reset is asserted.
+* A ring node ignores ring bytes while its ring reset is asserted.
+
+After either reset ends, a transfer in the first cycle is taken as normal. For the ring this holds at the
+pins, as above. After a core reset no frame runs. The first transfer that the top can take is then a ring
+packet, and ``atom_in`` waits for the next ``START``.
 
 
 Clocks and modes
@@ -484,7 +488,7 @@ Clocks and modes
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high. Capture uses the functional timing.
 
 Each crossing goes through ``pia_sync``, a two-flop synchronizer. A ring write enters the core by a
-four-phase handshake: the ring side raises a request, the core side sees it through a synchronizer and
+four-phase handshake. The ring side raises a request, and the core side sees it through a synchronizer and
 answers with an acknowledge and an ``accepted`` bit, which return through a synchronizer. The data sits in a
 hold register that is stable while the request is up. Status bits (overflow, busy, core in reset) cross the
 other way through synchronizers.
@@ -492,41 +496,42 @@ other way through synchronizers.
 The constraints name each crossing by its receiving registers, not by the pair of clocks. Paths from the
 other clock into a synchronizer's first stage, and from the hold register into the core side's copy, are
 bounded to one ``core_clk`` period with clock latency ignored and have no hold check. The copy is loaded only
-after the request has passed its synchronizer, so the held data has settled by then. Any other path between
-the clocks stays timed as it is, so no exception hides a crossing that misses a synchronizer. Each level
-constrains its own crossings, the top those of its ring node and a tile those of its own node. Flat timing
-reads the tiles' netlists with the top's constraints, which then add the tiles' bounds.
+after the request has passed its synchronizer, and the held data has settled by then. Any other path
+between the clocks stays timed as it is. No exception can then hide a crossing that misses a synchronizer.
+Each level constrains the crossings inside it. The top constrains those of its ring node, and a tile those
+of the tile's node. Flat timing reads the tiles' netlists with the top's constraints, which then add the
+tiles' bounds.
 
 Clock distribution
 ------------------
 
-Each level builds its own trees for both clocks, against M5's resistance and with ``BUFx12`` buffers.
+Each level builds the trees for both of its clocks, against M5's resistance and with ``BUFx12`` buffers.
 
 * In the tile, the clock-gate cells are sinks of the root tree and the flip-flops behind each gate hang on
-  the gate's own tree. Insertion delay at SS is 205 to 315 ps on ``core_clk``.
+  a separate tree below that gate. Insertion delay at SS is 205 to 315 ps on ``core_clk``.
 * At the top, the builder makes the register trees only, for the top's flip-flops and clock gates. The
   SRAMs' clock pins leave the clock net before the tree is built and join the leaf of the register tree with
   the most flip-flops within 30 um (the nearest leaf within 60 um when none is that close), so that an SRAM
   is clocked with the registers that talk to it.
-* The tiles' clock pins get a distribution of their own, since a hop between two tiles takes no buffer (a
+* The tiles' clock pins get a separate distribution, because a hop between two tiles takes no buffer (a
   plain channel takes no cell) and its hold rests on the skew between the two tiles' clock pins. The
-  floorplan keeps a stretch of row 8.6 um long on the middle row of each plain channel beside every tile clock
+  floorplan keeps a stretch of row 8.6 um long on the middle row of each plain channel beside each tile clock
   pin, and the distribution's leaves stand there, a few microns from their pins. The ``core_clk`` pins of rows
-  0 and 1 (and of rows 2 and 3) face each other across their channel, so each facing pair shares a leaf. Each
-  ``ring_clk`` pin, near a tile's corner, has its own leaf unless two stretches merge.
+  0 and 1 (and of rows 2 and 3) face each other across their channel, and each facing pair shares a leaf.
+  Each ``ring_clk`` pin, near a tile's corner, has a separate leaf unless two stretches merge.
 * From the clock port a chain of repeaters runs to a centre buffer in the spine, on the line midway between
   the two clock channels, and from there up and down the spine to a node on each clock channel. Along a
-  channel each side is a chain with a repeater on every leaf's stretch, which drives that leaf and the next
-  stretch. Cells stand only on the stretches, at crossings, in the margins and in the spine, so every net of
-  the distribution is one span of at most a tile pitch (114 um) with its loads at its far end. This keeps the
-  slew at every tile clock pin within the 60 ps held at the top's registers: a leaf in a crossing, 57 um
-  from its two pins, gave them 67 to 111 ps at SS in the fifth pass. The trunk has double spacing at the
-  minimum width.
+  channel each side is a chain with a repeater on each leaf's stretch, which drives that leaf and the next
+  stretch. Cells stand only on the stretches, at crossings, in the margins and in the spine. Each net of
+  the distribution is therefore one span of at most a tile pitch (114 um) with its loads at its far end.
+  This keeps the slew at each tile clock pin within the 60 ps limit that holds at the top's registers. In
+  the fifth pass, a leaf in a crossing, 57 um from its two pins, gave them 67 to 111 ps at SS. The trunk has
+  double spacing at the minimum width.
 * The leaves further along a chain come later. Each ``core_clk`` leaf more than 20 ps before the latest one
   gets delay buffers beside it, 22 ps each, once on the placement's estimate in the clock stage and again on
   the global route's wires, before the repairs there.
 * Buffers between the port and the register tree bring the register tree's mean insertion at SS to the
-  tiles' pins plus the tile's own insertion delay, so that paths between the top and the tiles keep their
+  tiles' pins plus the tile's internal insertion delay, so that paths between the top and the tiles keep their
   slack. This too is matched on the placement's estimate and again on the global route.
 * Register-tree nets whose loads lie far apart (the reset pipelines and load-bus registers beside the tiles,
   the ring input registers at the west edge) get a buffer for each group of loads within 30 um, where a load
@@ -536,28 +541,28 @@ Each level builds its own trees for both clocks, against M5's resistance and wit
 Tile timing views
 -----------------
 
-The top is timed with the tile's Liberty views, one for each corner (SS, TT and FF). Each view is written by
-``write_timing_model`` from the routed tile's database and SPEF, in a session that has only that corner's libraries
-loaded. The session reads the tile's functional SDC, less its driving cells and output loads, with clocks
-propagated. The model writer counts a driving cell into every arc. It also counts an output load twice, once in
-the arrival and again on the table's load axis.
+The top is timed with the tile's Liberty views, one for each corner (SS, TT and FF). Each view is written
+by ``write_timing_model`` from the routed tile's database and SPEF, in a session that has only that corner's
+libraries loaded. The session reads the tile's functional SDC, less its driving cells and output loads, with
+clocks propagated. The model writer counts a driving cell into each arc. It also counts an output load
+twice, once in the arrival and again on the table's load axis.
 
-The model writer drops the derates and keeps only the latest clock-to-output path. For that reason the views are
-completed in the same session, as follows:
+The model writer drops the derates and keeps only the latest clock-to-output path. For that reason the
+views are completed in the same session, as follows:
 
 * Each setup and hold value at an input carries the tile's 5% derate of its internal data and clock paths. The
-  top derates the model's delay arcs but never its checks.
+  top derates the model's delay arcs but not its checks.
 * Each check is a table over the slew at the tile's clock pin (0 to 150 ps) and at the data pin (0 to 800 ps).
 * Each output has a second clock arc for its earliest path, so that hold at the top sees the tile's fastest
   clock-to-output. The clock arcs are tables over the clock pin's slew and the output load.
-* The clock arcs are written without derates, so the top's own 5% is applied to them exactly once.
+* The clock arcs are written without derates, and the top's 5% derate then applies to them only once.
 
-The insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) is the earliest and
-latest register of the tile at zero clock slew, without derates. The same session writes the mean latency of the
-tile's ``core_clk`` registers at 45 ps of clock slew beside each view (274.4 ps at SS), and the top's clock tree
-balances its registers against that figure.
+The insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) is the earliest
+and latest register of the tile at zero clock slew, without derates. The same session writes the mean
+latency of the tile's ``core_clk`` registers at 45 ps of clock slew beside each view (274.4 ps at SS), and
+the top's clock tree balances its registers against that figure.
 
-We hold the views to flat timing of the same tile netlist and SPEF within 5 ps at every boundary pin, at SS
+We hold the views to flat timing of the same tile netlist and SPEF within 5 ps at each boundary pin, at SS
 and FF. The comparison takes both sides with the same boundary conditions: clock and data slews within the
 views' grid, 4 fF on the outputs, and 5% derates.
 
@@ -565,35 +570,35 @@ views' grid, 4 fF on the outputs, and 5% derates.
 Skew bounds between the levels
 ------------------------------
 
-Sign-off times the top against the tiles' views, so each path between the levels is checked where it is. The
+Sign-off times the top against the tiles' views and checks each path between the levels in place. The
 project's clock report (``make clock-report``) also holds the mean clock arrival at each tile's registers to
 two bounds, derived from the budgets of the paths that cross a tile's edge:
 
 * Neighbours in the chain. A hop runs from a tile's output register to the next tile's input register with
-  no cell between them, so the skew between the two tiles comes straight off the hop's hold margin at FF. In
-  the tile's FF view the earliest clock-to-output of a chain output is 178.3 ps and the hold requirement of
-  the matching chain input 90.2 ps (``chain_out_position[5]``). With the top's early derate on the output
+  no cell between them, and the skew between the two tiles comes straight off the hop's hold margin at FF.
+  In the tile's FF view the earliest clock-to-output of a chain output is 178.3 ps and the hold requirement
+  of the matching chain input 90.2 ps (``chain_out_position[5]``). With the top's early derate on the output
   arc (0.95) and the 8 ps hold uncertainty this leaves 71 ps. Two neighbours share only the distribution's
-  trunk, so about 200 ps of each one's clock path at FF is its own, and the 5% derate takes 20 ps of the
-  margin there. Less that and the views' tolerance against the tile's netlist (3.7 ps), neighbours may differ
-  by at most 45 ps on ``core_clk``. The ring's hops leave 117.5 ps (``ring_out_data[0]``, 154.2 ps against
-  20.9 ps), and with about 300 ps of own clock path a side, 80 ps on ``ring_clk``. Setup of a hop is no
-  bound: the worst leaves 424 ps at SS.
+  trunk. About 200 ps of the clock path of each at FF is not shared, and the 5% derate takes 20 ps of the
+  margin there. After that and the views' tolerance against the tile's netlist (3.7 ps), neighbours may
+  differ by at most 45 ps on ``core_clk``. The ring's hops leave 117.5 ps (``ring_out_data[0]``, 154.2 ps
+  against 20.9 ps). With about 300 ps of unshared clock path on each side, this gives 80 ps on
+  ``ring_clk``. Setup sets no bound, because the worst hop still leaves 424 ps at SS.
 * Top to tiles. A tile's inputs were closed with a minimum delay of 0 outside, counted from its registers'
   mean clock. The top's fastest launch is a scan flip-flop's clock-to-output, 26.8 ps at FF for ``SDFHx1``
   (25.5 ps with the early derate), so a tile's registers may lie at most 25 ps after the top's registers.
   The report holds the difference to 25 ps either way on both clocks. The derate on the clock paths that
-  the two levels do not share takes more than that margin at FF, so the paths from the top into the tiles
-  and back take hold buffers, which sign-off judges.
+  the two levels do not share takes more than that margin at FF. The paths from the top into the tiles and
+  back therefore take hold buffers, which sign-off judges.
 
 
 Test and clock gating
 =====================
 
 The design has full scan. A tile has 8 chains on ``core_clk`` and 1 on ``ring_clk``. The top stitches
-chain ``c`` through the 16 tiles in chain order and appends its own flip-flops of that clock, giving 9 chains
-at the top's ports (``scan_in[8:0]``, ``scan_out[8:0]``, chain 8 on ``ring_clk``). No chain mixes the two
-clocks, and no chain ends on the first stage of a synchronizer.
+chain ``c`` through the 16 tiles in chain order and appends the top's flip-flops of that clock, giving 9
+chains at the top's ports (``scan_in[8:0]``, ``scan_out[8:0]``, chain 8 on ``ring_clk``). No chain mixes
+the two clocks, and no chain ends on the first stage of a synchronizer.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``pia_clock_gate``, with the test enable tied to
 ``scan_en`` so that gated flip-flops shift. Register-file entries, table words and idle lane stages are
@@ -608,10 +613,10 @@ gated. Two rules apply:
 Floorplan
 =========
 
-The array is an L of 16 tiles: a grid of 5 columns by 4 rows less a 2 by 2 notch in the northeast, where
-the node router sits. The top's own area is a spine of full height between columns 1 and 2, so the notch
-stays exactly 2 by 2 tiles. Where a tool needs a rectangle, the die is the bounding box, and the notch
-carries placement and routing blockages on every layer.
+The array is an L of 16 tiles, a grid of 5 columns by 4 rows less a 2 by 2 notch in the northeast, where
+the node router sits. The top's own area is a spine of full height between columns 1 and 2, and the notch
+therefore stays 2 by 2 tiles. Where a tool needs a rectangle, the die is the bounding box, and the notch
+carries placement and routing blockages on all layers.
 
 ::
 
@@ -642,12 +647,12 @@ scan chains follow the chain's edges. A tile in rows 0 and 2 takes its input fro
 R0, and a tile in rows 1 and 3 takes it from the east and is placed R180. Rows 0 and 1, and rows 2 and 3,
 then face one horizontal channel for load, clock and reset.
 
-A tile passes the chain straight through, so the chain keeps its direction along a row and turns back after
-each vertical hop, which runs on the side of the tile's output. With this order every vertical hop has a
-channel or margin of its own, and the channel between columns 0 and 1 carries only the four horizontal hops
-across it. The plan's first order ran the west half as a column pair and put two vertical hops across the
-boundary of rows 1 and 2 into that channel, which the top's global route could not fit (design review,
-finding 18).
+A tile passes the chain straight through. The chain therefore keeps its direction along a row and turns
+back after each vertical hop, which runs on the side of the tile's output. With this order each vertical
+hop has a separate channel or margin, and the channel between columns 0 and 1 carries only the four
+horizontal hops across it. The first chain order ran the west half as a column pair and put two vertical
+hops across the boundary of rows 1 and 2 into that channel, which the top's global route could not fit
+(design review, finding 18).
 
 .. list-table:: Chain order and orientation
    :header-rows: 1
@@ -774,19 +779,19 @@ Layers and power
 ----------------
 
 * Tiles route on M1 to M6 and have their supply pins on M6.
-* The top routes signals on M1 to M7, everywhere. The requirement for the top is M1 to M7, and the first
-  plan's further rule of M7 only over the macros is dropped: a hop climbs onto a tile only in the channel
-  beside it, where it needs M6 and M7 together, and with M7 blocked outside the macros the global-route
-  estimate overflowed by 117,414 (161,358 in an earlier order of the chain). With M7 open it routes with
-  no overflow.
+* The top routes signals on M1 to M7 everywhere, which is the layer limit for the top. The first
+  floorplan also kept M7 to the area over the macros. That rule is dropped, because a hop climbs onto a
+  tile only in the channel beside it, where it needs M6 and M7 together. With M7 blocked outside the
+  macros the global-route estimate overflowed by 117,414 (161,358 in an earlier order of the chain). With
+  M7 open it routes with no overflow.
 * M8 and M9 carry the top's power mesh, fed from bump points on a 50 um grid, and reach the tiles' M6 pins
-  through M7. The top's own rows have M1 and M2 rails, with M5 stripes every 2.16 um and M6 stripes every
+  through M7. The top's rows have M1 and M2 rails, with M5 stripes every 2.16 um and M6 stripes every
   4.32 um over the whole core, so the rails of the crossings, the margins, the spine and the stretches in
   the channels are all reached through M2 to M5 vias. A macro grid joins the SRAMs' M4 supply bars from M5.
-* The static IR-drop limit of 3% is split between the levels, because their drops add: 1.0% inside the
-  tile and 2.0% at the top (7 mV and 14 mV of the 0.7 V supply). Each SRAM is counted at 3 mW.
-* The tile flow's estimate at placement is 0.64% with M5 straps every 10 rows. The sign-off drop of the
-  routed tile and of the top is not measured yet.
+* The static IR-drop limit of 3% is split between the levels because their drops add. The tile has 1.0%
+  and the top 2.0% (7 mV and 14 mV of the 0.7 V supply). Each SRAM is counted at 3 mW.
+* The tile flow's estimate at placement is 0.64% with M5 straps every 10 rows. Sign-off measures the drop of
+  the routed levels, and the README gives the figures of the last runs.
 
 
 Sizes and budgets
@@ -826,13 +831,12 @@ three values of ``E``:
      - 5,875
 
 An entry adds about 540 cells and 90 um2, mostly in the register file, while the lane and the kernel table
-do not depend on ``E``. We set
-``E = 6``, the value nearest the plan, and the tile is still 40% above the planned 28,000 cells. The lane
-alone has 24,503 cells, and the lane's 16 pipeline stages and the kernel table's 64 words hold 4,724 of the
-tile's 6,850 flip-flops, where the plan allowed 5,400 for the whole tile.
+do not depend on ``E``. We set ``E = 6``, the value nearest the estimate, and the tile is still 40% above
+the planned 28,000 cells. The lane alone has 24,503 cells. The lane's 16 pipeline stages and the kernel
+table's 64 words hold 4,724 of the tile's 6,850 flip-flops, against 5,400 planned for the whole tile.
 
-The register file (``u_rf``) has 3,782 cells and 565 um2 of cell area at ``E = 6``. The worst SS slack of
-its read, write and bypass path groups comes from the routed tile and is not measured yet.
+The register file (``u_rf``) has 3,782 cells and 565 um2 of cell area at ``E = 6``. The worst SS slacks of
+its read, write and bypass path groups on the placed tile are in ``runs/pia_tile_place.rst``.
 
 The 56% holds for the tile as placed, with the scan flip-flops in, before the clock tree. The floorplan
 therefore sizes the core from the cell area after the scan swap:
@@ -859,15 +863,15 @@ a tile by up to a pitch to put its pins on the tracks. It also adds one row at t
 the north edge, for the outer rails and a tile row lifted onto the tracks. With the tile of 104.166 um by
 104.220 um and ``w = 47.63 um`` the die is 618.3 um by 447.66 um (276,788 um2, against the goal of
 276,800 um2), the notch 228.3 um by 219.0 um, and the L covers 276,788 - 50,004 = 226,784 um2. The fifth
-pass's spine of 67.66 um gave a die of 638.3 um by 447.7 um (285,757 um2). The plan's tile of 87.2 um and
+pass's spine of 67.66 um gave a die of 638.3 um by 447.7 um (285,757 um2). The planned tile of 87.2 um and
 spine of 55 um gave 541 um by 379 um.
 
 Spine
 -----
 
-The spine's width comes from the plan's utilization, but the locked die goal of 276,800 um2 caps it:
+The spine's width comes from its utilization target, and the locked die goal of 276,800 um2 caps it:
 
-* Area: the top's own cells and the SRAMs fill 52% of it,
+* Area: the top's cells and the SRAMs fill 52% of it,
   ``w = (cell area + SRAM area) / (0.52 * (4 sy + 30))``.
 * Goal: the die, ``5 sx + 50 + w`` wide and 447.66 um high, stays within 276,800 um2, so ``w <= 47.63 um``
   on the site grid.
@@ -884,7 +888,7 @@ their logic set the arrangement:
 * Each force bank has 3.5 pins a micron along its lowest 76 um (read data from 0 to 36.6 um, write data from
   39.2 to 75.8 um, 120 of 128 bits used each way). The pins are on M4 at a pitch of 0.288 um, so they take
   17% of M4's tracks beside a bank, and the horizontal layers together give 62 tracks a micron (M2 25.9,
-  M4 20.8, M6 15.6). The escapes are not what binds.
+  M4 20.8, M6 15.6). The pin escapes do not limit the arrangement.
 * The logic at the force banks' pins is about 2,150 um2 once routed, 540 um2 a bank (fifth pass). The
   fifth pass routed that logic clean at a placed density of 39-45% of the rows beside the force banks.
 * Two facing force banks would put that logic into the 9.87 um centre, 164% of its rows over the banks'
@@ -901,16 +905,16 @@ the import channel and the export pins meet the bay directly. The tail and drain
 [2,1] to [2,2] runs through the bay.
 
 The placer fills the rows at the force banks' pins up to the density it is given, in the bay as in the
-former centre: at 0.45 it covers 35-45% of the bay's lower 240 um. The global route before detailed routing
-(after the clock stage and the repairs) then uses at most 94% of M3's tracks in the bay and 97% where the bay
-narrows between the position pairs, against 91% in the fifth pass's centre of three channel widths on the same
-count (the top's spine record). A density of 0.35 spread the logic to 30-36% but lengthened the register tree
-by almost 300 ps, and is not used.
+former centre. At a density of 0.45 it covers 35-45% of the bay's lower 240 um. The global route before
+detailed routing (after the clock stage and the repairs) then uses at most 94% of M3's tracks in the bay
+and 97% where the bay narrows between the position pairs, against 91% in the fifth pass's centre of three
+channel widths on the same count (the top's spine record). A density of 0.35 spread the logic to 30-36%
+but lengthened the register tree by almost 300 ps, and is not used.
 
 The centre was first one channel wide, with the force banks facing each other. Global placement crowded the
 force accumulate logic into that 13 um centre and threw cells across the die. With two channel widths the
-global route filled M3 there to 93-98% of its tracks and the detailed router left four fifths of its
-markers there (third pass), and the fourth and fifth passes routed only with three channel widths
+global route filled M3 there to 93-98% of its tracks, and the detailed router left four fifths of its
+markers there (third pass). The fourth and fifth passes routed only with three channel widths
 (67.66 um, 285,757 um2), which the die goal does not allow.
 
 * SRAMs: four ``fakeram_256x64`` of 16.72 by 42.00 um and four ``fakeram_256x128`` of 16.72 by
@@ -922,8 +926,8 @@ markers there (third pass), and the fourth and fifth passes routed only with thr
 * The floorplan script counts the top's cells after the scan flops replace the plain ones, 2,886 um2 in the
   current netlist.
 * The top's placement puts the SRAMs and the top's cells inside the spine at 53.6% of its area
-  (``make top-check-floorplan``), against 37.6% in the fifth pass. Before placement the check counts every
-  top cell in the spine, as the width rule does (53.1%).
+  (``make top-check-floorplan``), against 37.6% in the fifth pass. Before placement the check counts all
+  top cells in the spine, as the width rule does (53.1%).
 * Top cells that stand in the channel crossings and margins count outside the spine.
 
 The SRAM columns stand against the spine's edges, 2.16 um (two halos of 1.08 um) from the tiles, which leaves
@@ -935,8 +939,8 @@ Channels
 
 A 10 um channel offers one track per pitch on each routing layer. A vertical channel or margin has M3
 (36 nm pitch, 277 tracks) and M5 (48 nm, 208), 485 tracks, or about 360 after the global router's layer
-adjustment of 0.25, and M7 above them. A horizontal channel
-has M2, M4 and M6 (259, 208 and 156), 623 tracks, or about 470 after the adjustment.
+adjustment of 0.25, and M7 above them. A horizontal channel has M2, M4 and M6 (259, 208 and 156),
+623 tracks, or about 470 after the adjustment.
 
 A hop carries about 265 wires: 62 for the chain slot (strobe, valid, first, last, 10-bit index, 48-bit
 position), 96 for the moving force and 107 for the drain (valid, index, 96-bit force).
@@ -944,9 +948,9 @@ position), 96 for the moving force and 107 for the drain (valid, index, 96-bit f
 * A single vertical hop fits in its channel or margin with about 95 tracks to spare, and no channel or
   margin carries two vertical hops over one row boundary (checked by ``make top-check-floorplan``).
 * M7 above a tile does not relieve a channel. The tile's abstract blocks M1 to M6 over the whole tile, so
-  a hop climbs to M7 only inside the channel, and the two hops of the plan's first order overflowed there.
-* Horizontal channels carry the load bus (a common 63-bit record in each of four groups and one ``load_valid`` per tile), clock,
-  resets and scan, well under 100 wires.
+  a hop climbs to M7 only inside the channel, and the two hops of the first chain order overflowed there.
+* Horizontal channels carry the load bus (a common 63-bit record in each of four groups and one
+  ``load_valid`` per tile), clock, resets and scan, well under 100 wires.
 
 Timing
 ------
@@ -955,25 +959,25 @@ Setup is checked at SS, 0.63 V, 100 C. A ``core_clk`` path has 1,000 ps less 30 
 the 5% late derate on data cells and nets leaves about 924 ps of path delay before derate. Hold is checked
 with 8 ps of uncertainty at SS and at FF. ``ring_clk`` has 300 ps of setup uncertainty.
 
-Every tile port except clocks, resets and scan is registered on both sides of the tile boundary. A hop
-therefore runs from an output register in one tile through the channel to an input register in the next. We split
-the hop's period in three:
+Each tile port except clocks, resets and scan is registered on both sides of the tile boundary. A hop
+therefore runs from an output register in one tile through the channel to an input register in the next.
+We split the hop's period in three:
 
 * 40% inside the upstream tile, for its output register's clock-to-output and the path to its pin,
 * 20% for the channel's wire and the clock skew between the two tiles,
 * 40% inside the downstream tile, from its pin to the input register, setup included.
 
-So the tile's SDC sets input and output delays of 60% of the period (600 ps) on the ``core_clk`` ports,
-and 0 for hold. The budgets add up to one period, and two tiles that each meet them also meet the hop.
+The tile's SDC therefore sets input and output delays of 60% of the period (600 ps) on the ``core_clk``
+ports, and 0 for hold. The budgets add up to one period, and two tiles that each meet them also meet the hop.
 
 The tile's chain, drain, ring and scan pins are spread along its west and east edges on M4, each output at
 the height of its input. A horizontal hop joins two tiles of one orientation and is a straight 10 um wire.
-A vertical hop joins an R0 and an R180 tile, whose pins mirror top to bottom, so its wires run from about 12 um to about
-216 um, 114 um on average. On M5 (19 ohm/um, 0.17 fF/um) 216 um is 4.1 kohm and 37 fF, about 75 ps of
-wire, and well under the 200 ps share with its driver or one repeater. Hold at the ports is closed in the
-tile with no credit for the upstream clock-to-output, and flat timing checks each hop at SS and FF with the
-real skew. Ring ports have 50% of the 10 ns ``ring_clk`` period outside the tile, and scan ports 50% of
-10 ns in ``shift``.
+A vertical hop joins an R0 and an R180 tile, whose pins mirror top to bottom, and its wires run from about
+12 um to about 216 um, 114 um on average. On M5 (19 ohm/um, 0.17 fF/um) 216 um is 4.1 kohm and 37 fF,
+about 75 ps of wire, and well under the 200 ps share with its driver or one repeater. Hold at the ports
+is closed in the tile with no credit for the upstream clock-to-output, and flat timing checks each hop at
+SS and FF with the real skew. Ring ports have 50% of the 10 ns ``ring_clk`` period outside the tile, and
+scan ports 50% of 10 ns in ``shift``.
 
 The top's ports have these budgets outside the block:
 
@@ -1008,8 +1012,8 @@ The top's ports have these budgets outside the block:
      - 5 ns
      - 4.7 ns (ring chain) to 4.97 ns (core chains)
 
-The scan chains carry no functional data, so their ports have no budget in ``func``, and their requirement
-is the one of ``shift``: 100 MHz with 5 ns outside the block. In ``func`` the core chains' ports are
+The scan chains carry no functional data. Their ports have no budget in ``func``, and their limit is that
+of ``shift``, 100 MHz with 5 ns outside the block. In ``func`` the core chains' ports are
 quasi-static, since ``scan_en`` is low and a scan flip-flop then takes its functional input. Timing them
 against the 1 GHz clock would put a shift path on the functional critical list, so they are bounded like an
 asynchronous input instead. The bound counts from the clock edge at the pin, because clock latency is

@@ -12,10 +12,9 @@ FLAT_PATH_COUNT := 20
 FLAT_THREADS    := 1
 FLAT_CLOCKS     := core_clk ring_clk
 
-# Skew limits, derived in the specification (section Clock distribution) from the hop and interface budgets:
-# tiles next to each other in the chain within the hold margin of their hops at FF, less the derate on their
-# own clock paths and the views' tolerance,
-# and the tiles' registers within the top's fastest launch of the top's registers.
+# Skew limits, derived in the specification (section Skew bounds between the levels) from the hop and
+# interface budgets. Chain neighbours stay within the hold margin of their hops at FF, less the derate on their
+# own clock paths and the views' tolerance, and the tiles' registers within the top's fastest launch.
 FLAT_SKEW_LIMITS ?= core_clk top_to_tiles 25 core_clk neighbours 45 ring_clk top_to_tiles 25 ring_clk neighbours 80
 
 FLAT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \

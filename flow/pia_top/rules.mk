@@ -100,7 +100,7 @@ $(TOP_RESULTS)/5_global_route.odb: $(TOP_STAMPS)/grt
 	$(call top_run,top_global_route.tcl,5_global_route)
 
 # TARGETS
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-image top-congestion-image top-route-image top-early top-ci
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-check-abstract top-check-abstract-fault top-image top-congestion-image top-route-image top-early top-ci
 
 top-synth: $(TOP_NETLIST)
 top-views: $(TOP_VIEWS)/pia_tile_SS.lib
@@ -112,6 +112,21 @@ top-grt: $(TOP_RESULTS)/5_global_route.odb
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_pdn.odb
 top-check-floorplan: $(TOP_CHECK_ODB)
 	TOP_CHECK_ODB=$(TOP_CHECK_ODB) $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_check_floorplan.tcl
+
+# The abstract must leave the notch to the node's router. It reads the final database and abstract as they stand.
+TOP_CHECK_LEF ?= $(TOP_RESULTS)/pia_top.lef
+top-check-abstract:
+	TOP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb TOP_CHECK_LEF=$(TOP_CHECK_LEF) $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_check_abstract.tcl
+
+# Passes only when a copy of the abstract with one M3 rectangle in the notch fails on that item.
+TOP_ABSTRACT_FAULT := $(TOP_BUILD)/abstract_fault
+top-check-abstract-fault:
+	mkdir -p $(TOP_ABSTRACT_FAULT)
+	awk '{ print } $$0 == "  OBS" { print "    LAYER M3 ;"; print "      RECT  600 400 610 410 ;" }' $(TOP_CHECK_LEF) \
+	  > $(TOP_ABSTRACT_FAULT)/pia_top.lef
+	! $(MAKE) --no-print-directory top-check-abstract TOP_CHECK_LEF=$(TOP_ABSTRACT_FAULT)/pia_top.lef > $(TOP_ABSTRACT_FAULT)/check.log 2>&1
+	sed 's/^/expected to fail: /' $(TOP_ABSTRACT_FAULT)/check.log
+	grep -q '^FAIL notch_obstructions  *1 in the notch: M3 600.000 400.000 610.000 410.000' $(TOP_ABSTRACT_FAULT)/check.log
 
 # The tile's views in the sign-off configuration are the routed ones; here they follow the views the top used.
 TOP_EARLY_INPUT ?= $(TOP_NETLIST)
