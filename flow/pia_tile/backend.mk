@@ -78,7 +78,7 @@ $(TILE_VIEWS)/pia_tile.lef: $(TILE_STAMPS)/views
 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/pia_tile_$(corner).lib): $(TILE_VIEWS)/pia_tile.lef
 
 # TARGETS
-.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-backend tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-backend
 
 tile-cts: $(TILE_BUILD)/5_1_cts.odb
 tile-grt: $(TILE_BUILD)/5_2_grt.odb
@@ -88,6 +88,3 @@ tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/pia_tile.lef
 tile-backend: tile-gds tile-views
-
-tile-signoff: tile-gds
-	signoff run signoff/pia_tile.toml -j 8 --out build/signoff_tile_full

@@ -1,5 +1,3 @@
-FLOW_HOME ?= /opt/orfs/flow
-
 TILE_BUILD   := build/pia_tile
 TILE_CONFIG  := flow/pia_tile/config.mk
 TILE_SDC     := constraints/pia_tile_func.sdc

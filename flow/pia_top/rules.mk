@@ -1,5 +1,3 @@
-FLOW_HOME ?= /opt/orfs/flow
-
 TOP_BUILD ?= build/pia_top
 TOP_RESULTS := $(TOP_BUILD)/results
 TOP_LOGS := $(TOP_BUILD)/logs
