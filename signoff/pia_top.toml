@@ -92,7 +92,12 @@ modes = ["func"]
 reason = "scan_en is held low in func, so the core chains' inputs reach only scan inputs of tile 0 that are not selected, and the shift mode times them"
 
 # POWER
-# Bump points on M9, written by the power grid step (build/pia_top/results/bumps.toml).
+# Activity of the workload's compute phase of N = 1024 only, at 16 pair slots a cycle, leaving out reset, ring
+# configuration, import and export. Bump points on M9, written by the power grid step
+# (build/pia_top/results/bumps.toml).
 [power]
-sources.VDD = [["M9", 17.600, 25.000], ["M9", 24.000, 25.000], ["M9", 30.400, 25.000], ["M9", 68.800, 25.000], ["M9", 75.200, 25.000], ["M9", 81.600, 25.000], ["M9", 120.000, 25.000], ["M9", 126.400, 25.000], ["M9", 132.800, 25.000], ["M9", 171.200, 25.000], ["M9", 177.600, 25.000], ["M9", 222.400, 25.000], ["M9", 228.800, 25.000], ["M9", 267.200, 25.000], ["M9", 273.600, 25.000], ["M9", 280.000, 25.000], ["M9", 318.400, 25.000], ["M9", 324.800, 25.000], ["M9", 331.200, 25.000], ["M9", 369.600, 25.000], ["M9", 376.000, 25.000], ["M9", 382.400, 25.000], ["M9", 420.800, 25.000], ["M9", 427.200, 25.000], ["M9", 472.000, 25.000], ["M9", 478.400, 25.000], ["M9", 523.200, 25.000], ["M9", 529.600, 25.000], ["M9", 568.000, 25.000], ["M9", 574.400, 25.000], ["M9", 580.800, 25.000], ["M9", 619.200, 25.000], ["M9", 625.600, 25.000], ["M9", 632.000, 25.000], ["M9", 17.600, 75.000], ["M9", 24.000, 75.000], ["M9", 30.400, 75.000], ["M9", 68.800, 75.000], ["M9", 75.200, 75.000], ["M9", 81.600, 75.000], ["M9", 120.000, 75.000], ["M9", 126.400, 75.000], ["M9", 132.800, 75.000], ["M9", 171.200, 75.000], ["M9", 177.600, 75.000], ["M9", 222.400, 75.000], ["M9", 228.800, 75.000], ["M9", 267.200, 75.000], ["M9", 273.600, 75.000], ["M9", 280.000, 75.000], ["M9", 318.400, 75.000], ["M9", 324.800, 75.000], ["M9", 331.200, 75.000], ["M9", 369.600, 75.000], ["M9", 376.000, 75.000], ["M9", 382.400, 75.000], ["M9", 420.800, 75.000], ["M9", 427.200, 75.000], ["M9", 472.000, 75.000], ["M9", 478.400, 75.000], ["M9", 523.200, 75.000], ["M9", 529.600, 75.000], ["M9", 568.000, 75.000], ["M9", 574.400, 75.000], ["M9", 580.800, 75.000], ["M9", 619.200, 75.000], ["M9", 625.600, 75.000], ["M9", 632.000, 75.000], ["M9", 17.600, 125.000], ["M9", 24.000, 125.000], ["M9", 30.400, 125.000], ["M9", 68.800, 125.000], ["M9", 75.200, 125.000], ["M9", 81.600, 125.000], ["M9", 120.000, 125.000], ["M9", 126.400, 125.000], ["M9", 132.800, 125.000], ["M9", 171.200, 125.000], ["M9", 177.600, 125.000], ["M9", 222.400, 125.000], ["M9", 228.800, 125.000], ["M9", 267.200, 125.000], ["M9", 273.600, 125.000], ["M9", 280.000, 125.000], ["M9", 318.400, 125.000], ["M9", 324.800, 125.000], ["M9", 331.200, 125.000], ["M9", 369.600, 125.000], ["M9", 376.000, 125.000], ["M9", 382.400, 125.000], ["M9", 420.800, 125.000], ["M9", 427.200, 125.000], ["M9", 472.000, 125.000], ["M9", 478.400, 125.000], ["M9", 523.200, 125.000], ["M9", 529.600, 125.000], ["M9", 568.000, 125.000], ["M9", 574.400, 125.000], ["M9", 580.800, 125.000], ["M9", 619.200, 125.000], ["M9", 625.600, 125.000], ["M9", 632.000, 125.000], ["M9", 17.600, 175.000], ["M9", 24.000, 175.000], ["M9", 30.400, 175.000], ["M9", 68.800, 175.000], ["M9", 75.200, 175.000], ["M9", 81.600, 175.000], ["M9", 120.000, 175.000], ["M9", 126.400, 175.000], ["M9", 132.800, 175.000], ["M9", 171.200, 175.000], ["M9", 177.600, 175.000], ["M9", 222.400, 175.000], ["M9", 228.800, 175.000], ["M9", 267.200, 175.000], ["M9", 273.600, 175.000], ["M9", 280.000, 175.000], ["M9", 318.400, 175.000], ["M9", 324.800, 175.000], ["M9", 331.200, 175.000], ["M9", 369.600, 175.000], ["M9", 376.000, 175.000], ["M9", 382.400, 175.000], ["M9", 420.800, 175.000], ["M9", 427.200, 175.000], ["M9", 472.000, 175.000], ["M9", 478.400, 175.000], ["M9", 523.200, 175.000], ["M9", 529.600, 175.000], ["M9", 568.000, 175.000], ["M9", 574.400, 175.000], ["M9", 580.800, 175.000], ["M9", 619.200, 175.000], ["M9", 625.600, 175.000], ["M9", 632.000, 175.000], ["M9", 17.600, 225.000], ["M9", 24.000, 225.000], ["M9", 30.400, 225.000], ["M9", 68.800, 225.000], ["M9", 75.200, 225.000], ["M9", 81.600, 225.000], ["M9", 120.000, 225.000], ["M9", 126.400, 225.000], ["M9", 132.800, 225.000], ["M9", 171.200, 225.000], ["M9", 177.600, 225.000], ["M9", 222.400, 225.000], ["M9", 228.800, 225.000], ["M9", 267.200, 225.000], ["M9", 273.600, 225.000], ["M9", 280.000, 225.000], ["M9", 318.400, 225.000], ["M9", 324.800, 225.000], ["M9", 331.200, 225.000], ["M9", 369.600, 225.000], ["M9", 376.000, 225.000], ["M9", 382.400, 225.000], ["M9", 17.600, 275.000], ["M9", 24.000, 275.000], ["M9", 30.400, 275.000], ["M9", 68.800, 275.000], ["M9", 75.200, 275.000], ["M9", 81.600, 275.000], ["M9", 120.000, 275.000], ["M9", 126.400, 275.000], ["M9", 132.800, 275.000], ["M9", 171.200, 275.000], ["M9", 177.600, 275.000], ["M9", 222.400, 275.000], ["M9", 228.800, 275.000], ["M9", 267.200, 275.000], ["M9", 273.600, 275.000], ["M9", 280.000, 275.000], ["M9", 318.400, 275.000], ["M9", 324.800, 275.000], ["M9", 331.200, 275.000], ["M9", 369.600, 275.000], ["M9", 376.000, 275.000], ["M9", 382.400, 275.000], ["M9", 17.600, 325.000], ["M9", 24.000, 325.000], ["M9", 30.400, 325.000], ["M9", 68.800, 325.000], ["M9", 75.200, 325.000], ["M9", 81.600, 325.000], ["M9", 120.000, 325.000], ["M9", 126.400, 325.000], ["M9", 132.800, 325.000], ["M9", 171.200, 325.000], ["M9", 177.600, 325.000], ["M9", 222.400, 325.000], ["M9", 228.800, 325.000], ["M9", 267.200, 325.000], ["M9", 273.600, 325.000], ["M9", 280.000, 325.000], ["M9", 318.400, 325.000], ["M9", 324.800, 325.000], ["M9", 331.200, 325.000], ["M9", 369.600, 325.000], ["M9", 376.000, 325.000], ["M9", 382.400, 325.000], ["M9", 17.600, 375.000], ["M9", 24.000, 375.000], ["M9", 30.400, 375.000], ["M9", 68.800, 375.000], ["M9", 75.200, 375.000], ["M9", 81.600, 375.000], ["M9", 120.000, 375.000], ["M9", 126.400, 375.000], ["M9", 132.800, 375.000], ["M9", 171.200, 375.000], ["M9", 177.600, 375.000], ["M9", 222.400, 375.000], ["M9", 228.800, 375.000], ["M9", 267.200, 375.000], ["M9", 273.600, 375.000], ["M9", 280.000, 375.000], ["M9", 318.400, 375.000], ["M9", 324.800, 375.000], ["M9", 331.200, 375.000], ["M9", 369.600, 375.000], ["M9", 376.000, 375.000], ["M9", 382.400, 375.000], ["M9", 17.600, 425.000], ["M9", 24.000, 425.000], ["M9", 30.400, 425.000], ["M9", 68.800, 425.000], ["M9", 75.200, 425.000], ["M9", 81.600, 425.000], ["M9", 120.000, 425.000], ["M9", 126.400, 425.000], ["M9", 132.800, 425.000], ["M9", 171.200, 425.000], ["M9", 177.600, 425.000], ["M9", 222.400, 425.000], ["M9", 228.800, 425.000], ["M9", 267.200, 425.000], ["M9", 273.600, 425.000], ["M9", 280.000, 425.000], ["M9", 318.400, 425.000], ["M9", 324.800, 425.000], ["M9", 331.200, 425.000], ["M9", 369.600, 425.000], ["M9", 376.000, 425.000], ["M9", 382.400, 425.000]]
-sources.VSS = [["M9", 46.400, 50.000], ["M9", 52.800, 50.000], ["M9", 104.000, 50.000], ["M9", 97.600, 50.000], ["M9", 142.400, 50.000], ["M9", 148.800, 50.000], ["M9", 155.200, 50.000], ["M9", 193.600, 50.000], ["M9", 200.000, 50.000], ["M9", 206.400, 50.000], ["M9", 244.800, 50.000], ["M9", 251.200, 50.000], ["M9", 257.600, 50.000], ["M9", 296.000, 50.000], ["M9", 302.400, 50.000], ["M9", 347.200, 50.000], ["M9", 353.600, 50.000], ["M9", 392.000, 50.000], ["M9", 398.400, 50.000], ["M9", 404.800, 50.000], ["M9", 443.200, 50.000], ["M9", 449.600, 50.000], ["M9", 456.000, 50.000], ["M9", 494.400, 50.000], ["M9", 500.800, 50.000], ["M9", 507.200, 50.000], ["M9", 545.600, 50.000], ["M9", 552.000, 50.000], ["M9", 596.800, 50.000], ["M9", 603.200, 50.000], ["M9", 46.400, 100.000], ["M9", 52.800, 100.000], ["M9", 104.000, 100.000], ["M9", 97.600, 100.000], ["M9", 142.400, 100.000], ["M9", 148.800, 100.000], ["M9", 155.200, 100.000], ["M9", 193.600, 100.000], ["M9", 200.000, 100.000], ["M9", 206.400, 100.000], ["M9", 244.800, 100.000], ["M9", 251.200, 100.000], ["M9", 257.600, 100.000], ["M9", 296.000, 100.000], ["M9", 302.400, 100.000], ["M9", 347.200, 100.000], ["M9", 353.600, 100.000], ["M9", 392.000, 100.000], ["M9", 398.400, 100.000], ["M9", 404.800, 100.000], ["M9", 443.200, 100.000], ["M9", 449.600, 100.000], ["M9", 456.000, 100.000], ["M9", 494.400, 100.000], ["M9", 500.800, 100.000], ["M9", 507.200, 100.000], ["M9", 545.600, 100.000], ["M9", 552.000, 100.000], ["M9", 596.800, 100.000], ["M9", 603.200, 100.000], ["M9", 46.400, 150.000], ["M9", 52.800, 150.000], ["M9", 104.000, 150.000], ["M9", 97.600, 150.000], ["M9", 142.400, 150.000], ["M9", 148.800, 150.000], ["M9", 155.200, 150.000], ["M9", 193.600, 150.000], ["M9", 200.000, 150.000], ["M9", 206.400, 150.000], ["M9", 244.800, 150.000], ["M9", 251.200, 150.000], ["M9", 257.600, 150.000], ["M9", 296.000, 150.000], ["M9", 302.400, 150.000], ["M9", 347.200, 150.000], ["M9", 353.600, 150.000], ["M9", 392.000, 150.000], ["M9", 398.400, 150.000], ["M9", 404.800, 150.000], ["M9", 443.200, 150.000], ["M9", 449.600, 150.000], ["M9", 456.000, 150.000], ["M9", 494.400, 150.000], ["M9", 500.800, 150.000], ["M9", 507.200, 150.000], ["M9", 545.600, 150.000], ["M9", 552.000, 150.000], ["M9", 596.800, 150.000], ["M9", 603.200, 150.000], ["M9", 46.400, 200.000], ["M9", 52.800, 200.000], ["M9", 104.000, 200.000], ["M9", 97.600, 200.000], ["M9", 142.400, 200.000], ["M9", 148.800, 200.000], ["M9", 155.200, 200.000], ["M9", 193.600, 200.000], ["M9", 200.000, 200.000], ["M9", 206.400, 200.000], ["M9", 244.800, 200.000], ["M9", 251.200, 200.000], ["M9", 257.600, 200.000], ["M9", 296.000, 200.000], ["M9", 302.400, 200.000], ["M9", 347.200, 200.000], ["M9", 353.600, 200.000], ["M9", 392.000, 200.000], ["M9", 398.400, 200.000], ["M9", 404.800, 200.000], ["M9", 443.200, 200.000], ["M9", 449.600, 200.000], ["M9", 456.000, 200.000], ["M9", 494.400, 200.000], ["M9", 500.800, 200.000], ["M9", 507.200, 200.000], ["M9", 545.600, 200.000], ["M9", 552.000, 200.000], ["M9", 596.800, 200.000], ["M9", 603.200, 200.000], ["M9", 46.400, 250.000], ["M9", 52.800, 250.000], ["M9", 104.000, 250.000], ["M9", 97.600, 250.000], ["M9", 142.400, 250.000], ["M9", 148.800, 250.000], ["M9", 155.200, 250.000], ["M9", 193.600, 250.000], ["M9", 200.000, 250.000], ["M9", 206.400, 250.000], ["M9", 244.800, 250.000], ["M9", 251.200, 250.000], ["M9", 257.600, 250.000], ["M9", 296.000, 250.000], ["M9", 302.400, 250.000], ["M9", 347.200, 250.000], ["M9", 353.600, 250.000], ["M9", 392.000, 250.000], ["M9", 398.400, 250.000], ["M9", 404.800, 250.000], ["M9", 46.400, 300.000], ["M9", 52.800, 300.000], ["M9", 104.000, 300.000], ["M9", 97.600, 300.000], ["M9", 142.400, 300.000], ["M9", 148.800, 300.000], ["M9", 155.200, 300.000], ["M9", 193.600, 300.000], ["M9", 200.000, 300.000], ["M9", 206.400, 300.000], ["M9", 244.800, 300.000], ["M9", 251.200, 300.000], ["M9", 257.600, 300.000], ["M9", 296.000, 300.000], ["M9", 302.400, 300.000], ["M9", 347.200, 300.000], ["M9", 353.600, 300.000], ["M9", 392.000, 300.000], ["M9", 398.400, 300.000], ["M9", 404.800, 300.000], ["M9", 46.400, 350.000], ["M9", 52.800, 350.000], ["M9", 104.000, 350.000], ["M9", 97.600, 350.000], ["M9", 142.400, 350.000], ["M9", 148.800, 350.000], ["M9", 155.200, 350.000], ["M9", 193.600, 350.000], ["M9", 200.000, 350.000], ["M9", 206.400, 350.000], ["M9", 244.800, 350.000], ["M9", 251.200, 350.000], ["M9", 257.600, 350.000], ["M9", 296.000, 350.000], ["M9", 302.400, 350.000], ["M9", 347.200, 350.000], ["M9", 353.600, 350.000], ["M9", 392.000, 350.000], ["M9", 398.400, 350.000], ["M9", 404.800, 350.000], ["M9", 46.400, 400.000], ["M9", 52.800, 400.000], ["M9", 104.000, 400.000], ["M9", 97.600, 400.000], ["M9", 142.400, 400.000], ["M9", 148.800, 400.000], ["M9", 155.200, 400.000], ["M9", 193.600, 400.000], ["M9", 200.000, 400.000], ["M9", 206.400, 400.000], ["M9", 244.800, 400.000], ["M9", 251.200, 400.000], ["M9", 257.600, 400.000], ["M9", 296.000, 400.000], ["M9", 302.400, 400.000], ["M9", 347.200, 400.000], ["M9", 353.600, 400.000], ["M9", 392.000, 400.000], ["M9", 398.400, 400.000], ["M9", 404.800, 400.000]]
+workload = "test=workload"
+from_ns = "compute_start_ns"
+to_ns = "compute_end_ns"
+sources.VDD = [["M9", 17.600, 25.000], ["M9", 24.000, 25.000], ["M9", 30.400, 25.000], ["M9", 68.800, 25.000], ["M9", 75.200, 25.000], ["M9", 81.600, 25.000], ["M9", 120.000, 25.000], ["M9", 126.400, 25.000], ["M9", 132.800, 25.000], ["M9", 171.200, 25.000], ["M9", 177.600, 25.000], ["M9", 222.400, 25.000], ["M9", 228.800, 25.000], ["M9", 267.200, 25.000], ["M9", 273.600, 25.000], ["M9", 280.000, 25.000], ["M9", 318.400, 25.000], ["M9", 324.800, 25.000], ["M9", 331.200, 25.000], ["M9", 369.600, 25.000], ["M9", 376.000, 25.000], ["M9", 382.400, 25.000], ["M9", 420.800, 25.000], ["M9", 427.200, 25.000], ["M9", 472.000, 25.000], ["M9", 478.400, 25.000], ["M9", 523.200, 25.000], ["M9", 529.600, 25.000], ["M9", 568.000, 25.000], ["M9", 574.400, 25.000], ["M9", 580.800, 25.000], ["M9", 17.600, 75.000], ["M9", 24.000, 75.000], ["M9", 30.400, 75.000], ["M9", 68.800, 75.000], ["M9", 75.200, 75.000], ["M9", 81.600, 75.000], ["M9", 120.000, 75.000], ["M9", 126.400, 75.000], ["M9", 132.800, 75.000], ["M9", 171.200, 75.000], ["M9", 177.600, 75.000], ["M9", 222.400, 75.000], ["M9", 228.800, 75.000], ["M9", 267.200, 75.000], ["M9", 273.600, 75.000], ["M9", 280.000, 75.000], ["M9", 318.400, 75.000], ["M9", 324.800, 75.000], ["M9", 331.200, 75.000], ["M9", 369.600, 75.000], ["M9", 376.000, 75.000], ["M9", 382.400, 75.000], ["M9", 420.800, 75.000], ["M9", 427.200, 75.000], ["M9", 472.000, 75.000], ["M9", 478.400, 75.000], ["M9", 523.200, 75.000], ["M9", 529.600, 75.000], ["M9", 568.000, 75.000], ["M9", 574.400, 75.000], ["M9", 580.800, 75.000], ["M9", 17.600, 125.000], ["M9", 24.000, 125.000], ["M9", 30.400, 125.000], ["M9", 68.800, 125.000], ["M9", 75.200, 125.000], ["M9", 81.600, 125.000], ["M9", 120.000, 125.000], ["M9", 126.400, 125.000], ["M9", 132.800, 125.000], ["M9", 171.200, 125.000], ["M9", 177.600, 125.000], ["M9", 222.400, 125.000], ["M9", 228.800, 125.000], ["M9", 267.200, 125.000], ["M9", 273.600, 125.000], ["M9", 280.000, 125.000], ["M9", 318.400, 125.000], ["M9", 324.800, 125.000], ["M9", 331.200, 125.000], ["M9", 369.600, 125.000], ["M9", 376.000, 125.000], ["M9", 382.400, 125.000], ["M9", 420.800, 125.000], ["M9", 427.200, 125.000], ["M9", 472.000, 125.000], ["M9", 478.400, 125.000], ["M9", 523.200, 125.000], ["M9", 529.600, 125.000], ["M9", 568.000, 125.000], ["M9", 574.400, 125.000], ["M9", 580.800, 125.000], ["M9", 17.600, 175.000], ["M9", 24.000, 175.000], ["M9", 30.400, 175.000], ["M9", 68.800, 175.000], ["M9", 75.200, 175.000], ["M9", 81.600, 175.000], ["M9", 120.000, 175.000], ["M9", 126.400, 175.000], ["M9", 132.800, 175.000], ["M9", 171.200, 175.000], ["M9", 177.600, 175.000], ["M9", 222.400, 175.000], ["M9", 228.800, 175.000], ["M9", 267.200, 175.000], ["M9", 273.600, 175.000], ["M9", 280.000, 175.000], ["M9", 318.400, 175.000], ["M9", 324.800, 175.000], ["M9", 331.200, 175.000], ["M9", 369.600, 175.000], ["M9", 376.000, 175.000], ["M9", 382.400, 175.000], ["M9", 420.800, 175.000], ["M9", 427.200, 175.000], ["M9", 472.000, 175.000], ["M9", 478.400, 175.000], ["M9", 523.200, 175.000], ["M9", 529.600, 175.000], ["M9", 568.000, 175.000], ["M9", 574.400, 175.000], ["M9", 580.800, 175.000], ["M9", 17.600, 225.000], ["M9", 24.000, 225.000], ["M9", 30.400, 225.000], ["M9", 68.800, 225.000], ["M9", 75.200, 225.000], ["M9", 81.600, 225.000], ["M9", 120.000, 225.000], ["M9", 126.400, 225.000], ["M9", 132.800, 225.000], ["M9", 171.200, 225.000], ["M9", 177.600, 225.000], ["M9", 222.400, 225.000], ["M9", 228.800, 225.000], ["M9", 267.200, 225.000], ["M9", 273.600, 225.000], ["M9", 280.000, 225.000], ["M9", 318.400, 225.000], ["M9", 324.800, 225.000], ["M9", 331.200, 225.000], ["M9", 369.600, 225.000], ["M9", 376.000, 225.000], ["M9", 382.400, 225.000], ["M9", 17.600, 275.000], ["M9", 24.000, 275.000], ["M9", 30.400, 275.000], ["M9", 68.800, 275.000], ["M9", 75.200, 275.000], ["M9", 81.600, 275.000], ["M9", 120.000, 275.000], ["M9", 126.400, 275.000], ["M9", 132.800, 275.000], ["M9", 171.200, 275.000], ["M9", 177.600, 275.000], ["M9", 222.400, 275.000], ["M9", 228.800, 275.000], ["M9", 267.200, 275.000], ["M9", 273.600, 275.000], ["M9", 280.000, 275.000], ["M9", 318.400, 275.000], ["M9", 324.800, 275.000], ["M9", 331.200, 275.000], ["M9", 369.600, 275.000], ["M9", 376.000, 275.000], ["M9", 382.400, 275.000], ["M9", 17.600, 325.000], ["M9", 24.000, 325.000], ["M9", 30.400, 325.000], ["M9", 68.800, 325.000], ["M9", 75.200, 325.000], ["M9", 81.600, 325.000], ["M9", 120.000, 325.000], ["M9", 126.400, 325.000], ["M9", 132.800, 325.000], ["M9", 171.200, 325.000], ["M9", 177.600, 325.000], ["M9", 222.400, 325.000], ["M9", 228.800, 325.000], ["M9", 267.200, 325.000], ["M9", 273.600, 325.000], ["M9", 280.000, 325.000], ["M9", 318.400, 325.000], ["M9", 324.800, 325.000], ["M9", 331.200, 325.000], ["M9", 369.600, 325.000], ["M9", 376.000, 325.000], ["M9", 382.400, 325.000], ["M9", 17.600, 375.000], ["M9", 24.000, 375.000], ["M9", 30.400, 375.000], ["M9", 68.800, 375.000], ["M9", 75.200, 375.000], ["M9", 81.600, 375.000], ["M9", 120.000, 375.000], ["M9", 126.400, 375.000], ["M9", 132.800, 375.000], ["M9", 171.200, 375.000], ["M9", 177.600, 375.000], ["M9", 222.400, 375.000], ["M9", 228.800, 375.000], ["M9", 267.200, 375.000], ["M9", 273.600, 375.000], ["M9", 280.000, 375.000], ["M9", 318.400, 375.000], ["M9", 324.800, 375.000], ["M9", 331.200, 375.000], ["M9", 369.600, 375.000], ["M9", 376.000, 375.000], ["M9", 382.400, 375.000], ["M9", 17.600, 425.000], ["M9", 24.000, 425.000], ["M9", 30.400, 425.000], ["M9", 68.800, 425.000], ["M9", 75.200, 425.000], ["M9", 81.600, 425.000], ["M9", 120.000, 425.000], ["M9", 126.400, 425.000], ["M9", 132.800, 425.000], ["M9", 171.200, 425.000], ["M9", 177.600, 425.000], ["M9", 222.400, 425.000], ["M9", 228.800, 425.000], ["M9", 267.200, 425.000], ["M9", 273.600, 425.000], ["M9", 280.000, 425.000], ["M9", 318.400, 425.000], ["M9", 324.800, 425.000], ["M9", 331.200, 425.000], ["M9", 369.600, 425.000], ["M9", 376.000, 425.000], ["M9", 382.400, 425.000]]
+sources.VSS = [["M9", 46.400, 50.000], ["M9", 52.800, 50.000], ["M9", 104.000, 50.000], ["M9", 97.600, 50.000], ["M9", 142.400, 50.000], ["M9", 148.800, 50.000], ["M9", 155.200, 50.000], ["M9", 193.600, 50.000], ["M9", 200.000, 50.000], ["M9", 206.400, 50.000], ["M9", 244.800, 50.000], ["M9", 251.200, 50.000], ["M9", 257.600, 50.000], ["M9", 296.000, 50.000], ["M9", 302.400, 50.000], ["M9", 347.200, 50.000], ["M9", 353.600, 50.000], ["M9", 392.000, 50.000], ["M9", 398.400, 50.000], ["M9", 404.800, 50.000], ["M9", 443.200, 50.000], ["M9", 449.600, 50.000], ["M9", 456.000, 50.000], ["M9", 494.400, 50.000], ["M9", 500.800, 50.000], ["M9", 507.200, 50.000], ["M9", 545.600, 50.000], ["M9", 552.000, 50.000], ["M9", 596.800, 50.000], ["M9", 603.200, 50.000], ["M9", 46.400, 100.000], ["M9", 52.800, 100.000], ["M9", 104.000, 100.000], ["M9", 97.600, 100.000], ["M9", 142.400, 100.000], ["M9", 148.800, 100.000], ["M9", 155.200, 100.000], ["M9", 193.600, 100.000], ["M9", 200.000, 100.000], ["M9", 206.400, 100.000], ["M9", 244.800, 100.000], ["M9", 251.200, 100.000], ["M9", 257.600, 100.000], ["M9", 296.000, 100.000], ["M9", 302.400, 100.000], ["M9", 347.200, 100.000], ["M9", 353.600, 100.000], ["M9", 392.000, 100.000], ["M9", 398.400, 100.000], ["M9", 404.800, 100.000], ["M9", 443.200, 100.000], ["M9", 449.600, 100.000], ["M9", 456.000, 100.000], ["M9", 494.400, 100.000], ["M9", 500.800, 100.000], ["M9", 507.200, 100.000], ["M9", 545.600, 100.000], ["M9", 552.000, 100.000], ["M9", 596.800, 100.000], ["M9", 603.200, 100.000], ["M9", 46.400, 150.000], ["M9", 52.800, 150.000], ["M9", 104.000, 150.000], ["M9", 97.600, 150.000], ["M9", 142.400, 150.000], ["M9", 148.800, 150.000], ["M9", 155.200, 150.000], ["M9", 193.600, 150.000], ["M9", 200.000, 150.000], ["M9", 206.400, 150.000], ["M9", 244.800, 150.000], ["M9", 251.200, 150.000], ["M9", 257.600, 150.000], ["M9", 296.000, 150.000], ["M9", 302.400, 150.000], ["M9", 347.200, 150.000], ["M9", 353.600, 150.000], ["M9", 392.000, 150.000], ["M9", 398.400, 150.000], ["M9", 404.800, 150.000], ["M9", 443.200, 150.000], ["M9", 449.600, 150.000], ["M9", 456.000, 150.000], ["M9", 494.400, 150.000], ["M9", 500.800, 150.000], ["M9", 507.200, 150.000], ["M9", 545.600, 150.000], ["M9", 552.000, 150.000], ["M9", 596.800, 150.000], ["M9", 603.200, 150.000], ["M9", 46.400, 200.000], ["M9", 52.800, 200.000], ["M9", 104.000, 200.000], ["M9", 97.600, 200.000], ["M9", 142.400, 200.000], ["M9", 148.800, 200.000], ["M9", 155.200, 200.000], ["M9", 193.600, 200.000], ["M9", 200.000, 200.000], ["M9", 206.400, 200.000], ["M9", 244.800, 200.000], ["M9", 251.200, 200.000], ["M9", 257.600, 200.000], ["M9", 296.000, 200.000], ["M9", 302.400, 200.000], ["M9", 347.200, 200.000], ["M9", 353.600, 200.000], ["M9", 392.000, 200.000], ["M9", 398.400, 200.000], ["M9", 404.800, 200.000], ["M9", 443.200, 200.000], ["M9", 449.600, 200.000], ["M9", 456.000, 200.000], ["M9", 494.400, 200.000], ["M9", 500.800, 200.000], ["M9", 507.200, 200.000], ["M9", 545.600, 200.000], ["M9", 552.000, 200.000], ["M9", 596.800, 200.000], ["M9", 603.200, 200.000], ["M9", 46.400, 250.000], ["M9", 52.800, 250.000], ["M9", 104.000, 250.000], ["M9", 97.600, 250.000], ["M9", 142.400, 250.000], ["M9", 148.800, 250.000], ["M9", 155.200, 250.000], ["M9", 193.600, 250.000], ["M9", 200.000, 250.000], ["M9", 206.400, 250.000], ["M9", 244.800, 250.000], ["M9", 251.200, 250.000], ["M9", 257.600, 250.000], ["M9", 296.000, 250.000], ["M9", 302.400, 250.000], ["M9", 347.200, 250.000], ["M9", 353.600, 250.000], ["M9", 46.400, 300.000], ["M9", 52.800, 300.000], ["M9", 104.000, 300.000], ["M9", 97.600, 300.000], ["M9", 142.400, 300.000], ["M9", 148.800, 300.000], ["M9", 155.200, 300.000], ["M9", 193.600, 300.000], ["M9", 200.000, 300.000], ["M9", 206.400, 300.000], ["M9", 244.800, 300.000], ["M9", 251.200, 300.000], ["M9", 257.600, 300.000], ["M9", 296.000, 300.000], ["M9", 302.400, 300.000], ["M9", 347.200, 300.000], ["M9", 353.600, 300.000], ["M9", 46.400, 350.000], ["M9", 52.800, 350.000], ["M9", 104.000, 350.000], ["M9", 97.600, 350.000], ["M9", 142.400, 350.000], ["M9", 148.800, 350.000], ["M9", 155.200, 350.000], ["M9", 193.600, 350.000], ["M9", 200.000, 350.000], ["M9", 206.400, 350.000], ["M9", 244.800, 350.000], ["M9", 251.200, 350.000], ["M9", 257.600, 350.000], ["M9", 296.000, 350.000], ["M9", 302.400, 350.000], ["M9", 347.200, 350.000], ["M9", 353.600, 350.000], ["M9", 46.400, 400.000], ["M9", 52.800, 400.000], ["M9", 104.000, 400.000], ["M9", 97.600, 400.000], ["M9", 142.400, 400.000], ["M9", 148.800, 400.000], ["M9", 155.200, 400.000], ["M9", 193.600, 400.000], ["M9", 200.000, 400.000], ["M9", 206.400, 400.000], ["M9", 244.800, 400.000], ["M9", 251.200, 400.000], ["M9", 257.600, 400.000], ["M9", 296.000, 400.000], ["M9", 302.400, 400.000], ["M9", 347.200, 400.000], ["M9", 353.600, 400.000]]

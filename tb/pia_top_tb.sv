@@ -581,6 +581,7 @@ module pia_top_tb;
   int frame_size = 0;
   int atoms_accepted = 0;
   longint last_atom_cycle = 0;
+  real    last_atom_ns = 0.0;
   int core_reset_age = 0;                        // core cycles since core_rst_n fell, 0 while it is high
 
   localparam logic [63:0] SPARE_WORD = 64'hA5A5_0F0F_F0F0_5A5A;
@@ -617,6 +618,7 @@ module pia_top_tb;
       else begin
         atoms_accepted++;
         last_atom_cycle = core_cycle;
+        last_atom_ns = $realtime;
       end
     end
 
@@ -653,6 +655,7 @@ module pia_top_tb;
   int forces_received = 0;
   bit first_force_seen = 1'b0;
   longint first_force_cycle = 0;
+  real    first_force_ns = 0.0;
   bit frame_done = 1'b0;
   int frame_mismatches = 0;
   int stray_valid_reports = 0;
@@ -705,6 +708,7 @@ module pia_top_tb;
         if (!first_force_seen) begin
           first_force_seen = 1'b1;
           first_force_cycle = core_cycle;
+          first_force_ns = $realtime;
         end
         if (force_out_ready) begin
           if (force_out_data !== frame_forces[forces_received]) begin
@@ -965,6 +969,10 @@ module pia_top_tb;
     load_case("work1024");
     run_case_frame("work1024");
     cycles_1024 = compute_cycles;
+
+    // the compute phase of N = 1024, 16 pair slots a cycle, is the window of sign-off's power check
+    $display("FIGURE compute_start_ns %0.1f", last_atom_ns);
+    $display("FIGURE compute_end_ns %0.1f", first_force_ns);
 
     if (cycles_1024 <= cycles_512) begin
       fail($sformatf("compute time of N = 1024 (%0d) is not above that of N = 512 (%0d)", cycles_1024, cycles_512));
