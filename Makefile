@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 SIGNOFF_CORES ?= 5
+SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 
 .PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full signoff-top-full handoff scan-tile-final scan-top-final top-check-final
 
@@ -59,7 +60,7 @@ signoff-tile-full: tile-backend
 	signoff run signoff/pia_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-full: signoff-tile-full top-gds
-	signoff run signoff/pia_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/pia_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 # The views check reads the tile's sign-off folder, and flat timing and the clock report read both, so in a
 # parallel make signoff their sessions wait for the runs.
