@@ -94,7 +94,7 @@ handoff_spef = $(if $(filter pia_tile,$(1)),build/pia_tile/6_final.spef,build/pi
 # $(call handoff_sdc,LEVEL,MODE,SS_LIBS,FF_LIBS)
 handoff_sdc_run = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_NETLIST=$(call handoff_netlist,$(1)) \
   HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) \
-  HANDOFF_LIBS_SS='$(4)' HANDOFF_LIBS_FF='$(5)' openroad -exit -no_init -no_splash -threads 4 flow/scripts/handoff_sdc.tcl
+  HANDOFF_LIBS_SS='$(4)' HANDOFF_LIBS_FF='$(5)' sta -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl
 handoff_sdc = $(call handoff_sdc_run,$(1),constraints/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(3),$(4)) \
   > $(HANDOFF)/$(1)_$(2)_sdc.log 2>&1 || (tail -20 $(HANDOFF)/$(1)_$(2)_sdc.log; exit 1)
 handoff: tile-backend top-gds

@@ -8,7 +8,6 @@ foreach name {HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC} {
 
 # LIBRARIES
 define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
 foreach scene {slow fast} corner {SS FF} {
   set libs [expr {[info exists ::env(HANDOFF_LIBS_$corner)] ? $::env(HANDOFF_LIBS_$corner) : ""}]
   foreach vt {RVT LVT SLVT} {
@@ -34,9 +33,11 @@ foreach scene {slow fast} {
 # integration does not have, so it is read on the routed netlist and written back with every budget as a number.
 # A second read_sdc would add to the first, so each mode takes a session of its own.
 set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc $::env(HANDOFF_SDC)
-set messages [utl::teeStringEnd]
+sta::redirect_string_begin
+set failed [catch { read_sdc $::env(HANDOFF_SDC) } message]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$failed} { error "handoff_sdc: $::env(HANDOFF_SDC): $message" }
 set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects|no valid objects).*$} $messages]
 if {[llength $unmatched]} {
   error "handoff_sdc: $::env(HANDOFF_SDC) names objects that do not exist:\n[join $unmatched \n]"
