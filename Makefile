@@ -51,7 +51,8 @@ top-ci: | tile-ci
 # SIGN-OFF
 # Both levels from the checkout to GDS, the command on each level and the project's own checks. The tile's run
 # stays in build/signoff/pia_tile, where the top's run reads its verdict. make -k runs every check past a miss.
-# SIGNOFF_FLAGS passes --record, --release or both to the command on each level.
+# SIGNOFF_FLAGS passes --record or --release to the command on each level; the command takes them in runs of
+# their own.
 SIGNOFF_FLAGS ?=
 signoff: signoff-tile-full signoff-top-full flat-timing clock-report views-check targets-check scan-tile-final \
   scan-top-final xprop top-check-final top-check-abstract
