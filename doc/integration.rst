@@ -20,24 +20,25 @@ Outline
 The origin is the south-west corner of the bounding box. The tile and spine sizes behind these figures are
 derived in the specification, section Sizes and budgets.
 
-.. list-table:: Outline (fifth pass, data of a58f8ec)
+.. list-table:: Outline (closure pass, floorplan of a3bb513)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Size
    * - bounding box
-     - 638.334 um by 447.660 um
+     - 618.300 um by 447.660 um
    * - notch
-     - 228.280 um by 219.046 um, from (410.054, 228.614) to the north-east corner
+     - 228.280 um by 219.046 um, from (390.020, 228.614) to the north-east corner
    * - area of the L
-     - 235,753 um2, of 285,757 um2 in the bounding box
+     - 226,784 um2, of 276,788 um2 in the bounding box
    * - tiles
-     - 104.166 um by 104.220 um, channels 10 um, spine 67.66 um between tile columns 1 and 2
+     - 104.166 um by 104.220 um, channels 10 um, spine 47.63 um between tile columns 1 and 2
 
 Nothing of the block stands in the notch. The top's floorplan removes the rows there and blocks placement
-and routing on every layer, and the GDS of the fifth pass holds no shape in the notch on any layer of the
-kit, only the outline and the placement-blockage markers.
+and routing on every layer. The closure pass's GDS holds two shapes that reach into the notch, the outline
+(235/0) and the notch's placement-blockage marker (31/0), and none on any layer of the kit (read with KLayout on
+``6_final.gds``, as on the fifth pass's).
 
 The LEF abstract is a ``CLASS BLOCK`` macro whose ``SIZE`` is the bounding box, because LEF has no L-shaped
 outline. An ``OVERLAP`` obstruction could give the L, but the kit's technology LEF defines no ``OVERLAP``
@@ -82,7 +83,7 @@ Pins sit on the edges that face their neighbours. Import faces the router on the
 export faces the integration unit on the south edge at the spine, and the ring and scan face the west edge.
 Positions are the pin centres along the edge.
 
-.. list-table:: Pins (fifth pass, data of a58f8ec)
+.. list-table:: Pins (closure pass, routed top)
    :header-rows: 1
    :widths: 34 20 10 36
 
@@ -93,11 +94,11 @@ Positions are the pin centres along the edge.
    * - ``atom_in_valid``, ``atom_in_data[31:0]``
      - notch, south inner edge
      - M5
-     - x 411.05 to 427.95
+     - x 391.02 to 407.92
    * - ``atom_in_data[63:32]``, ``atom_in_ready``
      - notch, west inner edge
      - M4
-     - y 229.61 to 246.51
+     - y 229.60 to 246.49
    * - ``core_clk``
      - south
      - M5
@@ -105,7 +106,7 @@ Positions are the pin centres along the edge.
    * - ``force_out_valid``, ``force_out_ready``, ``force_out_data[127:0]``, ``core_rst_n``
      - south
      - M5
-     - x 263.48 to 275.96
+     - x 262.33 to 274.81
    * - ``ring_out_*``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - west
      - M4
