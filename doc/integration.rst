@@ -9,9 +9,8 @@ through the force stream and to the host through the configuration ring. The int
 gives every port, register and outcome, and these notes cover what the chip team needs to place, power,
 clock and drive the 48 copies.
 
-The block is not signed off (section Open items). The top is being taken through another back-end pass, so
-the figures below that come from a run name it. Most come from the fifth pass, whose data are those of
-commit a58f8ec, and they will change with the next pass.
+The block is not signed off (section Open items). The figures below come from release 1.0, the closure pass
+built from a clean checkout at commit 71612ec, unless a run is named.
 
 
 Outline
@@ -136,10 +135,9 @@ The block has one supply, ``VDD`` at 0.7 V, and one ground, ``VSS``.
 * The top's mesh is on M8 and M9, straps of 1.6 um at a 6.4 um pitch. M7 straps pick up the tiles' M6
   supply pins, and M5 stripes reach the SRAMs' M4 supply bars.
 * The mesh is fed from bumps on a 50 um grid, ``VDD`` at (25 + 50i, 25 + 50j) um and ``VSS`` at
-  (50 + 50i, 50 + 50j) um. That gives 92 ``VDD`` and 80 ``VSS`` bumps over the L and none in the notch.
-  The chip's bump plan must place them so.
+  (50 + 50i, 50 + 50j) um, over the L and none in the notch. The chip's bump plan must place them so.
 * ``pia_top_bumps.toml`` in the hand-off gives, for each net, the points where its M9 straps cross the
-  centre line of each 16 um pad (246 for ``VDD``, 200 for ``VSS``). Sign-off feeds the grid at these points.
+  centre line of each 16 um pad (234 for ``VDD``, 188 for ``VSS``). Sign-off feeds the grid at these points.
 * The abstract's supply pins are only the ends of the M1, M2, M6 and M8 straps on the west and east edges.
   The M9 straps under the bumps are inside the M9 obstruction, so the bump connection follows the bump file
   and not the LEF.
@@ -154,19 +152,18 @@ outside this budget.
 
    * - Level
      - Budget
-     - Measured (VDD, VSS)
+     - Measured (worst of VDD and VSS)
      - Run
    * - ``pia_tile``
      - 1.0%
-     - 0.098%, 0.081%
-     - tile sign-off at 2d613d2, at the tile's 4.11 mW
+     - 0.148%
+     - tile sign-off of release 1.0, at the tile's 13.76 mW
    * - ``pia_top``
      - 2.0%
-     - 0.597%, 0.667%
-     - sign-off run of the fifth pass (data of a58f8ec), at 116.6 mW
+     - 1.27% on ``VDD``, 1.50% on ``VSS`` (10.5 mV)
+     - top sign-off of release 1.0, at 272.3 mW
 
-Both drops rest on the power figures below and are estimates, because the SRAMs' power is an estimate and
-because the tile's figure does not come from the sustained workload.
+Both drops rest on the power figures below. They are estimates, because the SRAMs' power is an estimate.
 
 .. list-table:: Power at TT (estimates)
    :header-rows: 1
@@ -176,44 +173,18 @@ because the tile's figure does not come from the sustained workload.
      - Power
      - What it rests on
    * - ``pia_tile``
-     - 4.11 mW
-     - Tile sign-off at 2d613d2. Sign-off takes the run named ``workload``, or else the bench's first run, and
-       the tile bench has no workload run, so the figure comes from ``+test=blocks``. Its 15,081 cycles
-       are 81% reset and ring configuration, and its 408 slots stream only in cycles 12,191 to 14,853.
+     - 13.76 mW
+     - Tile sign-off of release 1.0, on the tile bench's ``+test=workload`` over its sustained phase (12,401
+       to 80,681 ns), where the tile takes one pair slot a cycle.
    * - ``pia_top``
-     - 116.6 mW
-     - Sign-off run of the fifth pass (data of a58f8ec), on the top bench's ``+test=workload``, the
-       sustained workload of 16 pair slots a cycle, averaged over the whole run of 62.9 us (73% of it in
-       compute). The 16 tiles count with the tile's 4.11 mW each (65.7 mW). Sign-off adds the 3 mW that the
-       requirements give for each SRAM to the 2.8 mW that its Liberty gives on the workload, so each SRAM
-       counts at about 5.8 mW (46.7 mW in all). The top's own cells take 4.2 mW.
+     - 272.3 mW
+     - Top sign-off of release 1.0, on the top bench's ``+test=workload`` over the compute phase of its frame
+       of 1,024 atoms (24,347.5 to 60,413.5 ns), at 16 pair slots a cycle. The 16 tiles count with the tile's
+       13.76 mW each (220.2 mW). Sign-off adds the 3 mW that the requirements give for each SRAM to the power
+       that its typical-only Liberty gives on the workload. The hardened blocks and SRAMs take 266.9 mW in all,
+       and the top's own cells 5.5 mW (3.1 mW of it in the clock tree).
 
-We ran sign-off's power and IR checks alone, at cd0a811, on the data of the same sign-off runs, with the
-tile's activity taken where its slots stream. These runs are no sign-off, but they show by how much the
-figures above understate the block's power.
-
-.. list-table:: Power and drop with the tile streaming (estimates, TT)
-   :header-rows: 1
-   :widths: 46 20 34
-
-   * - Run
-     - Power
-     - IR drop (VDD, VSS)
-   * - tile 0 in the top bench's ``+test=workload``, over the compute phase of the frame of 1,024 atoms
-       (24,348 to 60,413 ns), 19% of the pairs active
-     - 13.8 mW
-     - 0.148%, 0.149%
-   * - the tile in ``+test=blocks`` over cycles 12,191 to 14,853, where its slots stream with 62% of the
-       pairs active
-     - 16.8 mW
-     - not run
-   * - the top on its workload, each tile counted at 16.8 mW
-     - 319.9 mW
-     - 1.12%, 1.48%
-
-With each tile at the workload's 13.8 mW the top takes about 272 mW, and its drop stays inside the 2.0% that
-the run at 16.8 mW a tile already meets. The sign-off figures change once the tile's sign-off takes its power
-from the sustained workload.
+Activity comes from a simulation without cell delays, so glitch power is left out of both figures.
 
 
 Clocks
@@ -237,19 +208,23 @@ registers are balanced with the router's and the integration unit's.
      - SS
      - TT
      - FF
-   * - ``core_clk`` (547 port registers)
-     - 669.6
-     - 507.1
-     - 415.0
-   * - ``ring_clk`` (11 port registers)
-     - 488.8
-     - 384.8
-     - 325.5
+   * - ``core_clk`` (539 port registers)
+     - 668.9
+     - 502.6
+     - 408.6
+   * - ``ring_clk`` (10 port registers)
+     - 563.8
+     - 439.0
+     - 366.9
 
-These are from the sign-off run of the fifth pass (data of a58f8ec). The spread among the ``core_clk`` port
-registers is 50.3 ps at SS, 59.7 ps at TT and 66.6 ps at FF, above the 50 ps that sign-off allows. Over all
-registers, the tiles' included, the cross-level clock report of the same data gives ``core_clk`` arrivals of
-635 to 810 ps at SS and 408 to 548 ps at FF, with the late derate.
+These are from the top's sign-off run of release 1.0. The spread among the ``core_clk`` port registers is
+60.5 ps at SS and 53.7 ps at TT, above the 50 ps that sign-off allows, and 49.8 ps at FF. The latest is
+``u_import.write_position[47]`` at each corner.
+
+Over all registers, the tiles' included, the cross-level clock report of release 1.0 (``make clock-report``,
+late derate) gives ``core_clk`` arrivals of 661 to 934 ps at SS, with each tile's mean within 24.1 ps of the
+top's registers. ``ring_clk`` reaches the tiles at 455 to 638 ps at SS, up to 140.9 ps from the top's
+registers, which is above the specification's bound of 25 ps (section Open items).
 
 
 Resets
@@ -372,8 +347,8 @@ the mean arrival above. The neighbours must meet them.
      - ``BUFx4_ASAP7_75t_L``
      -
 
-In ``shift`` every port has 5 ns outside the block. At the top's port registers the fifth pass measured a
-``core_clk`` spread above the 50 ps that the budgets allow (section Clocks).
+In ``shift`` every port has 5 ns outside the block. At the top's port registers the closure pass measured a
+``core_clk`` spread above the 50 ps that the budgets allow at SS and TT (section Clocks).
 
 
 Scan
@@ -384,7 +359,7 @@ The block has full scan on 9 chains. Chain ``c`` runs from ``scan_in[c]`` throug
 are on ``core_clk`` and chain 8 on ``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high,
 and capture uses the functional timing.
 
-.. list-table:: Chain lengths (signed-off tile, top of the fifth pass)
+.. list-table:: Chain lengths (release 1.0, shift simulation of the routed top)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -450,6 +425,11 @@ Hand-off views
      -
      - ``pia_top_bumps.toml``, the bump points on M9
 
+The tile's Liberty views are held to flat timing of the tile's netlist and SPEF at every boundary pin, setup
+and hold at SS and FF, by ``make views-check``. On release 1.0 the worst difference is 3.7 ps (the latest
+clock-to-output of ``scan_out[8]`` at FF, with 300 ps of data slew and 70 ps of clock slew) against a
+tolerance of 5 ps, and all 16 checks pass.
+
 ASAP7 has one set of extraction rules, so each level has one SPEF, and it serves every corner. The Liberty
 views are written from an SDC without a driving cell on the clock port, because the timing model would
 otherwise count that cell into every arc.
@@ -466,19 +446,18 @@ Open items
 ==========
 
 The README keeps the results against the targets, and ``signoff/pending`` lists every miss with its
-figure. For integration these matter most, all of the fifth pass (data of a58f8ec) unless named:
+figure. The top's sign-off run of release 1.0 ends in SIGNOFF FAIL. For integration these matter most:
 
-* The abstract of the fifth pass blocks the notch (section Outline), and its supply pins leave out the M9
-  straps under the bumps (section Power). The finish stage now cuts the obstructions to the L (from the
-  closure pass on).
-* The tile's sign-off power now rests on its bench's sustained workload (13.76 mW at TT, ef48896). The top's
-  power and drop below are still those of the fifth pass, with the tiles at 4.11 mW.
-* Hold misses by 1.4 ps at FF on one endpoint (import to force bank 3's write enable).
-* 15 pins are over the 320 ps slew limit at SS and 1 at TT. Clock slew at the registers reaches 207.7 ps at
-  TT against 60 ps, and the port registers' spread is over 50 ps at every corner.
-* Flat timing across both levels misses hold by 2.4 ps at SS and 14.4 ps at FF, which the corrected tile views
-  now show at the top too. Setup is met since the scan ports are bounded in ``func`` (603ebd6).
-* The bounding box of 285,757 um2 is above the goal of 276,800 um2. The closure pass (a3bb513) moves to a spine
-  of 47.63 um (die 618.3 um by 447.66 um, 276,788 um2), which moves the export, clock and reset pins on the
-  south edge to below the spine's logic bay. Its figures replace these once it is through sign-off.
+* One M6 short between a wire of ``scan_chain[33]`` and tile 2's obstruction, 0.129 um inside the tile's
+  east edge at (608.245, 89.360) um. It is the only router violation, and sign-off's routing check fails on it.
+* Setup misses by 5.0 ps at SS on one endpoint, from ``force_out_ready`` into the export's read select, and
+  hold by 4.1 ps at FF on 9 endpoints inside the sequencer.
+* 41 pins are over the 320 ps slew limit at SS, 3 at TT and 2 at FF. Clock slew at the registers reaches
+  105.1 ps at TT against 60 ps on 11 of 4,020 pins (the tiles' reset pipeline), and the port registers'
+  spread is over 50 ps at SS and TT.
+* ``ring_clk`` reaches the tiles up to 140.9 ps at SS (100.6 ps at FF) from the top's registers, against the
+  specification's bound of 25 ps, and chain neighbours up to 91.0 ps apart against 80 ps. Flat timing of both
+  levels meets every path between them, the ring hops included.
+* The SRAMs' timing and power are typical-only estimates, and their power counts with the 3 mW of the
+  requirements on top of their Liberty's figure.
 * Both levels have more cells than the plan (39,274 in the tile and 18,963 at the top, synthesized).

@@ -729,3 +729,63 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0
      - 6,291 (die 10,856.2)
      - ``signoff.csv``
+   * - tile rebuilt from a clean checkout (the build folder was lost with its machine), back end to views
+     - 71612ec
+     - views (2 h 20 min from synthesis)
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - ``pia_top_route.rst`` (Closure pass)
+   * - tile whole sign-off run, ``--record``, on the rebuilt tile
+     - 71612ec
+     - SIGNOFF PASS (27 passed; 18 min at ``-j 8``), every recorded figure as before
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - ``signoff.csv``
+   * - tile sign-off run with ``--release`` on the rebuilt tile
+     - 71612ec
+     - SIGNOFF PASS (28 passed, nothing open; at ``-j 2`` beside the top's detailed route)
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,291 (die 10,856.2)
+     - n/a
+   * - top closure pass rebuilt, detailed route (1 h 25 min, 64 iterations) and VT-swap ECO
+     - 71612ec
+     - routed, ECO, GDS
+     - +0.9 (ECO; -9.0 routed)
+     - 0.0
+     - -4.1 (FF; -11.8 routed)
+     - 0
+     - 1 (M6 short at tile 2)
+     - spine 56.1% routed, die 276,788
+     - ``pia_top_route.rst`` (Closure pass)
+   * - top whole sign-off run, ``--record``, on the closure pass (release 1.0)
+     - 71612ec
+     - SIGNOFF FAIL (24 passed; routing and goals failed; slack, clocks, electrical open; 52 min at ``-j 12``); power 272.3 mW at TT, IR 1.50%
+     - -5.0 (one endpoint, ``force_out_ready``)
+     - -5.0
+     - -4.1 (FF, 9 endpoints)
+     - 0
+     - 1 (routing check: the M6 short); DRC deck on 558 windows passes
+     - 3,961 (die 276,788)
+     - ``pia_top_route.rst`` (Closure pass), ``signoff.csv``
+   * - project checks on release 1.0: targets, floorplan, abstract, scan shift, reset, views
+     - 71612ec
+     - all pass (targets 0 failed, floorplan 0 failed, abstract 0 failed, scan 14 and 19 passed, reset 26 passed, views 16 of 16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spine 56.1% routed
+     - ``pia_top_route.rst`` (Closure pass)

@@ -10,66 +10,65 @@ import, export and the configuration ring's top node.
 
 ![Top routed: the L of 16 tiles, the spine with the SRAM columns, the notch blocked](runs/pia_top_route.png)
 
-The picture is the routed top of the fifth pass (`runs/pia_top_route.rst`, route 8a35ada, ECO a58f8ec), with the
-spine of three channel widths that the closure pass replaces. The closure pass's spine (the four force banks in
-one column facing a logic bay) is shown placed in `runs/pia_top_spine_force_column.png`.
+The picture is the routed top of release 1.0 (`runs/pia_top_route.rst`, section Closure pass): the force-column
+spine of 47.63 um between tile columns 1 and 2, with the four force banks in one column facing a logic bay.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made yet.
+Release 1.0 is built from commit 71612ec, both levels from a clean checkout with an empty `build/`
+(`make -k -j5 signoff SIGNOFF_FLAGS=--record`), and its records are committed after it. The design is **not
+signed off**: the tile has SIGNOFF PASS and the top has SIGNOFF FAIL.
 
-- Tile: **SIGNOFF PASS** under the locked limits with the outline goal (die 10,856.2 um2 against 10,930 um2),
-  recorded at ef48896 on the routed tile of 2d613d2, with the bench's sustained workload run feeding power
-  (13.76 mW at TT), and again with `--release` at 597ba40 (28 checks pass, nothing open). Its views now match
-  the tile's netlist within 3.7 ps at every pin (`make views-check`).
-- Top: the last top with a whole `signoff run` is the fifth pass (data of a58f8ec): **SIGNOFF OPEN**, 27 checks
-  pass, and slack (hold -1.4 ps at FF on one endpoint), clocks and electrical are open, as is the outline goal
-  (285,757 um2 against 276,800 um2).
-- Top, closure pass (a3bb513 to global route, fd2d9be from the detailed route on; `runs/pia_top_route.rst`,
-  section Closure pass): the force-column spine of 47.63 um (die 276,788 um2, spine 53.2%), the rebuilt clock
-  distribution with a leaf beside every tile clock pin, the corrected tile views, the narrowed crossing
-  constraints and the scan ports bounded in the functional mode. It reached global route with no overflow, setup
-  +7.5 ps at SS and hold +3.1 ps at FF. Its first detailed route stopped after one pass on an import pin off the
-  M4 tracks (DRT-0206); the route stage now moves such pins onto their tracks, and the second detailed route is
-  running at the commit that carries this README (22,567 violations after its first pass).
+- Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
+  the routed tile of release 1.0, whose figures equal those recorded before. Its views match its netlist
+  within 3.7 ps at every pin (`make views-check`, 16 of 16).
+- Top: the closure pass (force-column spine, die 276,788 um2 against the goal of 276,800 um2, the rebuilt clock
+  distribution, the corrected tile views, the narrowed crossing constraints) went through detailed route, ECO
+  and GDS. Its whole `signoff run --record` gives **SIGNOFF FAIL**, 24 checks passed. It fails on routing (one
+  M6 short at tile 2's east edge) and on goals, whose only miss was the pending row for the outline goal, now
+  met and removed. Slack, clocks and electrical are open (`signoff/pending`). `signoff run --release` was not
+  run on the top, whose open items fail it by definition.
 
 Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
-`STATIONARY_ENTRIES = 6` (RTL freeze e295d2e), tile and top benches (`FIGURE pairs_per_cycle 16.0000` at the top,
-1.0000 in the tile's sustained run), mutants and coverage at both levels (in CI), the four-state reset check,
-scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed off,
-the top routed with GDS (fifth pass), the design reviews (`doc/design_review.rst`, rows 1 to 27).
+`STATIONARY_ENTRIES = 6`, tile and top benches, mutants and coverage at both levels (in CI), the four-state reset
+check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed
+off, the top's outline goal, its abstract's notch check and floorplan check, the targets check, the views check,
+the hand-off views (`make handoff`), the design reviews (`doc/design_review.rst`, rows 1 to 27).
 
-Open, each with a row in `signoff/pending`: the top's sign-off items above, flat timing and the clock report on
-the closure pass, the conflict between the 52% spine target and the outline goal (53.2% at the goal's width),
-an ECO that adds cells (its one complete run left 32 router violations, `runs/pia_top_eco_route.rst`), and the
-release (a clean-checkout `make signoff` and `signoff run --release` on both levels).
+Open, each with a row in `signoff/pending`: the top's routing short, slack, clocks and electrical items, the `ring_clk` skew between the levels,
+the conflict between the 52% spine target and the outline goal, and an ECO that adds cells (its one complete run
+left 32 router violations, `runs/pia_top_eco_route.rst`).
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal clocks.
+Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
+the build of 71612ec; its sign-off figures are in `runs/signoff.csv`.
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
-| throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024); tile 1.0000 in its sustained run | top bench `workload` (e295d2e); tile bench `workload` (ef48896) | met |
-| forces | bit-exact against the model | every case file bit-exact, tile and top | both benches (e295d2e, ef48896) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps at sign-off; top +16.7 ps at sign-off (fifth pass), +7.5 ps at the closure pass's global route | tile sign-off (ef48896); top sign-off run (a58f8ec); closure pass (a3bb513) | tile met, top met at its last sign-off |
-| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF; top -1.4 ps at FF on one endpoint (fifth pass), +3.1 ps at FF at the closure pass's global route | tile sign-off (ef48896); top sign-off run (a58f8ec); closure pass (a3bb513) | tile met, top open |
-| ring clock | 100 MHz, 300 ps | tile and top: met in both modes at sign-off | tile sign-off (ef48896), top sign-off run (a58f8ec) | met |
-| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 50.3 ps at SS, 59.7 ps at TT, 66.6 ps at FF (sign-off allows 50 ps) | tile sign-off (ef48896); top sign-off run (a58f8ec) | tile met, top open |
-| clock slew | 60 ps at the registers | tile met; top 207.7 ps at TT (54 of 4,020 pins, fifth pass); closure pass 16 of 4,092 clock pins over 45 ps at SS on the clock stage's estimate | tile sign-off (ef48896); top sign-off run (a58f8ec); closure pass (a3bb513) | tile met, top open |
-| outline | die goal 10,930 um2 tile, 276,800 um2 top | tile 10,856.2 um2; top 285,757 um2 (fifth pass), 276,788 um2 (closure pass) | tile sign-off (ef48896); top sign-off run (a58f8ec); closure floorplan (a3bb513) | tile met, top open until the closure pass's sign-off |
+| throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024); tile 1.0000 in its sustained run | top and tile sign-off bench runs (R1.0) | met |
+| forces | bit-exact against the model | every case file bit-exact, tile and top, RTL and final netlists | sign-off bench and gate-level runs (R1.0) | met |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps; top -5.0 ps at SS on one endpoint (`force_out_ready` to the export's read select) | tile and top sign-off (R1.0) | tile met, top open |
+| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF; top +3.8 ps SS, -4.1 ps FF on 9 endpoints in the sequencer | tile and top sign-off (R1.0) | tile met, top open |
+| ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile and top sign-off (R1.0) | met |
+| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 60.5 ps at SS, 53.7 ps at TT, 49.8 ps at FF (sign-off allows 50 ps) | tile and top sign-off (R1.0) | tile met, top open |
+| clock slew | 60 ps at the registers | tile met; top 105.1 ps at TT on 11 of 4,020 pins (the tiles' reset pipeline) | tile and top sign-off (R1.0) | tile met, top open |
+| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk` | `core_clk` top to tiles 24.1 ps at SS and 21.4 ps at FF, neighbours 14.3 and 10.3 ps; `ring_clk` top to tiles 140.9 and 100.6 ps (bound 25 ps), neighbours 91.0 ps at SS (bound 80 ps) | `make clock-report` (R1.0) | `core_clk` met, `ring_clk` open |
+| flat timing | setup and hold across both levels, SS and FF, both modes | every path between the levels met (setup +0.9 ps at SS, hold +5.2 ps at FF, tile to top); the top's own misses as in its sign-off: setup -10.1 ps at SS from `force_out_ready`, hold -4.1 ps at FF in the sequencer | `make flat-timing` (R1.0) | open (the top's own misses) |
+| outline | die goal 10,930 um2 tile, 276,800 um2 top | tile 10,856.2 um2; top 276,788 um2 | tile and top sign-off (R1.0) | met |
 | tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
-| spine utilization | 52% | 53.2% at the outline goal's width of 47.63 um (52% asks 48.71 um and 277,271 um2); 38.8% in the fifth pass | closure floorplan (a3bb513); `make top-check-floorplan` (a58f8ec) | open: the two limits conflict |
-| channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` on the routed top (a58f8ec) | met |
-| layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 (sign-off routing checks); the top uses M7 outside the tiles too, a decision of the specification | tile sign-off (ef48896), top sign-off run (a58f8ec) | met |
-| SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), `make targets-check` (a58f8ec) | met |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.148% VDD and VSS at 13.76 mW; top 0.60% VDD, 0.67% VSS with the tiles at 4.11 mW (static; the SRAMs' power is an estimate from their Liberty) | tile sign-off (ef48896); top sign-off run (a58f8ec) | met |
-| register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; R0 687.8, R1 661.6, R2 599.0, W0 77.9, W1 99.8, bypass 378.3 ps placed | tile placement (e3f8981) | recorded |
-| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops; both shift simulations pass, the top's on the routed top (19 passed) | `make scan-tile` (CI), `make scan-top` on the routed top (a58f8ec) | met |
-| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (e3f8981, c112591) | under the ceilings, over the estimates |
-| global route | no overflow | tile 0; top 0 (fifth pass and closure pass) | tile back end (e3f8981), top (8a35ada, a3bb513) | met |
-| detailed route | no violation | tile 0 after 1 h 25 min; top 0 after 1 h 37 min (fifth pass), sign-off DRC passes in the 576 windows that it ran | tile sign-off (ef48896), top route (8a35ada) and sign-off run (a58f8ec) | met on the fifth pass |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF OPEN** (fifth pass) | tile sign-off (ef48896, 597ba40); top sign-off run (e595131, data of a58f8ec) | open at the top |
+| spine utilization | 52% | 53.2% at the floorplan and 56.1% routed, at the outline goal's width of 47.61 um (52% asks 48.71 um and 277,271 um2) | `make top-check-floorplan` on the final top (R1.0) | open: the two limits conflict |
+| channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` on the final top (R1.0) | met |
+| layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (R1.0) | met |
+| SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), `make targets-check` (R1.0) | met |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.148% at 13.76 mW; top 1.27% VDD, 1.50% VSS at 272.3 mW (static; the SRAMs' power is an estimate) | tile and top sign-off (R1.0) | met |
+| power | reported | tile 13.76 mW, top 272.3 mW at TT on the sustained workloads (estimates, the SRAMs at their Liberty plus 3 mW each) | tile and top sign-off (R1.0) | recorded |
+| register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; read +535.2, write +9.8, bypass +192.3 ps routed | `make targets-check` (R1.0) | met |
+| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops (113,620 in all); shift simulations pass on both routed levels (14 and 19 passed) | `make scan-tile`, `make scan-top` on the final databases (R1.0) | met |
+| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (R1.0) | under the ceilings, over the estimates |
+| global route | no overflow | tile 0; top 0 | tile and top back end (R1.0) | met |
+| detailed route | no violation | tile 0 after 1 h 25 min; top 1 (an M6 short at tile 2's east edge) after 1 h 25 min | tile and top route (R1.0), sign-off routing check | tile met, top open |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF FAIL** (24 passed; routing and goals failed; slack, clocks, electrical open) | tile and top sign-off (R1.0) | open at the top |
 
 ## Building and testing
 
@@ -80,12 +79,13 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 | command | what it does |
 |---|---|
 | `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
-| `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, SDC, bump points) |
-| `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each level, and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check and the top's floorplan check |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, the SDC of each mode written out with its budgets as numbers, bump points) |
+| `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check |
 | `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route, the top's by VT swaps that keep every wire), fill, GDS and the tile's views |
 | `make top-eco-route` | the ECO that adds hold and slew buffers to the routed top and routes the changed nets (outside the chain to GDS) |
 | `make flat-timing`, `make clock-report`, `make views-check` | flat timing across both levels at SS and FF in both modes, the clock arrivals of the two levels against the skew bounds of the specification, and the tile's views against its netlist; each has a fault run (`-fault`) |
 | `make targets-check` | SLVT share, tile utilization, register-file area and slacks, routing layers |
+| `make top-check-abstract`, `make handoff-sdc-fault` | the top's abstract leaves the notch free; the hand-off SDC stops on a constraint that names no object; each has a fault run (`-fault` for the abstract) |
 | `make scan-tile`, `make scan-top`, `make xprop` | the scan shift simulations and the four-state reset simulation of both levels |
 
 `runs/signoff.csv` is written by `signoff run --record`. Build outputs go to `build/`. Documents are in `doc/`: the
