@@ -301,3 +301,28 @@ The runs of the back end that cover findings 6, 7 and 11 need the routed top; th
   pin. Their slew, read by the flow's timer on the extracted top at SS, is 67.0 to 110.6 ps, over the 60 ps that
   sign-off holds the registers' clock pins to at TT; sign-off's clock slew check covers the top's 4,020
   registers (207.7 ps at the worst, 54 over) and not the tiles' pins. Not covered: open.
+
+Findings 21 to 27 on release 1.0
+--------------------------------
+
+The closure pass was taken to GDS and through a whole sign-off run as release 1.0 (build of 71612ec,
+``runs/pia_top_route.rst``, section Closure pass). What the covering runs gave:
+
+- Finding 21: sign-off's port budgets pass in both modes, and the port registers' spread against their mean is
+  60.5 ps at SS and 53.7 ps at TT (49.8 ps at FF) against 50 ps. Covered, and open in ``signoff/pending``.
+- Finding 22: the clock report holds ``core_clk`` between the levels within 24.1 ps at SS and 21.4 ps at FF
+  against 25 ps, and flat timing holds every path between the levels at FF (+5.2 ps tile to top, +12.0 ps top
+  to tile). Covered. ``ring_clk`` is not balanced between the levels (140.9 ps at SS), which flat timing
+  tolerates but the bound does not: open.
+- Finding 23: the SRAM clock pins come 13.1 ps before the top's registers on average at SS, and no SRAM pin is
+  among the 11 register clock pins over 60 ps at TT (all in the tiles' reset pipeline). The hold misses at FF
+  are inside the sequencer, none at an SRAM input. Covered.
+- Finding 24: the detailed route of the new spine ran to its end in 1 h 25 min. Its one remaining violation is
+  an M6 short at tile 2's east edge, outside the spine, and the spine itself routed clean. Covered.
+- Finding 25: the spine holds 56.1% of its area on the routed top (53.2% at the floorplan) at the outline
+  goal's width. Covered, and the conflict stays open in ``signoff/pending``.
+- Finding 26: sign-off's grid check passes and the static drop is 1.27% on ``VDD`` and 1.50% on ``VSS`` against
+  2.0%. Covered.
+- Finding 27: the clock report holds ``core_clk`` chain neighbours within 14.3 ps at SS against 45 ps, and
+  ``ring_clk`` neighbours reach 91.0 ps at SS against 80 ps (open). The notch check of the cut abstract passes
+  (``make top-check-abstract``). Covered for ``core_clk`` and the abstract.
