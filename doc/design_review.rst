@@ -314,9 +314,10 @@ The closure pass was taken to GDS and through a whole sign-off run as release 1.
   against 25 ps, and flat timing holds every path between the levels at FF (+5.2 ps tile to top, +12.0 ps top
   to tile). Covered. ``ring_clk`` is not balanced between the levels (140.9 ps at SS), which flat timing
   tolerates but the bound does not: open.
-- Finding 23: the SRAM clock pins come 13.1 ps before the top's registers on average at SS, and no SRAM pin is
-  among the 11 register clock pins over 60 ps at TT (all in the tiles' reset pipeline). The hold misses at FF
-  are inside the sequencer, none at an SRAM input. Covered.
+- Finding 23: the SRAM clock pins come 13.1 ps before the top's registers on average at SS (clock report).
+  The hold misses at FF are all nine on ``u_sequencer.chain_position`` (flat timing at FF), none at an SRAM
+  input. Sign-off's clock slew check reads the 4,020 register clock pins, whose worst is in the tiles' reset
+  pipeline, and not the SRAM clock pins, whose slew was not read. Covered for hold, not for slew.
 - Finding 24: the detailed route of the new spine ran to its end in 1 h 25 min. Its one remaining violation is
   an M6 short at tile 2's east edge, outside the spine, and the spine itself routed clean. Covered.
 - Finding 25: the spine holds 56.1% of its area on the routed top (53.2% at the floorplan) at the outline
