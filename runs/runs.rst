@@ -789,3 +789,23 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - spine 56.1% routed
      - ``pia_top_route.rst`` (Closure pass)
+   * - hand-off views of release 1.0 (``make handoff``) and the hand-off SDC's fault run
+     - 71612ec
+     - every view written; SDCs of 2,036 (tile) and 823 / 805 (top, func / shift) lines; the fault run stops on the renamed port as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI, fresh clone, empty ``build/`` and HOME, beside the flat timing of release 1.0
+     - ada47d1
+     - ``make test`` passed in 844 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
