@@ -35,9 +35,10 @@ check, scan shift simulations of the tile and of the routed top, constraints by 
 off, the top's outline goal, its abstract's notch check and floorplan check, the targets check, the views check,
 the hand-off views (`make handoff`), the design reviews (`doc/design_review.rst`, rows 1 to 27).
 
-Open, each with a row in `signoff/pending`: the top's routing short, slack, clocks and electrical items, the `ring_clk` skew between the levels,
-the conflict between the 52% spine target and the outline goal, and an ECO that adds cells (its one complete run
-left 32 router violations, `runs/pia_top_eco_route.rst`).
+Open, each with a row in `signoff/pending`: the top's routing short and its slack, clocks and electrical items
+(flat timing finds the same slack misses and none between the levels), the `ring_clk` skew between the levels,
+the conflict between the 52% spine target and the outline goal, and an ECO that adds cells (its one complete
+run left 32 router violations, `runs/pia_top_eco_route.rst`).
 
 ## Targets and results
 
