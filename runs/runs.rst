@@ -809,3 +809,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - flat timing and clock report on release 1.0 (the first flat run lost its SS shift session to the memory limit; run again)
+     - 71612ec
+     - flat SS/FF, func/shift; clock report SS/FF
+     - -10.1 (``force_out_ready``, the top's own); between the levels +0.9 or more
+     - -10.1
+     - -4.1 (FF, sequencer); between the levels +5.2 or more
+     - n/a
+     - n/a
+     - ``core_clk`` skew within bounds; ``ring_clk`` 140.9 ps top to tiles
+     - ``pia_top_route.rst`` (Closure pass)
