@@ -16,7 +16,8 @@ spine of 47.63 um between tile columns 1 and 2, with the four force banks in one
 ## Status
 
 Release 1.0 is built from commit 71612ec, both levels from a clean checkout with an empty `build/`
-(`make -k -j5 signoff SIGNOFF_FLAGS=--record`), and its records are committed after it. The design is **not
+(`make -k -j5 signoff SIGNOFF_CORES=8 SIGNOFF_TOP_CORES=12 SIGNOFF_FLAGS=--record`, flat timing and the
+clock report run after it by hand), and its records are committed after it. The design is **not
 signed off**: the tile has SIGNOFF PASS and the top has SIGNOFF FAIL.
 
 - Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
@@ -81,7 +82,7 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 |---|---|
 | `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, the SDC of each mode written out with its budgets as numbers, bump points) |
-| `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check |
+| `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check; flat timing and the clock report wait for the top's run and are skipped when it fails, so run `make -k flat-timing clock-report` after it |
 | `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route, the top's by VT swaps that keep every wire), fill, GDS and the tile's views |
 | `make top-eco-route` | the ECO that adds hold and slew buffers to the routed top and routes the changed nets (outside the chain to GDS) |
 | `make flat-timing`, `make clock-report`, `make views-check` | flat timing across both levels at SS and FF in both modes, the clock arrivals of the two levels against the skew bounds of the specification, and the tile's views against its netlist; each has a fault run (`-fault`) |
