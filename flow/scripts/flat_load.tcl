@@ -113,7 +113,7 @@ if {[llength $open_enables]} { set_logic_dc $open_enables }
 puts "clock gates held open: [expr {[llength $open_enables] / 2}], held closed: [llength $closed_gates]"
 
 # OCV
-# The derates of the top's constraints: 5% on every cell and net, and 10% on the SRAMs, which have only a typical view.
+# The top's constraints set 5% on every cell and net, and 10% on the SRAMs, which have only a typical view.
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
