@@ -819,3 +819,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - ``core_clk`` skew within bounds; ``ring_clk`` 140.9 ps top to tiles
      - ``pia_top_route.rst`` (Closure pass)
+   * - top sign-off run with ``--release`` on release 1.0
+     - 71612ec
+     - SIGNOFF FAIL (26 passed; routing, slack, clocks and electrical failed, the open items as in the ``--record`` run; record check passed; 1 h 35 min at ``-j 10`` beside other runs)
+     - -5.0
+     - -5.0
+     - -4.1 (FF)
+     - 0
+     - 1 (routing check); DRC deck on 558 windows passes
+     - 3,961 (die 276,788)
+     - ``pia_top_route.rst`` (Release run of the top)
