@@ -30,8 +30,11 @@ $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
 $(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_4_eco.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/reroute: top-always $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/reports/5_3_route_drc.rpt flow/scripts/top_reroute.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_5_reroute.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_5_reroute.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -51,11 +54,15 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_backend_run,top_eco.tcl,5_4_eco)
 	$(call top_backend_run,top_eco_apply.tcl,5_4_eco_apply)
 
+# The nets of the detailed route's last markers are routed again on the swapped top, every other wire kept.
+$(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
+	$(call top_backend_run,top_reroute.tcl,5_5_reroute,$(TOP_ROUTE_THREADS))
+
 # An ECO that adds cells: hold and slew buffers on the swapped top, an incremental global route of the changed
 # nets and a detailed route. It is not in the chain to GDS, because its one complete run on the fifth pass ended
 # with 32 router violations after 1 h 47 min (runs/pia_top_eco_route.rst).
 $(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_4_eco.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_eco_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
 $(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_STAMPS)/eco_route
 	$(call top_backend_run,top_eco_route.tcl,5_5_eco_route,$(TOP_ROUTE_THREADS))
@@ -76,12 +83,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	cp $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.gds $@
 
 # TARGETS
-.PHONY: top-cts top-backend-grt top-route top-eco top-eco-route top-final top-gds
+.PHONY: top-cts top-backend-grt top-route top-eco top-reroute top-eco-route top-final top-gds
 
 top-cts: $(TOP_RESULTS)/5_1_cts.odb
 top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
 top-route: $(TOP_RESULTS)/5_3_route.odb
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
+top-reroute: $(TOP_RESULTS)/5_5_reroute.odb
 top-eco-route: $(TOP_RESULTS)/5_5_eco_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

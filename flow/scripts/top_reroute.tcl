@@ -1,0 +1,63 @@
+source [file dirname [info script]]/top_backend_load.tcl
+source [file dirname [info script]]/top_drt.tcl
+top_backend_load 5_4_eco
+set block [ord::get_db_block]
+set reports $::env(TOP_RESULTS)/reports
+
+# ROUTER MARKERS
+# The detailed route can end with markers that its last passes no longer move. In the closure pass one M6 short
+# was left where scan_chain[33] leaves tile 2's scan_out[6] on the tile's east edge: the only gap between the
+# edge and the VDD strap on M5 beside it holds a few tracks, and the route stepped onto an M7 track over the tile,
+# whose M6 landing lies in the tile's obstruction. The nets of the route stage's last markers lose their wires
+# here and are routed again on the swapped top, with every other wire kept. The VT swaps of the stage before keep
+# each cell's footprint and pins, so the markers still stand where the router left them.
+set marker_file $reports/5_3_route_drc.rpt
+if {![file exists $marker_file]} {
+  utl::error FLW 1101 "no marker report $marker_file of the detailed route"
+}
+set stream [open $marker_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set markers 0
+set nets {}
+foreach line $lines {
+  if {[string match "violation type:*" $line]} { incr markers }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
+  }
+}
+puts "reroute: $markers markers of the detailed route on [dict size $nets] nets: [dict keys $nets]"
+if {$markers && ![dict size $nets]} {
+  utl::error FLW 1102 "the detailed route's $markers markers name no signal net"
+}
+
+# The clock nets carry the non-default rules that the clock stage gave them. Loaded from a routed database, the
+# router judges their finished wires against those rules at every cell pin and supply rail they pass: in the first
+# run of this stage it reported 345 M1 and M2 spacing markers on the clock nets, none of them fixed in two more
+# passes, where the route stage had ended with one marker in all. The rules only guided the route stage; the
+# sign-off routing check holds these nets to the LEF's spacing. They are taken off every net here, which leaves
+# each wire as drawn.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "reroute: non-default rules taken off $ndr_nets nets"
+
+if {$markers} {
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 1103 "marker net $name is not in the database" }
+    if {[$net isSpecial]} { utl::error FLW 1104 "marker net $name is a supply net" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  lassign [top_detailed_route_again 5_5_reroute] history reopened
+  puts "reroute: [dict size $nets] nets routed again, $reopened more opened for pin access"
+  check_antennas -report_file $reports/5_5_reroute_antennas.rpt
+}
+
+top_write_stage 5_5_reroute
