@@ -528,11 +528,14 @@ Each level builds the trees for both of its clocks, against M5's resistance and 
   the fifth pass, a leaf in a crossing, 57 um from its two pins, gave them 67 to 111 ps at SS. The trunk has
   double spacing at the minimum width.
 * The leaves further along a chain come later. Each ``core_clk`` leaf more than 20 ps before the latest one
-  gets delay buffers beside it, 22 ps each, once on the placement's estimate in the clock stage and again on
-  the global route's wires, before the repairs there.
-* Buffers between the port and the register tree bring the register tree's mean insertion at SS to the
-  tiles' pins plus the tile's internal insertion delay, so that paths between the top and the tiles keep their
-  slack. This too is matched on the placement's estimate and again on the global route.
+  gets delay buffers beside it, 22 ps each, on the placement's estimate in the clock stage. The ``ring_clk``
+  leaves lie up to 200 ps apart, and nine such buffers ahead of one leaf fill its stretch of row. An early
+  ``ring_clk`` leaf therefore takes delay cells (``HB4xp67``, about 70 ps each at SS) while one more does not
+  pass the latest leaf, then buffers down to 20 ps, each stage measured before the next. The global-route stage
+  measures the balance again and changes nothing.
+* For each clock, buffers between the port and the register tree bring the register tree's mean insertion at
+  SS to the tiles' pins plus the tile's mean register latency on that clock (written beside each view), so
+  that paths between the top and the tiles keep their slack. This is matched on the placement's estimate.
 * Register-tree nets whose loads lie far apart (the reset pipelines and load-bus registers beside the tiles,
   the ring input registers at the west edge) get a buffer for each group of loads within 30 um, where a load
   sees more than 45 ps on the estimate, so that no register hangs on a long clock wire.
@@ -559,8 +562,8 @@ views are completed in the same session, as follows:
 
 The insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) is the earliest
 and latest register of the tile at zero clock slew, without derates. The same session writes the mean
-latency of the tile's ``core_clk`` registers at 45 ps of clock slew beside each view (274.4 ps at SS), and
-the top's clock tree balances its registers against that figure.
+latency of the tile's registers of each clock at 45 ps of clock slew beside each view (274.4 ps on ``core_clk``
+and 146.2 ps on ``ring_clk`` at SS), and the top's clock tree balances its registers against those figures.
 
 We hold the views to flat timing of the same tile netlist and SPEF within 5 ps at each boundary pin, at SS
 and FF. The comparison takes both sides with the same boundary conditions: clock and data slews within the

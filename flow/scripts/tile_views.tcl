@@ -31,15 +31,18 @@ set_clock_latency -source 0 [all_clocks]
 report_clock_latency -clocks {core_clk ring_clk}
 
 # INSERTION
-# The top balances its own registers against the mean latency of the tile's core_clk registers, taken at the
-# 45 ps of slew that the top's distribution gives a tile's clock pin. The view's clock tree paths give only the
-# earliest and latest register, whose midpoint (238 ps at SS) lies 24 ps under that mean.
-set_input_transition 45 [get_ports core_clk]
-set latencies [lmap pin [all_registers -clock core_clk -clock_pins] { get_property $pin arrival_max_rise }]
-set_input_transition 0 [get_ports core_clk]
-if {![llength $latencies]} { utl::error FLW 704 "no core_clk register in the tile" }
+# The top balances its own registers of each clock against the mean latency of the tile's registers on that
+# clock, taken at the 45 ps of slew that the top's distribution gives a tile's clock pin. The view's clock tree
+# paths give only the earliest and latest register, whose midpoint on core_clk (238 ps at SS) lies 24 ps under
+# that mean.
 set file [open $views/pia_tile_insertion_$corner.txt w]
-puts $file [format "core_clk %.3f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+foreach clock {core_clk ring_clk} {
+  set_input_transition 45 [get_ports $clock]
+  set latencies [lmap pin [all_registers -clock $clock -clock_pins] { get_property $pin arrival_max_rise }]
+  set_input_transition 0 [get_ports $clock]
+  if {![llength $latencies]} { utl::error FLW 704 "no $clock register in the tile" }
+  puts $file [format "%s %.3f" $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+}
 close $file
 
 # PORT FIGURES

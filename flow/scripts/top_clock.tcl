@@ -6,13 +6,14 @@ proc clock_buffers_setup {} {
   set ::clock_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
   set ::buffer_width [$::clock_master getWidth]
   set ::tiles [instances_of pia_tile]
-  set ::clock_port [[ord::get_db_block] findBTerm core_clk]
+  set ::clock_ports [dict create]
+  foreach clock {core_clk ring_clk} { dict set ::clock_ports $clock [[ord::get_db_block] findBTerm $clock] }
   set ::tile_clock_buffers {}
   set ::fixed_cells {}
   set ::delay_index [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] \
-    {^(tile_core_clk|core_clk_register)_delay_[0-9]+$}]]
+    {^(tile_(core|ring)_clk|(core|ring)_clk_register)_delay_[0-9]+$}]]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(tile_|core_clk_register_delay_)} [$inst getName]] && [$inst getMaster] eq $::clock_master} {
+    if {[regexp {^(tile_|(core|ring)_clk_register_delay_)} [$inst getName]] && ![[$inst getMaster] isBlock]} {
       lappend ::tile_clock_buffers $inst
     }
     if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -33,9 +34,10 @@ proc row_spans {y} {
   return [lsort -integer -index 0 $spans]
 }
 
-# The free place on the row through y nearest to x, on the site grid: {x of the buffer's centre, row}, or an
-# empty list when there is none within reach.
-proc free_place {x y reach} {
+# The free place for a cell of the given width (the clock buffer's by default) on the row through y nearest to x,
+# on the site grid: {x of the cell's centre, row}, or an empty list when there is none within reach.
+proc free_place {x y reach {width ""}} {
+  if {$width eq ""} { set width $::buffer_width }
   set best ""
   foreach span [row_spans $y] {
     lassign $span x0 x1 row_y row
@@ -47,10 +49,10 @@ proc free_place {x y reach} {
     }
     lappend free $x1
     foreach {low high} $free {
-      if {$high - $low < $::buffer_width} continue
-      set left [expr {min(max($x - $::buffer_width / 2, $low), $high - $::buffer_width)}]
+      if {$high - $low < $width} continue
+      set left [expr {min(max($x - $width / 2, $low), $high - $width)}]
       set left [expr {$low + ($left - $low) / $::site_width * $::site_width}]
-      set place [expr {$left + $::buffer_width / 2}]
+      set place [expr {$left + $width / 2}]
       if {$best eq "" || abs($place - $x) < abs([lindex $best 0] - $x)} { set best [list $place $row] }
     }
   }
@@ -58,8 +60,8 @@ proc free_place {x y reach} {
   return $best
 }
 
-proc standing_place {x y reach} {
-  set best [free_place $x $y $reach]
+proc standing_place {x y reach {width ""}} {
+  set best [free_place $x $y $reach $width]
   if {$best eq ""} {
     utl::error FLW 604 [format "no free row for a clock buffer within %.1f um of (%.1f, %.1f)" [um $reach] [um $x] [um $y]]
   }
@@ -67,23 +69,24 @@ proc standing_place {x y reach} {
 }
 
 proc place_clock_buffer {inst x y reach} {
-  lassign [standing_place $x $y $reach] place_x row
-  set left [expr {$place_x - $::buffer_width / 2}]
+  set width [[$inst getMaster] getWidth]
+  lassign [standing_place $x $y $reach $width] place_x row
+  set left [expr {$place_x - $width / 2}]
   set row_y [[$row getBBox] yMin]
   $inst setOrient [$row getOrient]
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
-  dict lappend ::fixed_cells $row_y [list $left [expr {$left + $::buffer_width}]]
+  dict lappend ::fixed_cells $row_y [list $left [expr {$left + $width}]]
   lappend ::tile_clock_buffers $inst
 }
 
 # The output net is named apart from the buffer: a net that shares an instance's name loses its wires in the
-# SPEF reader (STA-1652, fourth pass).
-proc clock_buffer {name source x y reach} {
+# SPEF reader (STA-1652, fourth pass). The cell is the clock buffer unless another master is given.
+proc clock_buffer {name source x y reach {master ""}} {
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set inst [odb::dbInst_create $block $::clock_master $name]
+  set inst [odb::dbInst_create $block [expr {$master eq "" ? $::clock_master : $master}] $name]
   [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $net
   place_clock_buffer $inst $x $y $reach
@@ -100,31 +103,31 @@ proc fix_clock_buffers {} {
 }
 
 # INSERTION DELAY
-# The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. The
-# register tree's mean insertion at SS is brought to the same figure by buffers between the clock port and
-# whichever side is early.
-# The tile's mean core_clk register latency, which the view script writes beside the Liberty view.
-proc view_insertion {library} {
+# The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. For each
+# clock the register tree's mean insertion at SS is brought to the same figure by buffers between the clock port
+# and whichever side is early.
+# The tile's mean register latency of the clock, which the view script writes beside the Liberty view.
+proc view_insertion {library clock} {
   set file_name [file rootname $library]
   regsub {_([A-Z]+)$} $file_name {_insertion_\1.txt} file_name
   if {![file exists $file_name]} { utl::error FLW 612 "no tile insertion file $file_name" }
   set file [open $file_name]
   set text [read $file]
   close $file
-  if {![regexp {core_clk ([0-9.]+)} $text -> value]} { utl::error FLW 613 "$file_name gives no core_clk latency" }
+  if {![regexp "$clock (\[0-9.\]+)" $text -> value]} { utl::error FLW 613 "$file_name gives no $clock latency" }
   return $value
 }
 
-proc mean_arrivals {} {
+proc mean_arrivals {clock} {
   set tile_sum 0
   set tile_count 0
   foreach inst $::tiles {
-    set tile_sum [expr {$tile_sum + [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]}]
+    set tile_sum [expr {$tile_sum + [get_property [get_pins "[$inst getName]/$clock"] arrival_max_rise]}]
     incr tile_count
   }
   set register_sum 0
   set register_count 0
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     if {[[[$pin instance] cell] name] in {pia_tile fakeram_256x64 fakeram_256x128}} continue
     set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
     incr register_count
@@ -134,9 +137,10 @@ proc mean_arrivals {} {
 
 # The first buffer of the tiles' side on the clock port's net: the distribution's root, or the delay buffer
 # furthest ahead of it.
-proc tile_front {} {
-  set inst [[ord::get_db_block] findInst tile_core_clk_root]
-  while {[[$inst findITerm A] getNet] ne [$::clock_port getNet]} {
+proc tile_front {clock} {
+  set inst [[ord::get_db_block] findInst tile_${clock}_root]
+  set port_net [[dict get $::clock_ports $clock] getNet]
+  while {[[$inst findITerm A] getNet] ne $port_net} {
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
     }
@@ -146,22 +150,23 @@ proc tile_front {} {
 
 # One delay buffer beside the clock port ahead of the register trees (side registers) or of the tiles'
 # distribution (side tiles). Returns the buffer.
-proc delay_side {side} {
-  set port_box [$::clock_port getBBox]
+proc delay_side {clock side} {
+  set port [dict get $::clock_ports $clock]
+  set port_box [$port getBBox]
   set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set y [expr {[$port_box yMax] + (2 + [incr ::delay_index]) * $::row_height}]
-  set front [tile_front]
+  set front [tile_front $clock]
   if {$side eq "registers"} {
-    set name core_clk_register_delay_$::delay_index
+    set name ${clock}_register_delay_$::delay_index
     set moved {}
-    foreach iterm [[$::clock_port getNet] getITerms] {
+    foreach iterm [[$port getNet] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getInst] ne $front} { lappend moved $iterm }
     }
   } else {
-    set name tile_core_clk_delay_$::delay_index
+    set name tile_${clock}_delay_$::delay_index
     set moved [list [$front findITerm A]]
   }
-  set net [clock_buffer $name [$::clock_port getNet] $x $y [dbu 20.0]]
+  set net [clock_buffer $name [$port getNet] $x $y [dbu 20.0]]
   foreach iterm $moved {
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
@@ -170,27 +175,27 @@ proc delay_side {side} {
   return [[ord::get_db_block] findInst $name]
 }
 
-proc insertion_gap {} {
-  lassign [mean_arrivals] tile_mean register_mean
-  return [list [expr {$tile_mean + $::tile_insertion - $register_mean}] $tile_mean $register_mean]
+proc insertion_gap {clock} {
+  lassign [mean_arrivals $clock] tile_mean register_mean
+  set insertion [view_insertion $::env(TOP_TILE_LIB_SS) $clock]
+  return [list [expr {$tile_mean + $insertion - $register_mean}] $tile_mean $register_mean $insertion]
 }
 
 # On the placement's estimate: delay buffers one at a time until the difference stops shrinking, the last one
 # taken out again when it overshot.
-proc match_insertion {} {
-  set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
+proc match_insertion {clock} {
   estimate_parasitics -placement
-  lassign [insertion_gap] gap tile_mean register_mean
-  puts [format "insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
-    $tile_mean $::tile_insertion $register_mean]
+  lassign [insertion_gap $clock] gap tile_mean register_mean insertion
+  puts [format "%s insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
+    $clock $tile_mean $insertion $register_mean]
   set side [expr {$gap > 0 ? "registers" : "tiles"}]
   set count 0
   while {1} {
-    set inst [delay_side $side]
+    set inst [delay_side $clock $side]
     incr count
     estimate_parasitics -placement
     set last $gap
-    set gap [lindex [insertion_gap] 0]
+    set gap [lindex [insertion_gap $clock] 0]
     if {abs($gap) >= abs($last) || $last * $gap <= 0 || $count >= 16} break
   }
   if {abs($gap) > abs($last)} {
@@ -208,60 +213,103 @@ proc match_insertion {} {
     incr count -1
     set gap $last
   }
-  puts [format "delay buffers ahead of the %s: %d, remaining difference %.1f ps" $side $count $gap]
-}
-
-# On the global route: the buffers that the difference asks for, at 22 ps each, in one step, since a new
-# buffer's nets have no route until the incremental route ends.
-proc match_insertion_at_once {} {
-  set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
-  lassign [insertion_gap] gap tile_mean register_mean
-  puts [format "insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
-    $tile_mean $::tile_insertion $register_mean]
-  set side [expr {$gap > 0 ? "registers" : "tiles"}]
-  set count [expr {int(round(abs($gap) / 22.0))}]
-  for {set index 0} {$index < $count} {incr index} { delay_side $side }
-  puts [format "delay buffers ahead of the %s: %d for %.1f ps" $side $count $gap]
-  return $count
+  puts [format "%s delay buffers ahead of the %s: %d, remaining difference %.1f ps" $clock $side $count $gap]
 }
 
 # TILE LEAVES
+# The leaf buffers of the clock's distribution, and the mean arrival at SS at the tiles' clock pins that a leaf
+# drives. The caller brings the parasitics up to date first.
+proc tile_leaves {clock} {
+  return [lmap inst $::tile_clock_buffers {
+    expr {[regexp "^tile_${clock}_leaf_\[0-9_\]+\$" [$inst getName]] ? $inst : [continue]}
+  }]
+}
+
+proc leaf_mean {leaf clock} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/$clock"]
+    }
+  }
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A stage ahead of a leaf, beside it, on a net of its own; returns the stage's output net.
+proc leaf_stage {leaf index master} {
+  set input [$leaf findITerm A]
+  lassign [$leaf getLocation] x y
+  set net [clock_buffer [$leaf getName]_delay_$index [$input getNet] $x $y [expr {$::tile_width / 4}] $master]
+  $input disconnect
+  $input connect $net
+  return $net
+}
+
 # Each core_clk leaf whose tiles' mean arrival at SS lies more than window before the latest leaf's gets clock
 # buffers ahead of it, beside it, enough of them at 22 ps each (a BUFx12 stage at SS) to bring it within the
 # window. The caller brings the parasitics up to date first.
-proc delay_early_leaves {window} {
+proc delay_early_leaves {clock window} {
   set leaf_means {}
-  foreach inst $::tile_clock_buffers {
-    if {![regexp {^tile_core_clk_leaf_[0-9_]+$} [$inst getName]]} continue
-    set pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "pia_tile"} {
-        lappend pins [get_pins "[[$iterm getInst] getName]/core_clk"]
-      }
-    }
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    dict set leaf_means $inst [expr {$sum / [llength $pins]}]
-  }
+  foreach leaf [tile_leaves $clock] { dict set leaf_means $leaf [leaf_mean $leaf $clock] }
   set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
   set added 0
   dict for {leaf mean} $leaf_means {
     if {$latest - $mean <= $window} continue
     set count [expr {int(ceil(($latest - $mean - $window) / 22.0))}]
-    set input [$leaf findITerm A]
-    set source [$input getNet]
     $leaf setDoNotTouch 0
-    $source setDoNotTouch 0
+    [[$leaf findITerm A] getNet] setDoNotTouch 0
     set first [llength [lsearch -all [lmap inst $::tile_clock_buffers { $inst getName }] [$leaf getName]_delay_*]]
-    lassign [$leaf getLocation] x y
     for {set index $first} {$index < $first + $count} {incr index} {
-      set source [clock_buffer [$leaf getName]_delay_$index $source $x $y [expr {$::tile_width / 4}]]
+      leaf_stage $leaf $index ""
       incr added
     }
-    $input disconnect
-    $input connect $source
     puts [format "leaf %s: %.1f ps before the latest, %d buffers" [$leaf getName] [expr {$latest - $mean}] $count]
   }
-  puts "tile leaves delayed: $added buffers"
+  puts "$clock tile leaves delayed: $added buffers"
+  return $added
+}
+
+# The ring_clk leaves lie up to 200 ps apart, and the BUFx12 stages of the step above, nine ahead of a leaf, filled
+# the leaf's stretch of row in the channel, where the global-route stage's hold repair then found no place for a
+# buffer (DPL-0036). Here an early leaf takes delay cells (about 70 ps each at SS, 0.378 um wide against 0.864 um)
+# while one more does not pass the latest leaf, then clock buffers down to the window, each stage measured on the
+# placement's estimate before the next.
+proc delay_early_leaves_with_cells {clock window cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { utl::error FLW 614 "no master $cell" }
+  estimate_parasitics -placement
+  set leaf_means {}
+  foreach leaf [tile_leaves $clock] { dict set leaf_means $leaf [leaf_mean $leaf $clock] }
+  set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
+  set step 70.0
+  set added 0
+  dict for {leaf start} $leaf_means {
+    set mean $start
+    set count 0
+    $leaf setDoNotTouch 0
+    [[$leaf findITerm A] getNet] setDoNotTouch 0
+    while {$latest - $mean - $step >= 0 && $count < 16} {
+      leaf_stage $leaf $count $master
+      incr count
+      estimate_parasitics -placement
+      set before $mean
+      set mean [leaf_mean $leaf $clock]
+      set step [expr {$mean - $before}]
+    }
+    while {$latest - $mean > $window && $count < 16} {
+      leaf_stage $leaf $count ""
+      incr count
+      estimate_parasitics -placement
+      set mean [leaf_mean $leaf $clock]
+    }
+    incr added $count
+    if {$count} {
+      puts [format "leaf %s: %.1f ps before the latest, %d stages, now %.1f ps" [$leaf getName] \
+        [expr {$latest - $start}] $count [expr {$latest - $mean}]]
+    }
+  }
+  puts "$clock tile leaves delayed: $added stages"
   return $added
 }

@@ -110,7 +110,8 @@ foreach {pin root} $sram_clock_pins {
 # load_slew*, max_length*), but not the tiles' distribution and the delay buffers of the steps below.
 proc register_tree_buffer {inst} {
   set name [$inst getName]
-  expr {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^(tile_|core_clk_register_delay_|gate_delay_)} $name]}
+  set distribution {^(tile_|(core|ring)_clk_register_delay_|gate_delay_)}
+  expr {[string match BUF* [[$inst getMaster] getName]] && ![regexp $distribution $name]}
 }
 
 # LEAF PLACES
@@ -555,7 +556,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   dict set core_register_pins [get_full_name $pin] 1
 }
 estimate_parasitics -placement
-lassign [mean_arrivals] tile_mean register_mean
+lassign [mean_arrivals core_clk] tile_mean register_mean
 set gate_delays {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -582,7 +583,7 @@ dict for {gate entry} $gate_delays {
   $clock_pin connect $source
 }
 estimate_parasitics -placement
-lassign [mean_arrivals] tile_mean register_mean_after
+lassign [mean_arrivals core_clk] tile_mean register_mean_after
 dict for {gate entry} $gate_delays {
   lassign $entry registers early count
   puts [format "gate %s: %d registers %.1f ps early, %d buffers, now %.1f ps" [$gate getName] [llength $registers] \
@@ -598,11 +599,17 @@ puts [format "gated branches delayed: %d, %d buffers; register mean at SS %.1f p
 # it, beside it, enough of them at 22 ps each to bring it within 20 ps. Matching the leaves fully (to 15.5 ps at
 # SS) made tiles 8 to 15 launch 75 ps later into the top's logic, and the worst setup path after the clock
 # stage's repair, tile 15 to a force bank's clock gate, stood at -54.6 ps.
+# ring_clk gets both steps too, its leaves by delay cells. Release 1.0 built its distribution without them, and
+# its tiles' registers spread from 456.9 to 635.8 ps at SS against the top's ring_clk registers at 597.9 ps (clock
+# report): 140.9 ps between the levels against 25 ps, and 91.0 ps between chain neighbours against 80 ps, since
+# each side of a channel is a chain of repeaters whose later leaves come later.
 estimate_parasitics -placement
-delay_early_leaves 20.0
+delay_early_leaves core_clk 20.0
 fix_clock_buffers
-
-match_insertion
+match_insertion core_clk
+delay_early_leaves_with_cells ring_clk 20.0 HB4xp67_ASAP7_75t_L
+fix_clock_buffers
+match_insertion ring_clk
 
 estimate_parasitics -placement
 detailed_placement -max_displacement [list $reach $reach]

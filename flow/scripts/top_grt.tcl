@@ -34,8 +34,9 @@ tile_clock_arrivals "on the global route"
 # The clock's balance is measured here and not changed: the leaves and the levels came within 20 ps of the clock
 # stage's estimate, and a delay buffer added here needs a route of its own ahead of the timing repair, which
 # stopped that repair with EST-0104 as well.
-set ::tile_insertion [view_insertion $::env(TOP_TILE_LIB_SS)]
-puts [format "insertion difference on the global route: %.1f ps" [lindex [insertion_gap] 0]]
+foreach clock {core_clk ring_clk} {
+  puts [format "%s insertion difference on the global route: %.1f ps" $clock [lindex [insertion_gap $clock] 0]]
+}
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
