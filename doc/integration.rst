@@ -448,8 +448,10 @@ Open items
 The README keeps the results against the targets, and ``signoff/pending`` lists every miss with its
 figure. The top's sign-off run of release 1.0 ends in SIGNOFF FAIL. For integration these matter most:
 
-* One M6 short between a wire of ``scan_chain[33]`` and tile 2's obstruction, 0.129 um inside the tile's
-  east edge at (608.245, 89.360) um. It is the only router violation, and sign-off's routing check fails on it.
+* Release 1.0 has one M6 short between a wire of ``scan_chain[33]`` and tile 2's obstruction, 0.129 um inside
+  the tile's east edge at (608.245, 89.360) um, and sign-off's routing check fails on it. The reroute stage
+  after release 1.0 (commit 60fe641) routed that net again on the same database, and the router and sign-off's
+  routing check then find no violation; the other figures below are unchanged by it.
 * Setup misses by 5.0 ps at SS on one endpoint, from ``force_out_ready`` into the export's read select, and
   hold by 4.1 ps at FF on 9 endpoints inside the sequencer.
 * 41 pins are over the 320 ps slew limit at SS, 3 at TT and 2 at FF. Clock slew at the registers reaches

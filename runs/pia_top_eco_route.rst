@@ -186,3 +186,26 @@ Not checked
   at FF exceed 320 ps in the flow's timer, which sign-off does not judge.
 - ``wire5311/A`` (326.35 ps at SS) needs a change of the clock distribution.
 - Only the router's own check was used for DRC. This OpenROAD build has no ``check_drc`` command.
+
+Trial on the rerouted top of release 1.0
+----------------------------------------
+
+After the reroute stage had shown that the router, loaded with a routed database, reports spacing markers on the
+clock nets' finished wires until their non-default rules are taken off (``runs/pia_top_route.rst``, After release
+1.0: the reroute stage), the stage ran once more on ``5_5_reroute.odb`` of that build, in
+``/var/cache/pia/trial_eco`` with a copy of the scripts whose router loop takes the rules off first, at 8
+threads. Its lines:
+
+- Before the repairs the stage's own figures were setup +0.5 ps at SS, hold +3.8 ps at SS and -4.1 ps at FF,
+  42 pins over 320 ps at SS outside the tiles (worst slack -276.1 ps) and 2 at FF; 2,230 nets into the tiles
+  were left alone.
+- ``repair_design`` resized 1 cell and inserted 23 buffers in 18 nets. The halfway buffer stopped the stage
+  with RSZ-3017 (``insertBufferBeforeLoad`` failed) on ``wire7069/A``; the trial's copy skipped such pins, and
+  ``wire7069/A``, ``wire7162/A`` and ``wire7130/A`` got none.
+- ``repair_timing -hold`` inserted 33 hold buffers (worst hold +5.3 ps on the estimate after it).
+- With every unchanged cell locked, the legalizer placed 55 of the 57 new and resized cells and stopped with
+  DPL-0036 on ``wire10220`` and ``wire10210``. Nothing was routed.
+
+On the closure pass's spine (56.1% routed) the new cells find no place within the legalizer's reach while
+every other cell stays put; the fifth pass's spine was 38.8% full. The halfway fallback's RSZ-3017 is new on
+this build and was not traced. The stage stays outside the chain to GDS.

@@ -829,3 +829,63 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 1 (routing check); DRC deck on 558 windows passes
      - 3,961 (die 276,788)
      - ``pia_top_route.rst`` (Release run of the top)
+   * - top reroute stage on release 1.0's swapped top, run 1 (the clock nets' non-default rules kept)
+     - 60fe641 (script before the rules were taken off)
+     - stopped by hand after pass 2: 351, 351, 352 router markers (345 M1/M2 spacing on clock nets)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 352
+     - n/a
+     - ``pia_top_route.rst`` (After release 1.0: the reroute stage)
+   * - top reroute stage, run 2 (rules taken off), finish and GDS
+     - 60fe641
+     - routed clean: markers 6, 6, 7, 0 (25 min 49 s at 14 threads)
+     - +0.5 (finish stage)
+     - 0.0
+     - -4.1 (FF)
+     - 0
+     - 0
+     - die 276,788
+     - ``pia_top_route.rst`` (After release 1.0: the reroute stage)
+   * - top whole sign-off run, ``--record``, on the rerouted top
+     - 60fe641
+     - SIGNOFF FAIL (25 passed; routing failed only on its unneeded pending row, removed; slack, clocks, electrical open; 44 min at ``-j 10``)
+     - -5.0 (``force_out_ready``)
+     - -5.0
+     - -4.1 (FF, 9 endpoints)
+     - 0
+     - 0 (routing check); DRC deck on 558 windows passes
+     - 3,961 (die 276,788)
+     - ``pia_top_route.rst`` (Sign-off of the rerouted top), ``signoff.csv``
+   * - project checks, flat timing and clock report on the rerouted top
+     - 60fe641
+     - scan 19 passed, floorplan 0 failed, targets all passed, abstract 0 failed; flat and clock report within 0.6 ps of release 1.0
+     - -10.4 (flat, the top's own); between the levels +0.5 or more
+     - -10.4
+     - -4.1 (FF, sequencer); between the levels +5.4 or more
+     - n/a
+     - n/a
+     - ``ring_clk`` 140.7 ps top to tiles
+     - ``pia_top_route.rst`` (Sign-off of the rerouted top)
+   * - top clock stage trials for ``ring_clk`` (three), CTS and global route from release 1.0's placement
+     - trial scripts; the third is dde3380
+     - global route; trial 1 stopped in the hold repair (DPL-0036)
+     - +21.0 / +20.5 (trials 2 and 3, after repair)
+     - 0.0
+     - +2.6 / +2.1 (FF)
+     - 0
+     - n/a
+     - hold buffers 740 / 728 at the clock stage (1,135 in release 1.0)
+     - ``pia_top_route.rst`` (After release 1.0: ``ring_clk`` balance)
+   * - ECO route trial on the rerouted top (rules taken off)
+     - trial script on 60fe641
+     - stopped in legalization: DPL-0036 on 2 of 57 new cells
+     - n/a
+     - n/a
+     - +5.3 (FF, estimate after the hold repair)
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_eco_route.rst`` (Trial on the rerouted top)

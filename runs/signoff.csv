@@ -26,11 +26,11 @@ pia_top,core_area_um2,276454
 pia_top,die_area_um2,276788
 pia_top,excepted_endpoints,132
 pia_top,exceptions,22
-pia_top,hold_slack_ns,-0.004108
+pia_top,hold_slack_ns,-0.004109
 pia_top,max_delays_ns,1
 pia_top,period_ns,1
-pia_top,power_mw,272.325
-pia_top,setup_slack_ns,-0.005042
+pia_top,power_mw,272.326
+pia_top,setup_slack_ns,-0.004964
 pia_top,synth_cells,18963
 pia_top,timed_endpoints,28766
-pia_top,wire_length_um,686414
+pia_top,wire_length_um,686383

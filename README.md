@@ -23,39 +23,48 @@ signed off**: the tile has SIGNOFF PASS and the top has SIGNOFF FAIL.
 - Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
   the routed tile of release 1.0, whose figures equal those recorded before. Its views match its netlist
   within 3.7 ps at every pin (`make views-check`, 16 of 16).
-- Top: the closure pass (force-column spine, die 276,788 um2 against the goal of 276,800 um2, the rebuilt clock
-  distribution, the corrected tile views, the narrowed crossing constraints) went through detailed route, ECO
-  and GDS. Its whole `signoff run --record` gives **SIGNOFF FAIL**, 24 checks passed. It fails on routing (one
-  M6 short at tile 2's east edge) and on goals, whose only miss was the pending row for the outline goal, now
-  met and removed. Slack, clocks and electrical are open (`signoff/pending`). `signoff run --release` was not
-  run on the top, whose open items fail it by definition.
+- Top, release 1.0: the closure pass (force-column spine, die 276,788 um2 against the goal of 276,800 um2, the
+  rebuilt clock distribution, the corrected tile views, the narrowed crossing constraints) went through detailed
+  route, ECO and GDS. Its whole `signoff run --record` gives **SIGNOFF FAIL**, 24 checks passed (routing: one M6
+  short at tile 2's east edge); `signoff run --release` gives SIGNOFF FAIL, 26 passed, failing routing, slack,
+  clocks and electrical, the open items of the record run.
+- Top after release 1.0 (commit 60fe641, on release 1.0's routed database): the new reroute stage routed the
+  short's net again and the router ended clean. The whole `signoff run --record` on that top is SIGNOFF FAIL
+  with the same slack, clocks and electrical misses; the routing check then failed only on its pending row,
+  which is removed, and passes on its own (`runs/pia_top_route.rst`, After release 1.0).
+- The clock stage at HEAD balances `ring_clk` too (commit dde3380). It was judged at global route only
+  (tile `ring_clk` pins within 23.1 ps of each other, against 218.3 ps); no top with it has been routed, so
+  `make` builds a top that no record covers yet.
 
 Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
 `STATIONARY_ENTRIES = 6`, tile and top benches, mutants and coverage at both levels (in CI), the four-state reset
 check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed
-off, the top's outline goal, its abstract's notch check and floorplan check, the targets check, the views check,
-the hand-off views (`make handoff`), the design reviews (`doc/design_review.rst`, rows 1 to 27).
+off, the top's outline goal, its routing (after the reroute stage), its abstract's notch check and floorplan
+check, the targets check, the views check, the hand-off views (`make handoff`), the design reviews
+(`doc/design_review.rst`, rows 1 to 27).
 
-Open, each with a row in `signoff/pending`: the top's routing short and its slack, clocks and electrical items
-(flat timing finds the same slack misses and none between the levels), the `ring_clk` skew between the levels,
-the conflict between the 52% spine target and the outline goal, and an ECO that adds cells (its one complete
-run left 32 router violations, `runs/pia_top_eco_route.rst`).
+Open, each with a row in `signoff/pending`: the top's slack, clocks and electrical items (flat timing finds the
+same slack misses and none between the levels), the `ring_clk` skew between the levels (a clock stage that
+meets it at global route waits for its detailed route), the conflict between the 52% spine target and the
+outline goal, and an ECO that adds cells (on this spine its new cells found no place, `runs/pia_top_eco_route.rst`).
 
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
-the build of 71612ec; its sign-off figures are in `runs/signoff.csv`.
+the build of 71612ec. RR is release 1.0's routed top with the reroute stage of 60fe641, whose sign-off figures
+are the top's rows of `runs/signoff.csv` (the tile's rows are release 1.0's); its timing, clocks, power and IR
+figures are within 0.6 ps and 0.01 mW of R1.0's.
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
 | throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024); tile 1.0000 in its sustained run | top and tile sign-off bench runs (R1.0) | met |
 | forces | bit-exact against the model | every case file bit-exact, tile and top, RTL and final netlists | sign-off bench and gate-level runs (R1.0) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps; top -5.0 ps at SS on one endpoint (`force_out_ready` to the export's read select) | tile and top sign-off (R1.0) | tile met, top open |
-| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF; top +3.8 ps SS, -4.1 ps FF on 9 endpoints in the sequencer | tile and top sign-off (R1.0) | tile met, top open |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps; top -5.0 ps at SS on one endpoint (`force_out_ready` to the export's read select) | tile sign-off (R1.0), top sign-off (R1.0, RR) | tile met, top open |
+| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF; top +3.8 ps SS, -4.1 ps FF on 9 endpoints in the sequencer | tile sign-off (R1.0), top sign-off (R1.0, RR) | tile met, top open |
 | ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile and top sign-off (R1.0) | met |
 | port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 60.5 ps at SS, 53.7 ps at TT, 49.8 ps at FF (sign-off allows 50 ps) | tile and top sign-off (R1.0) | tile met, top open |
 | clock slew | 60 ps at the registers | tile met; top 105.1 ps at TT on 11 of 4,020 pins (the tiles' reset pipeline) | tile and top sign-off (R1.0) | tile met, top open |
-| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk` | `core_clk` top to tiles 24.1 ps at SS and 21.4 ps at FF, neighbours 14.3 and 10.3 ps; `ring_clk` top to tiles 140.9 and 100.6 ps (bound 25 ps), neighbours 91.0 ps at SS (bound 80 ps) | `make clock-report` (R1.0) | `core_clk` met, `ring_clk` open |
+| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk` | `core_clk` top to tiles 24.1 ps at SS and 21.4 ps at FF, neighbours 14.3 and 10.3 ps; `ring_clk` top to tiles 140.9 and 100.6 ps (bound 25 ps), neighbours 91.0 ps at SS (bound 80 ps); RR within 0.6 ps of these; the clock stage at HEAD brings the tiles' `ring_clk` pins within 23.1 ps of each other at global route | `make clock-report` (R1.0, RR), clock-stage trial 3 (dde3380) | `core_clk` met, `ring_clk` open |
 | flat timing | setup and hold across both levels, SS and FF, both modes | every path between the levels met (setup +0.9 ps at SS, hold +5.2 ps at FF, tile to top); the top's own misses as in its sign-off: setup -10.1 ps at SS from `force_out_ready`, hold -4.1 ps at FF in the sequencer | `make flat-timing` (R1.0) | open (the top's own misses) |
 | outline | die goal 10,930 um2 tile, 276,800 um2 top | tile 10,856.2 um2; top 276,788 um2 | tile and top sign-off (R1.0) | met |
 | tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
@@ -69,8 +78,8 @@ the build of 71612ec; its sign-off figures are in `runs/signoff.csv`.
 | scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops (113,620 in all); shift simulations pass on both routed levels (14 and 19 passed) | `make scan-tile`, `make scan-top` on the final databases (R1.0) | met |
 | cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (R1.0) | under the ceilings, over the estimates |
 | global route | no overflow | tile 0; top 0 | tile and top back end (R1.0) | met |
-| detailed route | no violation | tile 0 after 1 h 25 min; top 1 (an M6 short at tile 2's east edge) after 1 h 25 min | tile and top route (R1.0), sign-off routing check | tile met, top open |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF FAIL** (24 passed; routing and goals failed; slack, clocks, electrical open) | tile and top sign-off (R1.0) | open at the top |
+| detailed route | no violation | tile 0 after 1 h 25 min; top 1 (an M6 short at tile 2's east edge) after 1 h 25 min, 0 after the reroute stage (4 passes, 26 min) | tile and top route (R1.0), reroute and sign-off routing check (RR) | met |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF FAIL**: R1.0 24 passed with `--record` (routing failed) and 26 with `--release`; RR 25 passed, slack, clocks and electrical open | tile and top sign-off (R1.0, RR) | open at the top |
 
 ## Building and testing
 
