@@ -28,9 +28,6 @@ foreach line $lines {
   }
 }
 puts "reroute: $markers markers of the detailed route on [dict size $nets] nets: [dict keys $nets]"
-if {$markers && ![dict size $nets]} {
-  utl::error FLW 1102 "the detailed route's $markers markers name no signal net"
-}
 
 # The clock nets carry the non-default rules that the clock stage gave them. Loaded from a routed database, the
 # router judges their finished wires against those rules at every cell pin and supply rail they pass: in the first
@@ -47,16 +44,23 @@ foreach net [$block getNets] {
 }
 puts "reroute: non-default rules taken off $ndr_nets nets"
 
+# A marker between a signal net and a supply strap opens the signal net only: the supply's wires are the grid's.
 if {$markers} {
+  set opened 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { utl::error FLW 1103 "marker net $name is not in the database" }
-    if {[$net isSpecial]} { utl::error FLW 1104 "marker net $name is a supply net" }
+    if {[$net isSpecial]} {
+      puts "reroute: $name is a supply net and keeps its wires"
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr opened
   }
+  if {!$opened} { utl::error FLW 1102 "the detailed route's $markers markers name no signal net" }
   lassign [top_detailed_route_again 5_5_reroute] history reopened
-  puts "reroute: [dict size $nets] nets routed again, $reopened more opened for pin access"
+  puts "reroute: $opened nets routed again, $reopened more opened for pin access"
   check_antennas -report_file $reports/5_5_reroute_antennas.rpt
 }
 
