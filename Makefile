@@ -1,4 +1,3 @@
-# firenze-PIA build and test entry points
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -6,7 +5,8 @@ BUILD := build
 SIGNOFF_CORES ?= 5
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 
-.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full signoff-top-full handoff scan-tile-final scan-top-final top-check-final
+.PHONY: all test test-model test-cases signoff-tile signoff-top check-lock signoff signoff-tile-full \
+  signoff-top-full handoff scan-tile-final scan-top-final top-check-final
 
 all: handoff
 
@@ -20,11 +20,12 @@ test-model:
 test-cases:
 	python3 tests/cases/gen_cases.py --check
 
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 signoff-tile:
-	signoff run signoff/pia_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_tile
+	signoff run signoff/pia_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_tile
 
 signoff-top:
-	signoff run signoff/pia_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_top
+	signoff run signoff/pia_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci_top
 
 check-lock:
 	signoff lock
@@ -67,7 +68,8 @@ signoff-top-full: signoff-tile-full top-gds
 # parallel make signoff their sessions wait for the runs.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 $(foreach case,$(VIEWS_CASES),$(VIEWS_OUT)/flat_$(case).log $(VIEWS_OUT)/view_$(case).log): | signoff-tile-full
-$(addprefix $(FLAT_OUT)/,timing_SS_func.log timing_SS_shift.log timing_FF_func.log timing_FF_shift.log clocks_SS.log clocks_FF.log): | signoff-top-full
+$(addprefix $(FLAT_OUT)/,timing_SS_func.log timing_SS_shift.log timing_FF_func.log timing_FF_shift.log \
+  clocks_SS.log clocks_FF.log): | signoff-top-full
 endif
 
 # The targets and abstract checks read the final databases as they stand.
@@ -78,7 +80,8 @@ scan-tile-final: tile-backend
 	$(MAKE) --no-print-directory scan-tile SCAN_DB=build/pia_tile/6_final.odb
 
 scan-top-final: tile-backend top-final
-	$(MAKE) --no-print-directory scan-top SCAN_TOP_DB=build/pia_top/results/6_final.odb SCAN_TILE_DB=build/pia_tile/6_final.odb
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_DB=build/pia_top/results/6_final.odb \
+	  SCAN_TILE_DB=build/pia_tile/6_final.odb
 
 top-check-final: top-final
 	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=build/pia_top/results/6_final.odb
@@ -89,13 +92,17 @@ top-check-final: top-final
 # Each mode's SDC is written out by OpenSTA on the final netlist and SPEF (flow/scripts/handoff_sdc.tcl), so
 # that its port budgets stand as numbers and it needs none of the sign-off command's helpers.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+HANDOFF_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+HANDOFF_TOP_LIBS_SS := $(HANDOFF_SRAM_LIBS) build/pia_tile/views/pia_tile_SS.lib
+HANDOFF_TOP_LIBS_FF := $(HANDOFF_SRAM_LIBS) build/pia_tile/views/pia_tile_FF.lib
 handoff_netlist = $(if $(filter pia_tile,$(1)),build/pia_tile/6_final.v,build/pia_top/results/6_final.v)
 handoff_spef = $(if $(filter pia_tile,$(1)),build/pia_tile/6_final.spef,build/pia_top/results/6_final.spef)
-# $(call handoff_sdc,LEVEL,MODE,SS_LIBS,FF_LIBS)
+# $(call handoff_sdc_run,LEVEL,SDC,OUTPUT,SS_LIBS,FF_LIBS)
 handoff_sdc_run = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_NETLIST=$(call handoff_netlist,$(1)) \
   HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(3) \
   HANDOFF_LIBS_SS='$(4)' HANDOFF_LIBS_FF='$(5)' sta -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl
+# $(call handoff_sdc,LEVEL,MODE,SS_LIBS,FF_LIBS)
 handoff_sdc = $(call handoff_sdc_run,$(1),constraints/$(1)_$(2).sdc,$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(3),$(4)) \
   > $(HANDOFF)/$(1)_$(2)_sdc.log 2>&1 || (tail -20 $(HANDOFF)/$(1)_$(2)_sdc.log; exit 1)
 handoff: tile-backend top-gds
@@ -110,7 +117,7 @@ handoff: tile-backend top-gds
 	cp build/pia_top/results/6_final.v $(HANDOFF)/pia_top/pia_top.v
 	cp build/pia_top/results/6_final.spef $(HANDOFF)/pia_top/pia_top.spef
 	cp build/pia_top/results/bumps.toml $(HANDOFF)/pia_top/pia_top_bumps.toml
-	$(foreach mode,func shift,$(call handoff_sdc,pia_top,$(mode),$(HANDOFF_SRAM_LIBS) build/pia_tile/views/pia_tile_SS.lib,$(HANDOFF_SRAM_LIBS) build/pia_tile/views/pia_tile_FF.lib) &&) true
+	$(foreach mode,func shift,$(call handoff_sdc,pia_top,$(mode),$(HANDOFF_TOP_LIBS_SS),$(HANDOFF_TOP_LIBS_FF)) &&) true
 	ls -l $(HANDOFF)/pia_tile $(HANDOFF)/pia_top
 
 # The SDC must not be written when the mode's constraints name a port that the netlist lacks.
@@ -118,6 +125,7 @@ handoff: tile-backend top-gds
 handoff-sdc-fault:
 	mkdir -p $(HANDOFF)/fault
 	sed 's/get_ports scan_en/get_ports scan_enable/' constraints/pia_tile_func.sdc > $(HANDOFF)/fault/pia_tile_func.sdc
-	! $(call handoff_sdc_run,pia_tile,$(HANDOFF)/fault/pia_tile_func.sdc,$(HANDOFF)/fault/written.sdc,,) > $(HANDOFF)/fault/run.log 2>&1
+	! $(call handoff_sdc_run,pia_tile,$(HANDOFF)/fault/pia_tile_func.sdc,$(HANDOFF)/fault/written.sdc,,) \
+	  > $(HANDOFF)/fault/run.log 2>&1
 	grep -H 'names objects that do not exist' $(HANDOFF)/fault/run.log
 	test ! -e $(HANDOFF)/fault/written.sdc
