@@ -46,7 +46,8 @@ if {[llength $unmatched]} {
 write_sdc -digits 3 $::env(HANDOFF_OUT)
 
 # CHECK
-set text [read [set handle [open $::env(HANDOFF_OUT)]]]
+set handle [open $::env(HANDOFF_OUT)]
+set text [read $handle]
 close $handle
 foreach clock [sta::all_clocks] {
   set name [sta::get_name $clock]

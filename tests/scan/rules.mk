@@ -8,12 +8,18 @@ SCAN_ROOT ?= build/scan
 scan-tile:
 	SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile tests/scan/run_scan.sh
 
-# Passes only when the copy with one chain a flop short fails on that chain and nowhere else.
-scan-tile-fault:
+# A fault run passes only when the copy with chain 3 a flop short fails on that chain and nowhere else.
+# $(call scan_fault,NAME,ENVIRONMENT)
+define scan_fault
 	@mkdir -p $(SCAN_ROOT)/fault
-	SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > $(SCAN_ROOT)/fault/pia_tile.log; status=$$?; \
-	  sed "s/^/expected to fail: /" $(SCAN_ROOT)/fault/pia_tile.log; \
-	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' $(SCAN_ROOT)/fault/pia_tile.log && test $$(grep -c '^FAIL ' $(SCAN_ROOT)/fault/pia_tile.log) -eq 1
+	$(2) SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > $(SCAN_ROOT)/fault/$(1).log; status=$$?; \
+	  sed "s/^/expected to fail: /" $(SCAN_ROOT)/fault/$(1).log; \
+	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' $(SCAN_ROOT)/fault/$(1).log && \
+	  test $$(grep -c '^FAIL ' $(SCAN_ROOT)/fault/$(1).log) -eq 1
+endef
+
+scan-tile-fault:
+	$(call scan_fault,pia_tile,SCAN_ROOT=$(SCAN_ROOT) SCAN_DB=$(SCAN_DB) SCAN_NAME=pia_tile)
 
 # TOP
 # The top's chains pass through the 16 tiles, which are simulated from the netlist of the tile database that the
@@ -28,7 +34,4 @@ scan-top:
 
 # The broken chain is cut among the top's own flops, behind the tiles.
 scan-top-fault:
-	@mkdir -p $(SCAN_ROOT)/fault
-	$(SCAN_TOP) SCAN_FAULT_CHAIN=3 tests/scan/run_scan.sh --fault > $(SCAN_ROOT)/fault/pia_top.log; status=$$?; \
-	  sed "s/^/expected to fail: /" $(SCAN_ROOT)/fault/pia_top.log; \
-	  test $$status -ne 0 && grep -q '^FAIL chain 3: ' $(SCAN_ROOT)/fault/pia_top.log && test $$(grep -c '^FAIL ' $(SCAN_ROOT)/fault/pia_top.log) -eq 1
+	$(call scan_fault,pia_top,$(SCAN_TOP))
