@@ -327,3 +327,9 @@ The closure pass was taken to GDS and through a whole sign-off run as release 1.
 - Finding 27: the clock report holds ``core_clk`` chain neighbours within 14.3 ps at SS against 45 ps, and
   ``ring_clk`` neighbours reach 91.0 ps at SS against 80 ps (open). The notch check of the cut abstract passes
   (``make top-check-abstract``). Covered for ``core_clk`` and the abstract.
+
+After release 1.0 (``runs/pia_top_route.rst``, sections After release 1.0 and Sign-off of the rerouted top):
+the reroute stage routed finding 24's short clean, and sign-off's routing check passes on the rerouted top.
+For findings 22 and 27, a clock stage that balances ``ring_clk`` brings the tiles' ``ring_clk`` pins within
+23.1 ps of each other at global route (218.3 ps in release 1.0), with an insertion difference of 25.8 ps between
+the levels there; no top with it has been routed, so both stay open for ``ring_clk``.
