@@ -889,3 +889,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - ``pia_top_eco_route.rst`` (Trial on the rerouted top)
+   * - top clock-stage trials on slew: electrical repair in the clock stage; legalization kept to 30 um
+     - trial scripts on dde3380
+     - global route (repair: 19 slew pins, setup -56.4 ps, rejected); clock stage stopped with DPL-0036 on 42 cells (30 um)
+     - -56.4 (repair trial, after repair)
+     - -111.6
+     - +2.6 (FF)
+     - 0
+     - n/a
+     - 1,175 hold buffers at the clock stage (repair trial)
+     - ``pia_top_route.rst`` (Two clock-stage trials on the slew misses)
