@@ -899,3 +899,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - 1,175 hold buffers at the clock stage (repair trial)
      - ``pia_top_route.rst`` (Two clock-stage trials on the slew misses)
+   * - top placement trial: leaf stretches blocked during placement, clock stage and global route at dde3380
+     - trial scripts on dde3380
+     - global route
+     - +20.0 (after repair; +27.7 placed)
+     - 0.0
+     - +2.2 (FF)
+     - 0
+     - n/a
+     - 27 slew pins at global route (55 without); 248 hold buffers there
+     - ``pia_top_route.rst`` (A placement trial: the leaf stretches kept free)
