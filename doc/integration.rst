@@ -459,7 +459,8 @@ figure. The top's sign-off run of release 1.0 ends in SIGNOFF FAIL. For integrat
   spread is over 50 ps at SS and TT.
 * ``ring_clk`` reaches the tiles up to 140.9 ps at SS (100.6 ps at FF) from the top's registers, against the
   specification's bound of 25 ps, and chain neighbours up to 91.0 ps apart against 80 ps. Flat timing of both
-  levels meets every path between them, the ring hops included.
+  levels meets every path between them, the ring hops included. A second closure pass balances ``ring_clk`` and
+  meets both bounds, but it has not yet routed clean, and no deliverable comes from it.
 * The SRAMs' timing and power are typical-only estimates, and their power counts with the 3 mW of the
   requirements on top of their Liberty's figure.
 * Both levels have more cells than the plan (39,274 in the tile and 18,963 at the top, synthesized).

@@ -909,3 +909,23 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - 27 slew pins at global route (55 without); 248 hold buffers there
      - ``pia_top_route.rst`` (A placement trial: the leaf stretches kept free)
+   * - top second closure pass (``ring_clk`` balanced): clock stage to reroute stage
+     - 84eb866
+     - detailed route 1 h 13 min, 2 markers; reroute stage stopped with FLW-1005 on one M2 spacing marker at tile 6
+     - -13.3 (ECO, before the hold swaps; -21.6 routed)
+     - -25.4
+     - -23.2 (FF, routed)
+     - 0
+     - 1 (reroute stage)
+     - 728 + 49 hold buffers before the route
+     - ``pia_top_route.rst`` (Second closure pass)
+   * - second pass judged on a hand-made finish of its ECO database: sign-off timing classes only, flat timing, clock report
+     - 84eb866
+     - SIGNOFF PARTIAL (slack, clocks, electrical open); clock report 8 of 8 within bounds
+     - +5.0 (sign-off); -71.6 (flat, ``force_out_ready``)
+     - 0.0 (sign-off)
+     - -15.1 (FF, ring reset pipeline); tile to top -3.6 (flat)
+     - n/a
+     - 2 (not rerouted)
+     - 63 slew pins at SS
+     - ``pia_top_route.rst`` (Second closure pass)

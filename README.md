@@ -32,21 +32,25 @@ signed off**: the tile has SIGNOFF PASS and the top has SIGNOFF FAIL.
   short's net again and the router ended clean. The whole `signoff run --record` on that top is SIGNOFF FAIL
   with the same slack, clocks and electrical misses; the routing check then failed only on its pending row,
   which is removed, and passes on its own (`runs/pia_top_route.rst`, After release 1.0).
-- The clock stage at HEAD balances `ring_clk` too (commit dde3380). It was judged at global route only
-  (tile `ring_clk` pins within 23.1 ps of each other, against 218.3 ps); no top with it has been routed, so
-  `make` builds a top that no record covers yet.
+- Second closure pass (commit 84eb866, the clock stage balancing `ring_clk` too): detailed route with 2 markers
+  at tiles' edges; the reroute stage cleared one and stopped on the other (an M2 spacing marker at tile 6), so
+  `make` at this commit stops there (FLW-1005) and the pass has no GDS or whole sign-off run. Judged on a finish
+  stage run by hand on its ECO database: the clock report's eight lines all within bounds (`ring_clk` 21.9 ps
+  between the levels, against 140.7 ps), sign-off setup +5.0 ps and port register skew met, hold -15.1 ps at FF
+  and 63 slew pins (`runs/pia_top_route.rst`, Second closure pass). These are not sign-off figures.
 
 Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
 `STATIONARY_ENTRIES = 6`, tile and top benches, mutants and coverage at both levels (in CI), the four-state reset
 check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed
-off, the top's outline goal, its routing (after the reroute stage), its abstract's notch check and floorplan
-check, the targets check, the views check, the hand-off views (`make handoff`), the design reviews
-(`doc/design_review.rst`, rows 1 to 27).
+off, the top's outline goal, the routing of the rerouted top of release 1.0, its abstract's notch check and floorplan
+check, the targets check, the views check, the hand-off views (`make handoff`, at release 1.0), the design
+reviews (`doc/design_review.rst`, rows 1 to 27).
 
 Open, each with a row in `signoff/pending`: the top's slack, clocks and electrical items (flat timing finds the
-same slack misses and none between the levels), the `ring_clk` skew between the levels (a clock stage that
-meets it at global route waits for its detailed route), the conflict between the 52% spine target and the
-outline goal, and an ECO that adds cells (on this spine its new cells found no place, `runs/pia_top_eco_route.rst`).
+same slack misses and none between the levels on the rerouted top), the `ring_clk` skew between the levels (met
+by the second pass, which does not yet route clean), the second pass's last router marker, the conflict between
+the 52% spine target and the outline goal, and an ECO that adds cells (on this spine its new cells found no
+place, `runs/pia_top_eco_route.rst`).
 
 ## Targets and results
 
@@ -64,7 +68,7 @@ figures are within 0.6 ps and 0.01 mW of R1.0's.
 | ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile and top sign-off (R1.0) | met |
 | port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 60.5 ps at SS, 53.7 ps at TT, 49.8 ps at FF (sign-off allows 50 ps) | tile and top sign-off (R1.0) | tile met, top open |
 | clock slew | 60 ps at the registers | tile met; top 105.1 ps at TT on 11 of 4,020 pins (the tiles' reset pipeline) | tile and top sign-off (R1.0) | tile met, top open |
-| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk` | `core_clk` top to tiles 24.1 ps at SS and 21.4 ps at FF, neighbours 14.3 and 10.3 ps; `ring_clk` top to tiles 140.9 and 100.6 ps (bound 25 ps), neighbours 91.0 ps at SS (bound 80 ps); RR within 0.6 ps of these; the clock stage at HEAD brings the tiles' `ring_clk` pins within 23.1 ps of each other at global route | `make clock-report` (R1.0, RR), clock-stage trial 3 (dde3380) | `core_clk` met, `ring_clk` open |
+| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | `core_clk` top to tiles 24.1 ps at SS and 21.4 ps at FF, neighbours 14.3 and 10.3 ps; `ring_clk` top to tiles 140.9 and 100.6 ps, neighbours 91.0 ps at SS; RR within 0.6 ps of these; second pass: all eight within bounds (`ring_clk` 21.9 and 16.0 ps top to tiles, 16.1 and 11.8 ps neighbours) | `make clock-report` (R1.0, RR; second pass on a finish run by hand, 84eb866) | `core_clk` met; `ring_clk` met only on the unfinished second pass |
 | flat timing | setup and hold across both levels, SS and FF, both modes | every path between the levels met (setup +0.9 ps at SS, hold +5.2 ps at FF, tile to top); the top's own misses as in its sign-off: setup -10.1 ps at SS from `force_out_ready`, hold -4.1 ps at FF in the sequencer | `make flat-timing` (R1.0) | open (the top's own misses) |
 | outline | die goal 10,930 um2 tile, 276,800 um2 top | tile 10,856.2 um2; top 276,788 um2 | tile and top sign-off (R1.0) | met |
 | tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
@@ -78,7 +82,7 @@ figures are within 0.6 ps and 0.01 mW of R1.0's.
 | scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops (113,620 in all); shift simulations pass on both routed levels (14 and 19 passed) | `make scan-tile`, `make scan-top` on the final databases (R1.0) | met |
 | cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (R1.0) | under the ceilings, over the estimates |
 | global route | no overflow | tile 0; top 0 | tile and top back end (R1.0) | met |
-| detailed route | no violation | tile 0 after 1 h 25 min; top 1 (an M6 short at tile 2's east edge) after 1 h 25 min, 0 after the reroute stage (4 passes, 26 min) | tile and top route (R1.0), reroute and sign-off routing check (RR) | met |
+| detailed route | no violation | tile 0 after 1 h 25 min; top 1 (an M6 short at tile 2's east edge) after 1 h 25 min, 0 after the reroute stage (4 passes, 26 min); second pass 2 after 1 h 13 min, 1 left by the reroute stage | tile and top route (R1.0), reroute and sign-off routing check (RR), second pass (84eb866) | met on RR, open at HEAD |
 | sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF FAIL**: R1.0 24 passed with `--record` (routing failed) and 26 with `--release`; RR 25 passed, slack, clocks and electrical open | tile and top sign-off (R1.0, RR) | open at the top |
 
 ## Building and testing
