@@ -929,3 +929,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 2 (not rerouted)
      - 63 slew pins at SS
      - ``pia_top_route.rst`` (Second closure pass)
+   * - CI, fresh clones, empty ``build/`` and HOME, after the reroute stage, the clock stage and the Makefile and scan style changes
+     - fc6f9b4, f649881, 9eef85e
+     - ``make test`` passed in 679 s, 830 s and 615 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
