@@ -1,13 +1,34 @@
+# NON-DEFAULT RULES
+# The clock nets carry the non-default rules that the clock stage gave them. Loaded from a routed database, the
+# router judges their finished wires against those rules at every cell pin and supply rail they pass: in the first
+# run of the reroute stage it reported 345 M1 and M2 spacing markers on the clock nets, none of them fixed in two
+# more passes, where the route stage had ended with one marker in all. The rules only guided the route stage; the
+# sign-off routing check holds these nets to the LEF's spacing. They are taken off every net before the router
+# runs again, which leaves each wire as drawn.
+proc top_clear_nondefault_rules {stage} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "$stage: non-default rules taken off $count nets"
+  return $count
+}
+
 # DETAILED ROUTE OF A ROUTED TOP
-# The ECO stages open some nets of the routed top and route them again. The router keeps every net that still has
-# its wires and routes the opened ones. A pin of a net that was not opened can be left without an access point
-# (DRT-1231), which stops the router: that net's wires are opened as well and the router runs again, at most five
-# times. The stage stops on any other router error, on markers left at the end and on unrouted nets. Returns the
-# markers by iteration of the last attempt, and the number of nets opened for DRT-1231.
+# The ECO stages open some nets of the routed top and route them again. The non-default rules come off first
+# (above). The router keeps every net that still has its wires and routes the opened ones. A pin of a net that was
+# not opened can be left without an access point (DRT-1231), which stops the router: that net's wires are opened
+# as well and the router runs again, at most five times. The stage stops on any other router error, on markers
+# left at the end and on unrouted nets. Returns the markers by iteration of the last attempt, and the number of
+# nets opened for DRT-1231.
 proc top_detailed_route_again {stage} {
   set block [ord::get_db_block]
   set reports $::env(TOP_RESULTS)/reports
   set drt_log $reports/${stage}_drt.log
+  top_clear_nondefault_rules $stage
   set attempts 0
   set reopened 0
   while 1 {

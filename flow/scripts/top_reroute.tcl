@@ -29,21 +29,6 @@ foreach line $lines {
 }
 puts "reroute: $markers markers of the detailed route on [dict size $nets] nets: [dict keys $nets]"
 
-# The clock nets carry the non-default rules that the clock stage gave them. Loaded from a routed database, the
-# router judges their finished wires against those rules at every cell pin and supply rail they pass: in the first
-# run of this stage it reported 345 M1 and M2 spacing markers on the clock nets, none of them fixed in two more
-# passes, where the route stage had ended with one marker in all. The rules only guided the route stage; the
-# sign-off routing check holds these nets to the LEF's spacing. They are taken off every net here, which leaves
-# each wire as drawn.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "reroute: non-default rules taken off $ndr_nets nets"
-
 # A marker between a signal net and a supply strap opens the signal net only: the supply's wires are the grid's.
 if {$markers} {
   set opened 0
