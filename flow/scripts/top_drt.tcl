@@ -17,20 +17,159 @@ proc top_clear_nondefault_rules {stage} {
   return $count
 }
 
+# TILE EDGES
+# The tile's abstract blocks M1 to M6 up to its outline. A track beside that edge can be far enough from it for a
+# wire and too near for a via, whose landing on the layer below or above is wider than the wire: in the second
+# closure pass the M3 track 27 nm west of tile 6 (spacing 18, half width 9) carried net8163 up the tile's west
+# edge, and its V2's M2 landing, 14 nm each side of the track, stood 13 nm from the tile's M2 obstruction. The
+# detailed route left that marker, and the reroute stage moved it 3.4 um along the same track in each of its 64
+# passes. The router holds a wide shape, such as the tile's obstruction, to the layer's spacing for wide metal
+# (72 nm on M4 to M7, 18 nm on M2 and M3). Along each edge of a tile, on each signal layer whose tracks run along
+# that edge, every track outside the tile that is far enough from the tile for a wire but too near for the landing
+# of one of its vias on a layer that the tile blocks gets a strip of routing obstruction of the wire's own width on
+# it. A strip of minimum width is held to the minimum spacing, so the tracks beside it stay free. Returns the
+# obstructions, which the router's stage removes when the router is done.
+proc top_tile_edge_obstructions {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pia_tile"} { lappend tiles $inst }
+  }
+  if {![llength $tiles]} { utl::error FLW 1008 "no tile in the top" }
+  set blocked {}
+  foreach box [[[lindex $tiles 0] getMaster] getObstructions] { dict set blocked [[$box getTechLayer] getName] 1 }
+  set wide {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { dict set wide [$layer getName] [$layer getSpacing 1000000 1000000] }
+  }
+
+  # Reach of each routing layer's vias across an edge parallel to its tracks: the largest landing half-width plus
+  # wide spacing on a layer that the tile blocks.
+  set reach {}
+  foreach via [$tech getVias] {
+    set boxes [lmap box [$via getBoxes] { expr {[[$box getTechLayer] getType] eq "ROUTING" ? $box : [continue]} }]
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      foreach other $boxes {
+        set landing [$other getTechLayer]
+        if {$landing eq $layer || ![dict exists $blocked [$landing getName]]} continue
+        set half [expr {$vertical ? max(-[$other xMin], [$other xMax]) : max(-[$other yMin], [$other yMax])}]
+        set distance [expr {$half + [dict get $wide [$landing getName]]}]
+        set name [$layer getName]
+        if {![dict exists $reach $name] || [dict get $reach $name] < $distance} { dict set reach $name $distance }
+      }
+    }
+  }
+
+  # The router's signal layers (top_backend_load): M1 holds only the cells' pins.
+  set strips {}
+  foreach name [dict keys $reach] {
+    if {$name ni {M2 M3 M4 M5 M6 M7}} continue
+    set layer [$tech findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} continue
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set half [expr {[$layer getWidth] / 2}]
+    set legal [expr {[dict exists $blocked $name] ? $half + [dict get $wide $name] : $half}]
+    set patterns [expr {$vertical ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]
+    foreach inst $tiles {
+      set box [$inst getBBox]
+      set edges [expr {$vertical ? [list [$box xMin] -1 [$box xMax] 1] : [list [$box yMin] -1 [$box yMax] 1]}]
+      foreach {edge side} $edges {
+        for {set index 0} {$index < $patterns} {incr index} {
+          lassign [expr {$vertical ? [$grid getGridPatternX $index] : [$grid getGridPatternY $index]}] origin count step
+          set offset [expr {($edge - $origin) % $step}]
+          set first [expr {$side < 0 ? ($offset == 0 ? $step : $offset) : ($offset == 0 ? $step : $step - $offset)}]
+          for {set distance $first} {$distance < [dict get $reach $name]} {incr distance $step} {
+            if {$distance < $legal} continue
+            set track [expr {$edge + $side * $distance}]
+            if {$vertical} {
+              set rect [list [expr {$track - $half}] [$box yMin] [expr {$track + $half}] [$box yMax]]
+            } else {
+              set rect [list [$box xMin] [expr {$track - $half}] [$box xMax] [expr {$track + $half}]]
+            }
+            lappend strips [list $layer {*}$rect]
+          }
+        }
+      }
+    }
+  }
+  set obstructions [lmap strip $strips { odb::dbObstruction_create $block {*}$strip }]
+  set counts {}
+  foreach strip $strips { dict incr counts [[lindex $strip 0] getName] }
+  puts "tile edges: [llength $obstructions] strips of routing obstruction ($counts); via reach by layer: $reach"
+  return $obstructions
+}
+
+# A routed top can hold wires in the strips, where its route ran without them. Those nets lose their wires, so
+# that the router routes them outside the strips. Returns the nets opened.
+proc top_open_nets_in_strips {stage obstructions} {
+  set block [ord::get_db_block]
+  set bounds {}
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    dict lappend bounds [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set opened {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $iterator begin $wire
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        # A via counts on its bottom and top layers with the box that covers both landings.
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        foreach layer $layers {
+          if {![dict exists $bounds [$layer getName]]} continue
+          foreach rect [dict get $bounds [$layer getName]] {
+            lassign $rect x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      lappend opened [$net getName]
+    }
+  }
+  puts "$stage: [llength $opened] nets had wires in the tile edge strips and were opened: [lrange $opened 0 19]"
+  return $opened
+}
+
 # DETAILED ROUTE OF A ROUTED TOP
-# The ECO stages open some nets of the routed top and route them again. The non-default rules come off first
-# (above). The router keeps every net that still has its wires and routes the opened ones. A pin of a net that was
+# The ECO stages open some nets of the routed top and route them again. The non-default rules come off first and
+# the tiles' edges get their strips, which open the nets that have wires there (both above). The router keeps every net that still has its wires and routes the opened ones. A pin of a net that was
 # not opened can be left without an access point (DRT-1231), which stops the router: that net's wires are opened
 # as well and the router runs again, at most five times. The stage stops on any other router error, on markers
 # left at the end and on unrouted nets. Returns the markers by iteration of the last attempt, and the number of
-# nets opened for DRT-1231.
+# nets opened for the strips and for DRT-1231.
 proc top_detailed_route_again {stage} {
   set block [ord::get_db_block]
   set reports $::env(TOP_RESULTS)/reports
   set drt_log $reports/${stage}_drt.log
   top_clear_nondefault_rules $stage
+  set strips [top_tile_edge_obstructions]
   set attempts 0
-  set reopened 0
+  set reopened [llength [top_open_nets_in_strips $stage $strips]]
   while 1 {
     incr attempts
     set failed [catch {
@@ -74,6 +213,9 @@ proc top_detailed_route_again {stage} {
   }
   if {![design_is_routed]} {
     utl::error FLW 1006 "nets are left unrouted"
+  }
+  foreach obstruction $strips {
+    odb::dbObstruction_destroy $obstruction
   }
   return [list $history $reopened]
 }

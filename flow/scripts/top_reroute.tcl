@@ -45,7 +45,7 @@ if {$markers} {
   }
   if {!$opened} { utl::error FLW 1102 "the detailed route's $markers markers name no signal net" }
   lassign [top_detailed_route_again 5_5_reroute] history reopened
-  puts "reroute: $opened nets routed again, $reopened more opened for pin access"
+  puts "reroute: $opened nets routed again, $reopened more opened (tile edge strips, pin access)"
   check_antennas -report_file $reports/5_5_reroute_antennas.rpt
 }
 
