@@ -33,8 +33,11 @@ $(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
 $(TOP_STAMPS)/reroute: top-always $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/reports/5_3_route_drc.rpt flow/scripts/top_reroute.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_5_reroute.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_5_reroute.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_5_reroute.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_5_reroute.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_6_eco_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -58,14 +61,11 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
 $(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
 	$(call top_backend_run,top_reroute.tcl,5_5_reroute,$(TOP_ROUTE_THREADS))
 
-# An ECO that adds cells: hold and slew buffers on the swapped top, an incremental global route of the changed
-# nets and a detailed route. It is not in the chain to GDS, because its one complete run on the fifth pass ended
-# with 32 router violations after 1 h 47 min (runs/pia_top_eco_route.rst).
-$(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_4_eco.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
-
-$(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_STAMPS)/eco_route
-	$(call top_backend_run,top_eco_route.tcl,5_5_eco_route,$(TOP_ROUTE_THREADS))
+# An ECO that adds cells on the rerouted top: clock buffers for register clock pins over their slew bound, slew
+# buffers and larger drivers, hold buffers, an incremental global route of the changed nets and a detailed route
+# of those nets with every other wire kept (runs/pia_top_eco_route.rst).
+$(TOP_RESULTS)/5_6_eco_route.odb: $(TOP_STAMPS)/eco_route
+	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS))
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
@@ -90,6 +90,6 @@ top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
 top-route: $(TOP_RESULTS)/5_3_route.odb
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-reroute: $(TOP_RESULTS)/5_5_reroute.odb
-top-eco-route: $(TOP_RESULTS)/5_5_eco_route.odb
+top-eco-route: $(TOP_RESULTS)/5_6_eco_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

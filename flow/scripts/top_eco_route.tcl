@@ -1,6 +1,6 @@
 source [file dirname [info script]]/top_backend_load.tcl
 source [file dirname [info script]]/top_drt.tcl
-top_backend_load 5_4_eco
+top_backend_load 5_5_reroute
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
@@ -8,7 +8,7 @@ file mkdir $reports
 # ROUTED PARASITICS
 # Extraction rewrites every wire in the database and drops the router's patches: on the fifth pass's swapped top
 # the wires' entries fell from 3,391,541 to 1,514,011. Each wire is copied before extraction and put back after
-# it, and the written DEF of the restored database then equals that of 5_4_eco.odb.
+# it, and the written DEF of the restored database then equals that of the database read.
 set saved_wires {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -19,7 +19,7 @@ foreach net [$block getNets] {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_5_eco_route_before.spef
+write_spef $::env(TOP_RESULTS)/5_6_eco_route_before.spef
 foreach {net copy} $saved_wires {
   $copy attach $net
 }
@@ -31,14 +31,14 @@ foreach net [$block getNets] {
 # replaces it on every net.
 estimate_parasitics -placement
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_RESULTS)/5_5_eco_route_before.spef
+  read_spef -corner $scene $::env(TOP_RESULTS)/5_6_eco_route_before.spef
 }
 
 # FIGURES
 # A tile's view gives its pins no slew limit, so sign-off judges the top's own cells only; the tiles' pins are
 # counted apart.
 proc limit_misses {check scene} {
-  set file $::reports/5_5_eco_route_${check}_$scene.rpt
+  set file $::reports/5_6_eco_route_${check}_$scene.rpt
   report_check_types -$check -violators -max_count 1000000 -scenes $scene > $file
   set stream [open $file]
   set lines [split [read $stream] "\n"]
@@ -67,6 +67,17 @@ proc eco_figures {stage} {
     hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
   puts [format "ECO %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $stage \
     [dict get $figures setup_slow] [dict get $figures hold_slow] [dict get $figures hold_fast]]
+  set clock_slews {}
+  set clock_misses {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    lappend clock_slews $slew
+    if {$slew > 55.0} { lappend clock_misses [format "%s %.1f" [get_full_name $pin] $slew] }
+  }
+  dict set figures clock_slew [llength $clock_misses]
+  puts [format "ECO %s: %d register clock pins over 55 ps at SS (worst %.1f ps)" $stage \
+    [dict get $figures clock_slew] [tcl::mathfunc::max {*}$clock_slews]]
+  if {[llength $clock_misses]} { puts "  [join [lrange $clock_misses 0 19] {, }]" }
   foreach scene {slow fast} {
     foreach check {max_slew max_capacitance} {
       lassign [limit_misses $check $scene] pins tiles worst
@@ -104,6 +115,62 @@ foreach net [$block getNets] {
 top_routing_adjustments
 global_route -start_incremental
 top_protect_hops
+
+# CLOCK SLEW
+# The clock stage's leaves reach a few registers in the channels across 50 to 96 um of wire: in the second closure
+# pass eight register clock pins stood over the 60 ps that the specification holds them to at TT, the worst
+# u_reset_sync.tile_core_reset_n[7] at 99.7 ps (101.6 ps at SS here), 96 um from its leaf buffer. On each clock net
+# that has a register clock pin over 55 ps at SS, the loads over 40 ps are grouped by place (within 30 um of a
+# group's first member) and each group moves to a clock buffer of its own at its centre: one buffer for all of
+# them left the ring node's four registers at 66 to 69 ps in the trial on the rerouted top of release 1.0, since
+# its centre lay between two groups 40 um apart. Their clock arrives one buffer later, which the hold repair
+# below and the finish stage's timing then see. The clock nets are do-not-touch from the clock stage and are
+# opened for the insertion only.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 55.0} { dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1 }
+}
+foreach name [dict keys $clock_nets] {
+  set groups {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    if {[get_property $pin slew_max] <= 40.0} continue
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $dbu} {
+        lset groups $index end+1 [list $x $y $pin]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list [list $x $y $pin]] }
+  }
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [lmap member $group { lindex $member 2 }] \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name eco_clock -net_name eco_clock
+    incr clock_buffers
+  }
+  $net setDoNotTouch $touch
+  puts "ECO: clock net $name, loads over 40 ps in [llength $groups] groups, each moved to a buffer at its centre"
+}
+foreach net [$block getNets] {
+  if {[string match eco_clock* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "ECO: $clock_buffers clock buffers added"
 
 # A tile's view gives its pins no slew limit, so sign-off judges none there. In the first run of this stage,
 # repair_design split the scan_in[1] wire into tile 0 with a new net of 293 um along the channel between two
@@ -144,13 +211,59 @@ foreach pin [lindex [limit_misses max_slew slow] 0] {
   if {$driver eq "NULL"} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   lassign [$load getAvgXY] found load_x load_y
-  set dbu [$block getDbUnitsPerMicron]
+  # A net that also feeds a tile is do-not-touch for the repairs above; the buffer takes the load's branch only.
+  set net [$load getNet]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pin] \
     -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
     -buffer_name eco_slew -net_name eco_slew
+  $net setDoNotTouch $touch
   incr slew_buffers
 }
 puts "ECO: $slew_buffers buffers halfway to input pins that repair_design left over the slew limit"
+
+# An output pin over the limit drives a net that the repairs leave alone, because it also feeds a tile: in the
+# trial on the rerouted top of release 1.0 five such drivers stayed over 320 ps at SS after the steps above. Each
+# takes the next larger drive of its cell, in up to three rounds. The candidates are the library's cells of the
+# same name up to the drive, the same VT and the same pins (the flow's list of cells that the tools may not pick
+# bars the scan flip-flops, whose next size serves here all the same, and the fractional drives).
+proc drive_value {name} {
+  if {![regexp {^(.+?)x(\d+)(p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} $name -> base whole - fraction strong vt]} { return "" }
+  return [list $base [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}] $vt]
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach pin [lindex [limit_misses max_slew slow] 0] {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [drive_value [$master getName]] base drive vt
+    if {$base eq ""} continue
+    set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        lassign [drive_value [$candidate getName]] other value other_vt
+        if {$other ne $base || $other_vt ne $vt || $value <= $drive || [string match {*x[0-9]p*} [$candidate getName]]} continue
+        if {[lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] ne $pins} continue
+        if {$best eq "" || $value < [lindex $best 1]} { set best [list $candidate $value] }
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO: $pin has no larger drive than [$master getName]"
+      continue
+    }
+    puts "ECO: $pin, [$inst getName] [$master getName] -> [[lindex $best 0] getName]"
+    $inst swapMaster [lindex $best 0]
+    incr swapped
+  }
+  incr upsized $swapped
+  if {!$swapped} break
+}
+puts "ECO: $upsized drivers upsized for their output slew"
 
 # Hold keeps the clock stage's margin beyond the 8 ps uncertainty of the SDC. At the SRAMs' pins, which need about
 # 50 ps, the repair buffers the net that enters the macro.
@@ -160,7 +273,12 @@ foreach net $tile_nets {
 }
 
 # LEGALIZATION
-# Only the new and resized cells may move: every other placed cell is locked around the legalizer.
+# Only the new and resized cells may move: every other placed cell is locked around the legalizer. The repairs
+# place a buffer on its net's route, which can lie over a tile, an SRAM or a plain channel, where no row is, up to
+# 52 um from the nearest site: in the trial on the rerouted top of release 1.0 2 of 57 new cells found no site
+# within the legalizer's default reach of 500 sites and 100 rows (DPL-0036), and 9 of 70 in a later trial that
+# first moved each cell just outside the macro it stood on, since that edge often lies on a plain channel. The
+# reach is therefore 135 um each way, more than a tile's width and height.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -170,7 +288,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+if {[catch {detailed_placement -max_displacement {135 135}} message]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    puts "ECO: new or resized [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  }
+  utl::error FLW 1007 "legalization of the ECO's cells failed: $message"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -224,26 +348,26 @@ if {$added + $resized == 0} {
   utl::warn FLW 1002 "the repairs changed no cell"
 }
 
-global_route -end_incremental -congestion_report_file $reports/5_5_eco_route_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/5_6_eco_route_congestion.rpt -verbose
 set estimate_figures [eco_figures "repaired, placement estimate on the changed nets"]
 
 # DETAILED ROUTE
-lassign [top_detailed_route_again 5_5_eco_route] history reopened
+lassign [top_detailed_route_again 5_6_eco_route] history reopened
 incr rerouted $reopened
-check_antennas -report_file $reports/5_5_eco_route_antennas.rpt
+check_antennas -report_file $reports/5_6_eco_route_antennas.rpt
 puts "ECO: $added cells added, $resized resized, $rerouted nets routed again"
 
-top_write_stage 5_5_eco_route
+top_write_stage 5_6_eco_route
 
 # ROUTED FIGURES
 # The database is written first, since extraction rewrites the wires in memory. A session of its own, such as the
 # finish stage, judges the result.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_5_eco_route_after.spef
+write_spef $::env(TOP_RESULTS)/5_6_eco_route_after.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_RESULTS)/5_5_eco_route_after.spef
+  read_spef -corner $scene $::env(TOP_RESULTS)/5_6_eco_route_after.spef
 }
 set after_figures [eco_figures "routed again, extracted in this session"]
-foreach key {setup_slow hold_slow hold_fast max_slew/slow max_slew/fast max_capacitance/slow max_capacitance/fast} {
+foreach key {setup_slow hold_slow hold_fast clock_slew max_slew/slow max_slew/fast max_capacitance/slow max_capacitance/fast} {
   puts [format "ECO %-22s before %10s  after %10s" $key [dict get $before_figures $key] [dict get $after_figures $key]]
 }
