@@ -195,15 +195,17 @@ puts "nets into the tiles left alone: [llength $tile_nets]"
 # on it.
 repair_design -verbose
 
-# repair_design judges a net by its driver's pin and its length. A data pin that it leaves over the limit at SS
-# gets a buffer halfway along its net. Clock nets are left to the clock stage: wire5311/A (326 ps at SS, 220 um
-# from its driver) is on the tiles' clock distribution, whose branches are balanced against each other.
+# repair_design judges a net by its driver's pin and its length, and leaves clock nets alone. A pin that it leaves
+# over the limit at SS gets a buffer halfway along its net: a data pin a BUFx6f, a pin on a clock net the clock
+# stage's buffer (clkbuf_split_32/A of the register tree, 360 ps at SS in the second closure pass). The tiles'
+# clock distribution, whose branches are balanced against each other, had no such pin in either pass.
 set slew_buffers 0
 foreach pin [lindex [limit_misses max_slew slow] 0] {
   # The database escapes the brackets that the timer's names carry bare.
   set pin [string map {[ \\[ ] \\]} $pin]
   set load [$block findITerm $pin]
-  if {$load eq "NULL" || ![$load isInputSignal] || [[$load getNet] getSigType] eq "CLOCK"} continue
+  if {$load eq "NULL" || ![$load isInputSignal]} continue
+  set clock [expr {[[$load getNet] getSigType] eq "CLOCK"}]
   set driver NULL
   foreach iterm [[$load getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -215,9 +217,10 @@ foreach pin [lindex [limit_misses max_slew slow] 0] {
   set net [$load getNet]
   set touch [$net isDoNotTouch]
   $net setDoNotTouch 0
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pin] \
+  insert_buffer -buffer_cell [expr {$clock ? $::env(TOP_CLOCK_BUFFER) : "BUFx6f_ASAP7_75t_L"}] -load_pins [get_pins $pin] \
     -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
-    -buffer_name eco_slew -net_name eco_slew
+    -buffer_name [expr {$clock ? "eco_clock_slew" : "eco_slew"}] -net_name [expr {$clock ? "eco_clock_slew" : "eco_slew"}]
+  if {$clock} { [$load getNet] setSigType CLOCK }
   $net setDoNotTouch $touch
   incr slew_buffers
 }
