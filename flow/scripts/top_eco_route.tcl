@@ -115,62 +115,7 @@ foreach net [$block getNets] {
 top_routing_adjustments
 global_route -start_incremental
 top_protect_hops
-
-# CLOCK SLEW
-# The clock stage's leaves reach a few registers in the channels across 50 to 96 um of wire: in the second closure
-# pass eight register clock pins stood over the 60 ps that the specification holds them to at TT, the worst
-# u_reset_sync.tile_core_reset_n[7] at 99.7 ps (101.6 ps at SS here), 96 um from its leaf buffer. On each clock net
-# that has a register clock pin over 55 ps at SS, the loads over 40 ps are grouped by place (within 30 um of a
-# group's first member) and each group moves to a clock buffer of its own at its centre: one buffer for all of
-# them left the ring node's four registers at 66 to 69 ps in the trial on the rerouted top of release 1.0, since
-# its centre lay between two groups 40 um apart. Their clock arrives one buffer later, which the hold repair
-# below and the finish stage's timing then see. The clock nets are do-not-touch from the clock stage and are
-# opened for the insertion only.
 set dbu [$block getDbUnitsPerMicron]
-set clock_buffers 0
-set clock_nets {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > 55.0} { dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1 }
-}
-foreach name [dict keys $clock_nets] {
-  set groups {}
-  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-    if {[get_property $pin slew_max] <= 40.0} continue
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
-    lassign [$iterm getAvgXY] found x y
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index 0] seed_x seed_y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $dbu} {
-        lset groups $index end+1 [list $x $y $pin]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend groups [list [list $x $y $pin]] }
-  }
-  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  set touch [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach member $group {
-      set sum_x [expr {$sum_x + [lindex $member 0]}]
-      set sum_y [expr {$sum_y + [lindex $member 1]}]
-    }
-    insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [lmap member $group { lindex $member 2 }] \
-      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
-      -buffer_name eco_clock -net_name eco_clock
-    incr clock_buffers
-  }
-  $net setDoNotTouch $touch
-  puts "ECO: clock net $name, loads over 40 ps in [llength $groups] groups, each moved to a buffer at its centre"
-}
-foreach net [$block getNets] {
-  if {[string match eco_clock* [$net getName]]} { $net setSigType CLOCK }
-}
-puts "ECO: $clock_buffers clock buffers added"
 
 # A tile's view gives its pins no slew limit, so sign-off judges none there. In the first run of this stage,
 # repair_design split the scan_in[1] wire into tile 0 with a new net of 293 um along the channel between two
@@ -225,6 +170,62 @@ foreach pin [lindex [limit_misses max_slew slow] 0] {
   incr slew_buffers
 }
 puts "ECO: $slew_buffers buffers halfway to input pins that repair_design left over the slew limit"
+
+# CLOCK SLEW
+# The clock stage's leaves reach a few registers in the channels across 50 to 96 um of wire: in the second closure
+# pass eight register clock pins stood over the 60 ps that the specification holds them to at TT, the worst
+# u_reset_sync.tile_core_reset_n[7] at 99.7 ps (101.6 ps at SS here), 96 um from its leaf buffer. On each clock net
+# that has a register clock pin over 55 ps at SS, the loads over 40 ps are grouped by place (within 30 um of a
+# group's first member) and each group moves to a clock buffer of its own at its centre: one buffer for all of
+# them left the ring node's four registers at 66 to 69 ps in the trial on the rerouted top of release 1.0, since
+# its centre lay between two groups 40 um apart. Their clock arrives one buffer later, which the hold repair
+# below and the finish stage's timing then see. The clock nets are do-not-touch from the clock stage and are
+# opened for the insertion only. This step follows the halfway buffers, since a clock buffer halfway along the
+# ring tree's net to clkbuf_split_32 raised the ring node's four registers on the same net from 52 to 66 ps.
+set clock_buffers 0
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 55.0} { dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1 }
+}
+foreach name [dict keys $clock_nets] {
+  set groups {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    if {[get_property $pin slew_max] <= 40.0} continue
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $dbu} {
+        lset groups $index end+1 [list $x $y $pin]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list [list $x $y $pin]] }
+  }
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [lmap member $group { lindex $member 2 }] \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name eco_clock -net_name eco_clock
+    incr clock_buffers
+  }
+  $net setDoNotTouch $touch
+  puts "ECO: clock net $name, loads over 40 ps in [llength $groups] groups, each moved to a buffer at its centre"
+}
+foreach net [$block getNets] {
+  if {[string match eco_clock* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "ECO: $clock_buffers clock buffers added"
 
 # An output pin over the limit drives a net that the repairs leave alone, because it also feeds a tile: in the
 # trial on the rerouted top of release 1.0 five such drivers stayed over 320 ps at SS after the steps above. Each
