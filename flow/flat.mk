@@ -64,8 +64,9 @@ clock-report: $(FLAT_OUT)/clocks_SS.log $(FLAT_OUT)/clocks_FF.log
 	$(call flat_verdict,clock report,$^,8)
 
 # FAULT RUNS
-# Each script must fail on a bad input: a tile run without its SPEF, a tile SPEF that holds one net only, and
-# a skew limit that no tree meets. Each case passes only with its own FAIL line.
+# Each script must fail on a bad input: a tile run without its SPEF, a tile SPEF that holds one net only, a
+# mode's SDC whose port budgets no longer call the sign-off helper (flat_load.tcl replaces those calls with the
+# top's own reference), and a skew limit that no tree meets. Each case passes only with its own FAIL line.
 FLAT_FAULT := $(FLAT_OUT)/fault
 flat-timing-fault:
 	rm -rf $(FLAT_FAULT)
@@ -75,10 +76,13 @@ flat-timing-fault:
 	awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_TILE_RUN)/parasitics/$(FLAT_SPEF_SS).spef > $(FLAT_FAULT)/one_net/parasitics/$(FLAT_SPEF_SS).spef
 	$(call flat_session,flat_timing.tcl,SS,func,$(FLAT_FAULT)/no_spef.log,FLAT_TILE_RUN=$(FLAT_FAULT)/no_spef FLAT_REPORTS=$(FLAT_FAULT))
 	$(call flat_session,flat_timing.tcl,SS,func,$(FLAT_FAULT)/one_net.log,FLAT_TILE_RUN=$(FLAT_FAULT)/one_net FLAT_REPORTS=$(FLAT_FAULT))
+	sed 's/\[at_mean_arrival \(core_clk\|ring_clk\)\]/"-clock \1"/' constraints/pia_top_func.sdc > $(FLAT_FAULT)/no_helper.sdc
+	$(call flat_session,flat_timing.tcl,SS,func,$(FLAT_FAULT)/no_helper.log,FLAT_SDC=$(FLAT_FAULT)/no_helper.sdc FLAT_REPORTS=$(FLAT_FAULT))
 	$(call flat_session,flat_clocks.tcl,SS,func,$(FLAT_FAULT)/tight_skew.log,FLAT_SKEW_LIMITS="core_clk top_to_tiles 0.1 core_clk neighbours 0.1 ring_clk top_to_tiles 0.1 ring_clk neighbours 0.1" FLAT_REPORTS=$(FLAT_FAULT))
-	grep -H '^FAIL ' $(FLAT_FAULT)/no_spef.log $(FLAT_FAULT)/one_net.log $(FLAT_FAULT)/tight_skew.log || true
+	grep -H '^FAIL ' $(FLAT_FAULT)/no_spef.log $(FLAT_FAULT)/one_net.log $(FLAT_FAULT)/no_helper.log $(FLAT_FAULT)/tight_skew.log || true
 	grep -q -v '^0$$' $(FLAT_FAULT)/no_spef.rc && grep -q '^FAIL flat SS func read missing .*parasitics/$(FLAT_SPEF_SS).spef' $(FLAT_FAULT)/no_spef.log
 	grep -q -v '^0$$' $(FLAT_FAULT)/one_net.rc && grep -q '^FAIL flat SS func read parasitics: ' $(FLAT_FAULT)/one_net.log
+	grep -q -v '^0$$' $(FLAT_FAULT)/no_helper.rc && grep -q '^FAIL flat SS func read sdc .*: 0 calls of at_mean_arrival' $(FLAT_FAULT)/no_helper.log
 	grep -q -v '^0$$' $(FLAT_FAULT)/tight_skew.rc && grep -q '^FAIL clock SS core_clk ' $(FLAT_FAULT)/tight_skew.log
 	@echo "flat-timing-fault: both scripts failed on each bad input as expected"
 

@@ -85,40 +85,6 @@ foreach name $tile_names {
 }
 if {![llength $top_registers]} { flat_fail "no registers found in the top level" }
 
-# CONSTRAINTS
-# The SDC is read as sign-off reads it, after the clock tree, so that its port delays count from the mean
-# clock arrival at the registers.
-set ::clock_tree_built 1
-flat_quiet_or_fail "sdc $::env(FLAT_SDC)" { read_sdc $::env(FLAT_SDC) }
-set_propagated_clock [all_clocks]
-
-# CLOCK GATES HELD BY CONSTANTS
-# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, which would leave the registers
-# behind it untimed, and in shift that is nearly every register. Such a gate is open, so its enables are set
-# to don't-care. A gate held at 0 on both stays closed, and its registers are counted below.
-# The values are all read before any is changed, because each change propagates the constants again.
-set open_enables {}
-set closed_gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  set enables [get_pins -of_objects $cell -filter "name == ENA || name == SE"]
-  set values [lmap pin $enables {sta::pin_sim_logic_value $pin}]
-  if {"1" in $values} {
-    lappend open_enables {*}$enables
-  } elseif {[lsort -unique $values] eq "0"} {
-    lappend closed_gates $cell
-  }
-}
-suppress_msg 1521
-if {[llength $open_enables]} { set_logic_dc $open_enables }
-puts "clock gates held open: [expr {[llength $open_enables] / 2}], held closed: [llength $closed_gates]"
-
-# OCV
-# The top's constraints set 5% on every cell and net, and 10% on the SRAMs, which have only a typical view.
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-
 # PARASITICS
 # Each tile instance takes the tile's SPEF under its own path. The top's SPEF ends at the tile pins, and
 # the timer joins the two networks there.
@@ -157,6 +123,75 @@ puts "parasitics: [llength $unannotated] loaded drivers unannotated, [regexp -in
 if {[llength $unannotated]} {
   flat_fail "parasitics: [llength $unannotated] loaded drivers have none, first: [lindex $unannotated 0]"
 }
+
+# CONSTRAINTS
+# The SDC is read as sign-off reads it, after the clock tree and the parasitics, so that its port delays count
+# from the mean clock arrival at the registers. Sign-off times the top with the tiles as macros, which the
+# sign-off helper leaves out of that mean, so the budgets count from the top's own registers. Here the tiles'
+# registers are read as well and are most of all registers: in the second closure pass the helper chose a tile's
+# register at 788.0 ps of clock network delay at SS, and force_out_ready's path read -71.6 ps here against
+# +5.0 ps in sign-off. The session therefore reads a copy of the mode's SDC in which each call of the helper
+# becomes flat_port_reference: the top's register whose latency lies nearest the mean of the top's registers at
+# this corner, from the helper's own latencies.
+proc flat_port_reference {clock} {
+  global in_tile
+  foreach found [sta::all_clocks] {
+    if {![$found is_virtual]} { sta::set_propagated_clock $found }
+  }
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies $clock]} { flat_fail "port reference: $clock reaches no register" }
+  set top {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[info exists in_tile([lindex [split [sta::get_full_name $pin] /] 0])]} continue
+    if {[dict size $corners] != 1} { flat_fail "port reference: [dict size $corners] corners at [sta::get_full_name $pin]" }
+    lappend top [list [lindex [dict values $corners] 0] $pin]
+  }
+  if {![llength $top]} { flat_fail "port reference: no top register on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $top { lindex $entry 0 }]] / [llength $top]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $top { list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry }]] 0]
+  lassign $nearest off latency pin
+  puts "port reference $clock: [sta::get_full_name $pin] at [flat_ps $latency] ps, mean of [llength $top] top registers [flat_ps $mean] ps"
+  return [list -clock $clock -reference_pin $pin]
+}
+set file [open $::env(FLAT_SDC)]
+set text [read $file]
+close $file
+set calls [regexp -all {\[at_mean_arrival (core_clk|ring_clk)\]} $text]
+if {$calls != 2} { flat_fail "sdc $::env(FLAT_SDC): $calls calls of at_mean_arrival for core_clk and ring_clk, expected 2" }
+set flat_sdc $reports/flat_${corner}_$mode.sdc
+set file [open $flat_sdc w]
+puts -nonewline $file [regsub -all {\[at_mean_arrival (core_clk|ring_clk)\]} $text {[flat_port_reference \1]}]
+close $file
+set ::clock_tree_built 1
+flat_quiet_or_fail "sdc $flat_sdc" { read_sdc $flat_sdc }
+set_propagated_clock [all_clocks]
+
+# CLOCK GATES HELD BY CONSTANTS
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, which would leave the registers
+# behind it untimed, and in shift that is nearly every register. Such a gate is open, so its enables are set
+# to don't-care. A gate held at 0 on both stays closed, and its registers are counted below.
+# The values are all read before any is changed, because each change propagates the constants again.
+set open_enables {}
+set closed_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enables [get_pins -of_objects $cell -filter "name == ENA || name == SE"]
+  set values [lmap pin $enables {sta::pin_sim_logic_value $pin}]
+  if {"1" in $values} {
+    lappend open_enables {*}$enables
+  } elseif {[lsort -unique $values] eq "0"} {
+    lappend closed_gates $cell
+  }
+}
+suppress_msg 1521
+if {[llength $open_enables]} { set_logic_dc $open_enables }
+puts "clock gates held open: [expr {[llength $open_enables] / 2}], held closed: [llength $closed_gates]"
+
+# OCV
+# The top's constraints set 5% on every cell and net, and 10% on the SRAMs, which have only a typical view.
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # UNCLOCKED REGISTERS
 # Only registers behind a closed gate may go without a rising clock edge. Any other is left out of every
