@@ -13,8 +13,8 @@ TOP_BACKEND_SCRIPTS  := $(TOP_SCRIPTS) flow/scripts/top_backend_load.tcl flow/sc
 # The detailed route is most of the top's run and takes the whole machine.
 TOP_ROUTE_THREADS := 14
 
-# $(call top_backend_run,SCRIPT,LOG[,THREADS])
-top_backend_run = $(TOP_BACKEND_ENV) openroad -exit -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
+# $(call top_backend_run,SCRIPT,LOG[,THREADS[,SETTINGS]])
+top_backend_run = $(TOP_BACKEND_ENV) $(4) openroad -exit -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
   flow/scripts/$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -20 $(TOP_LOGS)/$(2).log; exit 1)
 
 # CONTENT STAMPS
@@ -36,8 +36,11 @@ $(TOP_STAMPS)/reroute: top-always $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_5_reroute.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_5_reroute.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_6_eco_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/eco_route2: top-always $(TOP_RESULTS)/5_6_eco_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_7_eco_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -63,9 +66,13 @@ $(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
 
 # An ECO that adds cells on the rerouted top: clock buffers for register clock pins over their slew bound, slew
 # buffers and larger drivers, hold buffers, an incremental global route of the changed nets and a detailed route
-# of those nets with every other wire kept (runs/pia_top_eco_route.rst).
+# of those nets with every other wire kept (runs/pia_top_eco_route.rst). A second round repairs on the first
+# round's routed and extracted nets.
 $(TOP_RESULTS)/5_6_eco_route.odb: $(TOP_STAMPS)/eco_route
-	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS))
+	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_5_reroute TOP_ECO_STAGE=5_6_eco_route)
+
+$(TOP_RESULTS)/5_7_eco_route.odb: $(TOP_STAMPS)/eco_route2
+	$(call top_backend_run,top_eco_route.tcl,5_7_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_6_eco_route TOP_ECO_STAGE=5_7_eco_route)
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
@@ -90,6 +97,6 @@ top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
 top-route: $(TOP_RESULTS)/5_3_route.odb
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-reroute: $(TOP_RESULTS)/5_5_reroute.odb
-top-eco-route: $(TOP_RESULTS)/5_6_eco_route.odb
+top-eco-route: $(TOP_RESULTS)/5_7_eco_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

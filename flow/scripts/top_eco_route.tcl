@@ -1,6 +1,13 @@
 source [file dirname [info script]]/top_backend_load.tcl
 source [file dirname [info script]]/top_drt.tcl
-top_backend_load 5_5_reroute
+
+# ROUNDS
+# The stage reads TOP_ECO_INPUT and writes TOP_ECO_STAGE, so that a second round can take the first one's routed
+# top: the first round judges its new nets on the placement estimate, and on the second closure pass the routed
+# new clock nets came out slower than estimated (eco_clock10219 55 ps at FF) and the slew buffers sped a scan
+# path up, which left hold at -23.1 ps at FF once routed. The second round sees those nets extracted.
+set stage $::env(TOP_ECO_STAGE)
+top_backend_load $::env(TOP_ECO_INPUT)
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
@@ -19,7 +26,7 @@ foreach net [$block getNets] {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_6_eco_route_before.spef
+write_spef $::env(TOP_RESULTS)/${stage}_before.spef
 foreach {net copy} $saved_wires {
   $copy attach $net
 }
@@ -31,14 +38,14 @@ foreach net [$block getNets] {
 # replaces it on every net.
 estimate_parasitics -placement
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_RESULTS)/5_6_eco_route_before.spef
+  read_spef -corner $scene $::env(TOP_RESULTS)/${stage}_before.spef
 }
 
 # FIGURES
 # A tile's view gives its pins no slew limit, so sign-off judges the top's own cells only; the tiles' pins are
 # counted apart.
 proc limit_misses {check scene} {
-  set file $::reports/5_6_eco_route_${check}_$scene.rpt
+  set file $::reports/${::stage}_${check}_$scene.rpt
   report_check_types -$check -violators -max_count 1000000 -scenes $scene > $file
   set stream [open $file]
   set lines [split [read $stream] "\n"]
@@ -270,11 +277,14 @@ for {set round 0} {$round < 3} {incr round} {
 puts "ECO: $upsized drivers upsized for their output slew"
 
 # Hold keeps the clock stage's margin beyond the 8 ps uncertainty of the SDC. At the SRAMs' pins, which need about
-# 50 ps, the repair buffers the net that enters the macro.
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+# 50 ps, the repair buffers the net that enters the macro. A hold buffer stands at its endpoint and leaves the rest
+# of the net as routed, so the nets into the tiles are open to it: a load-bus register's scan input shares its
+# net with a tile's load pin (u_load_bus.tile_load_position[586]/SI, -23.1 ps at FF after the first round on the
+# second closure pass).
 foreach net $tile_nets {
   $net setDoNotTouch 0
 }
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
 # Only the new and resized cells may move: every other placed cell is locked around the legalizer. The repairs
@@ -352,24 +362,24 @@ if {$added + $resized == 0} {
   utl::warn FLW 1002 "the repairs changed no cell"
 }
 
-global_route -end_incremental -congestion_report_file $reports/5_6_eco_route_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 set estimate_figures [eco_figures "repaired, placement estimate on the changed nets"]
 
 # DETAILED ROUTE
-lassign [top_detailed_route_again 5_6_eco_route] history reopened
+lassign [top_detailed_route_again $stage] history reopened
 incr rerouted $reopened
-check_antennas -report_file $reports/5_6_eco_route_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 puts "ECO: $added cells added, $resized resized, $rerouted nets routed again"
 
-top_write_stage 5_6_eco_route
+top_write_stage $stage
 
 # ROUTED FIGURES
 # The database is written first, since extraction rewrites the wires in memory. A session of its own, such as the
 # finish stage, judges the result.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_6_eco_route_after.spef
+write_spef $::env(TOP_RESULTS)/${stage}_after.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_RESULTS)/5_6_eco_route_after.spef
+  read_spef -corner $scene $::env(TOP_RESULTS)/${stage}_after.spef
 }
 set after_figures [eco_figures "routed again, extracted in this session"]
 foreach key {setup_slow hold_slow hold_fast clock_slew max_slew/slow max_slew/fast max_capacitance/slow max_capacitance/fast} {
