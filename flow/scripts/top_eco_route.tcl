@@ -243,10 +243,27 @@ proc drive_value {name} {
   if {![regexp {^(.+?)x(\d+)(p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} $name -> base whole - fraction strong vt]} { return "" }
   return [list $base [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}] $vt]
 }
+#
+# A clock net's driver over 100 ps at SS takes the next drive too. The clock stage's buffers drive their nets at
+# under 100 ps; on the second closure pass the one driver over it was the import's capture gate (ICGx1, 222 ps at
+# SS), whose routed net into the gated tree's first buffer grew from 10.8 to 13.7 fF in the router's repairs, which
+# took the import's registers 24 ps later in sign-off and the port registers' spread at SS from 47.3 to 67.7 ps.
+proc slow_clock_drivers {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {[llength $pin] && [get_property $pin slew_max] > 100.0} { lappend pins [get_full_name $pin] }
+    }
+  }
+  return $pins
+}
 set upsized 0
 for {set round 0} {$round < 3} {incr round} {
   set swapped 0
-  foreach pin [lindex [limit_misses max_slew slow] 0] {
+  foreach pin [concat [lindex [limit_misses max_slew slow] 0] [slow_clock_drivers]] {
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -274,7 +291,7 @@ for {set round 0} {$round < 3} {incr round} {
   incr upsized $swapped
   if {!$swapped} break
 }
-puts "ECO: $upsized drivers upsized for their output slew"
+puts "ECO: $upsized drivers upsized for their output slew (data over the limit, clock over 100 ps)"
 
 # Hold keeps the clock stage's margin beyond the 8 ps uncertainty of the SDC. At the SRAMs' pins, which need about
 # 50 ps, the repair buffers the net that enters the macro. A hold buffer stands at its endpoint and leaves the rest
