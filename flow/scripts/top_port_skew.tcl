@@ -6,10 +6,11 @@ source [file dirname [info script]]/top_drt.tcl
 # registers hang behind a clock gate, whose size sets their arrival against the rest: on the second closure pass
 # sign-off read them up to 67.7 ps after the mean with the gate at ICGx1 (its output net lengthened by the
 # router's repairs), and up to 53.1 ps before it with ICGx3, where the ECO's rule for slow clock drivers had put
-# it; a trial with ICGx2 passed. This stage tries every integer drive of each clock gate and keeps the one that
-# gives the port registers the smallest spread about their mean at SS in the flow's own extraction (49.7 ps with
-# ICGx2 and 60.5 ps with ICGx3 on that top, where sign-off read under 50 and 53.1 ps), then routes the changed
-# gates' nets again with every other wire kept.
+# it; a trial with ICGx2 passed. This stage tries every integer drive of each clock gate in turn and keeps the one
+# that gives the port registers the smallest spread about their mean at SS in the flow's own extraction (49.7 ps
+# with ICGx2 and 60.5 ps with ICGx3 on that top, where sign-off read under 50 and 53.1 ps), among the drives whose
+# output stays within the ECO's 100 ps bound for clock drivers (below), then routes the changed gates' nets again
+# with every other wire kept.
 set stage 5_8_port_skew
 top_backend_load 5_7_eco_route
 set block [ord::get_db_block]
@@ -90,6 +91,11 @@ foreach inst [$block getInsts] {
       lassign [gate_drive [$candidate getName]] other other_vt
       if {$other eq "" || $other_vt ne $vt || $candidate eq $master} continue
       $inst swapMaster $candidate
+      # A gate's output over the ECO's bound for clock drivers (100 ps at SS) is read 25 to 45 ps early here against
+      # sign-off (the import's gate at ICGx1: 695 against 740 ps at its registers), so such a size is not taken.
+      set output [get_pins "[$inst getName]/GCLK"]
+      if {[llength $output] != 1} { utl::error FLW 1203 "[$inst getName]/GCLK is not found" }
+      if {[get_property $output slew_max] > 100.0} continue
       set spread [lindex [port_spread] 0]
       # A size counts as better only by more than 1 ps, so that a gate that clocks no port register stays.
       if {$spread < [lindex $best 0] - 1.0} { set best [list $spread $candidate] }
