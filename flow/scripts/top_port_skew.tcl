@@ -110,10 +110,24 @@ foreach inst [$block getInsts] {
 puts "port skew: [llength $changed] clock gates resized, [spread_text [port_spread]]"
 
 # ROUTE
-# The resized gates' pins moved, so their nets lose their wires and are routed again.
+# A larger gate overlaps its neighbours until it is legalized: the stage's first run left four of them on
+# neighbouring cells, and the finish stage's placement check stopped on them (DPL-0033). As in the ECO, every other
+# placed cell is locked around the legalizer. The resized gates' pins moved, so their nets lose their wires and
+# are routed again.
 if {[llength $changed]} {
   top_routing_adjustments
   global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement {135 135}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
   set opened 0
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
