@@ -5,7 +5,9 @@ The stage ``flow/scripts/top_eco_route.tcl`` takes the swapped, routed top (``5_
 and slew buffers, legalizes only the new cells, routes the changed nets globally and in detail, and writes
 ``5_5_eco_route.odb``. Every run below read a copy of that database in ``/var/cache/pia/eco_trial`` with
 ``openroad -threads 6``, against copies of the tile's views and the top's SDC in the same folder. The figures
-at SS and FF come from the flow's own extraction (OpenRCX, ``rcx_patterns.rules``), read per corner.
+at SS and FF come from the flow's own extraction (OpenRCX, ``rcx_patterns.rules``), read per corner. The sections
+up to the trial on the rerouted top of release 1.0 describe those runs; the last section describes the stage as it
+now stands in the chain.
 
 What the stage does
 -------------------
@@ -209,3 +211,71 @@ threads. Its lines:
 On the closure pass's spine (56.1% routed) the new cells find no place within the legalizer's reach while
 every other cell stays put; the fifth pass's spine was 38.8% full. The halfway fallback's RSZ-3017 is new on
 this build and was not traced. The stage stays outside the chain to GDS.
+
+In the chain: two rounds on the second closure pass
+---------------------------------------------------
+
+The stage now stands in the chain to GDS, twice: ``5_5_reroute.odb`` -> ``5_6_eco_route.odb`` ->
+``5_7_eco_route.odb`` -> finish (``TOP_ECO_INPUT`` and ``TOP_ECO_STAGE`` name each round's databases). What
+changed against the trial above, each from a figure of the trial or of a round:
+
+- Legalization reaches 135 um each way. The repairs place a buffer on its net's route, which can lie over a
+  tile, an SRAM or a plain channel; with the legalizer's default reach 2 of 57 cells found no site, and a version
+  that first moved each such cell just outside its macro left 9 of 70 without one, since that edge often faces a
+  plain channel.
+- The halfway buffer opens the load's net for its insertion when the net is do-not-touch because it also feeds a
+  tile: that was the RSZ-3017 of the trial (``wire7069/A``). A pin on a clock net gets the clock stage's buffer
+  (``clkbuf_split_32/A``, 360 ps at SS).
+- Clock nets with a register clock pin over 55 ps at SS have their loads over 40 ps grouped by place (30 um) and
+  moved to a clock buffer at each group's centre, after the halfway buffers (one buffer for all the loads left
+  the ring node's four registers at 66 to 69 ps; a halfway buffer on the ring tree took them from 52 to 66 ps
+  when the split came first).
+- A driver whose output stays over the limit takes the next drive of its cell (seven INVx1 on nets into the
+  tiles), and so does a clock net's driver over 100 ps at SS (the import's capture gate, ICGx1 at 222 ps).
+- The hold repair may buffer the inputs on nets into the tiles (a load-bus register's scan input shares a net
+  with a tile's load pin).
+- The router loop adds the tile-edge strips (``runs/pia_top_route.rst``).
+
+The two rounds on the second pass's rerouted top (``make top-gds`` at 20597c9, 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction)
+     - before the first round
+     - after the first round
+     - after the second round
+   * - setup at SS
+     - +5.5 ps
+     - +2.3 ps
+     - +2.3 ps
+   * - hold at SS / FF
+     - +6.3 / -16.7 ps
+     - -2.7 / -22.9 ps
+     - +17.8 / +4.4 ps
+   * - pins over 320 ps at SS / FF (outside the tiles)
+     - 66 / 4
+     - 5 / 1
+     - 0 / 0
+   * - register clock pins over 55 ps at SS
+     - 9 (worst 101.6 ps)
+     - 0 (worst 45.9 ps)
+     - 0 (worst 45.9 ps)
+   * - cells added / resized
+     - n/a
+     - 111 / 8
+     - 14 / 1
+   * - router markers by pass
+     - n/a
+     - 1,254, 125, 74, 6, 6, 6, 0
+     - 311, 22, 5, 0
+   * - time (router)
+     - n/a
+     - 22 min (17 min 45 s)
+     - 21 min (16 min 58 s)
+
+The first round's estimate had given hold +5.0 ps at FF; once routed, its new clock nets were slower than the
+placement estimate (``eco_clock10219``, 55 ps at FF, in front of ``u_reset_sync.tile_core_reset_n[13]`` and
+``[14]``), and a slew repair had sped ``u_load_bus.tile_load_position[597]``'s output, whose net runs to
+``[586]/SI`` and to tile 7's load pin. The second round repaired those on the routed extraction with 9 hold
+buffers. The ECO that adds cells now routes clean in the chain; ``make top-eco-route`` builds the second round.

@@ -939,3 +939,83 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - top second closure pass: reroute stage with the tile-edge strips
+     - cf07818
+     - reroute stage, router clean after 17 passes (18 min 44 s), 75 nets routed again
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 150 strips
+     - ``pia_top_route.rst`` (Second closure pass completed)
+   * - top second closure pass: ECO route in the chain, two rounds, finish and GDS
+     - 20597c9
+     - GDS; rounds clean after 7 and 4 router passes (22 and 21 min)
+     - +2.3
+     - 0.0
+     - +4.4 (FF, routed)
+     - 0
+     - 0
+     - 111 + 14 cells added
+     - ``pia_top_route.rst`` (Second closure pass completed), ``pia_top_eco_route.rst`` (In the chain)
+   * - whole sign-off of that top (``--record``)
+     - 20597c9
+     - SIGNOFF FAIL, 25 passed: routing, slack, electrical only on unneeded pending rows; clocks open (port register skew 53.1 ps at SS)
+     - +2.3
+     - 0.0
+     - +4.4 (FF)
+     - n/a
+     - 0 (DRC)
+     - 3,978 (die 276,788)
+     - ``pia_top_route.rst`` (Second closure pass completed)
+   * - trial: the import's gate at ICGx2 on a copy of the second round's database, sign-off timing classes only
+     - trial script on 20597c9
+     - slack, clocks, electrical pass (each failing only on its unneeded pending row)
+     - +2.3
+     - 0.0
+     - +4.4 (FF)
+     - n/a
+     - 0 (router)
+     - port register spread 49.7 ps in the flow
+     - ``pia_top_route.rst`` (Second closure pass completed)
+   * - flat timing of the rerouted top of release 1.0 with the top's own port reference
+     - 2dfc73b
+     - SS func session only
+     - -5.0 (as in sign-off; -10.4 before)
+     - n/a
+     - +3.8 (SS)
+     - n/a
+     - n/a
+     - reference mean of 3,909 top registers 669.3 ps
+     - ``pia_top_route.rst`` (Second closure pass completed)
+   * - top port register skew stage, finish and GDS
+     - 98a8bb6
+     - GDS; the stage's router clean after 4 passes, 14 nets routed again
+     - +2.3
+     - 0.0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - five clock gates resized; spread 42.3 ps in the flow
+     - ``pia_top_route.rst`` (Second closure pass completed)
+   * - whole sign-off of the top at 98a8bb6 (``--record``)
+     - 98a8bb6 (pending rows of 920d88b)
+     - SIGNOFF PASS, 29 passed
+     - +2.3
+     - 0.0
+     - +4.4 (FF)
+     - n/a
+     - 0 (DRC)
+     - 3,978 (die 276,788)
+     - ``pia_top_route.rst`` (Second closure pass completed), ``signoff.csv``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - d416c30
+     - ``make test`` passed in 890 s (beside the ECO's router at 14 threads)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
