@@ -333,3 +333,20 @@ the reroute stage routed finding 24's short clean, and sign-off's routing check 
 For findings 22 and 27, a clock stage that balances ``ring_clk`` brings the tiles' ``ring_clk`` pins within
 23.1 ps of each other at global route (218.3 ps in release 1.0), with an insertion difference of 25.8 ps between
 the levels there; no top with it has been routed, so both stay open for ``ring_clk``.
+
+Second closure pass completed (built at 98a8bb6, ``runs/pia_top_route.rst``, section Second closure pass
+completed): the top's whole sign-off run passes. What it gives the findings above:
+
+- Finding 11: sign-off's register clock slew check passes (40.1 ps at worst at TT, none of 4,020 pins over
+  60 ps); on the second pass before its ECO eight pins were over, up to 99.7 ps, on channel registers that the
+  leaves reached across 50 to 96 um, and the ECO's clock buffers now drive them. The tiles' clock pins are not judged by that check; the clock report below reads the levels'
+  balance. Covered for the registers.
+- Finding 21: the port registers stand within 29.9 ps of their mean at SS, 34.6 ps at TT and 36.0 ps at FF,
+  after the port register skew stage sized the import's and the export's clock gates. Covered.
+- Finding 23: hold passes at every corner (+4.4 ps at FF), the SRAM inputs included. Covered for hold.
+- Finding 24: the route stage's two markers at tiles' edges were traced to tracks beside the tiles that hold a
+  wire but not a via; the reroute stage with strips over those tracks and every later router run ended clean,
+  and sign-off's routing and DRC checks pass. Covered.
+- Finding 25: the spine holds 56.1% of its area on this top at the outline goal's width; the conflict with the
+  52% target stays open in ``signoff/pending``.
+- Finding 26: static drop 1.32% on ``VDD`` and 1.55% on ``VSS`` against 2.0%. Covered.

@@ -446,7 +446,11 @@ Open items
 ==========
 
 The README keeps the results against the targets, and ``signoff/pending`` lists every miss with its
-figure. The top's sign-off run of release 1.0 ends in SIGNOFF FAIL. For integration these matter most:
+figure. The top's sign-off run of release 1.0 ends in SIGNOFF FAIL. The second closure pass after it (built at
+98a8bb6, ``runs/pia_top_route.rst``, section Second closure pass completed) closes the top's routing, slack,
+clocks and electrical classes in its whole sign-off run; no release and no hand-off views have been made from it
+yet, so the views and figures of these notes stay release 1.0's. For integration these matter most in release
+1.0:
 
 * Release 1.0 has one M6 short between a wire of ``scan_chain[33]`` and tile 2's obstruction, 0.129 um inside
   the tile's east edge at (608.245, 89.360) um, and sign-off's routing check fails on it. The reroute stage

@@ -1009,6 +1009,16 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0 (DRC)
      - 3,978 (die 276,788)
      - ``pia_top_route.rst`` (Second closure pass completed), ``signoff.csv``
+   * - flat timing and clock report of the top at 98a8bb6
+     - 98a8bb6
+     - flat timing 6 of 6 pass; clock report 7 of 8 (``ring_clk`` top to tiles 27.9 ps at SS against 25 ps)
+     - +2.2 (flat, tile 15 to the force accumulator)
+     - 0.0
+     - +4.3 (FF, flat)
+     - n/a
+     - n/a
+     - ``core_clk`` 17.7 ps top to tiles
+     - ``pia_top_route.rst`` (Second closure pass completed)
    * - CI, fresh clone, empty ``build/`` and HOME
      - d416c30
      - ``make test`` passed in 890 s (beside the ECO's router at 14 threads)
