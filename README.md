@@ -25,7 +25,13 @@ build (71612ec) is unchanged at this level.
 - Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
   the routed tile of release 1.0. Its views match its netlist within 3.7 ps at every pin (`make views-check`,
   16 of 16).
-- Top, second closure pass (98a8bb6): the whole `signoff run --record` gives **SIGNOFF PASS** (29 checks passed, none open; not applicable: frozen, antenna, rebuilt, faults, record), and both levels are therefore signed off as built at this commit; no release has been cut from it. Setup +2.3 ps at SS, hold +17.8 ps at SS and +4.4 ps at FF, the port registers within 29.9 ps of their mean at SS (34.6 ps at TT, 36.0 ps at FF), register clock slew 40.1 ps at worst at TT, no pin over 320 ps, DRC 0 markers, static drop 1.55%. The run before it, at 20597c9 with the import's clock gate at ICGx3, gave SIGNOFF FAIL on port register skew (53.1 ps at SS) and on four pending rows that no longer had anything under them; both are in `runs/pia_top_route.rst`.
+- Top, second closure pass (98a8bb6): the whole `signoff run --record` gives **SIGNOFF PASS** (29 checks passed,
+  none open; not applicable: frozen, antenna, rebuilt, faults, record), and both levels are therefore signed off as
+  built at this commit; no release has been cut from it. Setup +2.3 ps at SS, hold +17.8 ps at SS and +4.4 ps at
+  FF, the port registers within 29.9 ps of their mean at SS (34.6 ps at TT, 36.0 ps at FF), register clock slew
+  40.1 ps at worst at TT, no pin over 320 ps, DRC 0 markers, static drop 1.55%. The run before it, at 20597c9 with
+  the import's clock gate at ICGx3, gave SIGNOFF FAIL on port register skew (53.1 ps at SS) and on four pending
+  rows that no longer had anything under them; both are in `runs/pia_top_route.rst`.
 - Flat timing on that top (both netlists and their SPEF, SS and FF, both modes): 6 of 6 pass, setup +2.2 ps at SS
   (tile 15 into the force accumulator), hold +4.3 ps at FF; the top's port budgets now count from the top's own
   registers, as in sign-off. The clock report: 7 of 8 lines within the specification's bounds; `ring_clk` from the
@@ -37,12 +43,14 @@ Closed: specification and interface (`doc/`), bit-exact model and generated case
 `STATIONARY_ENTRIES = 6`, tile and top benches, mutants and coverage at both levels (in CI), the four-state reset
 check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed
 off, the top's routing, slack, clocks and electrical classes and flat timing (second closure pass), the ECO that
-adds cells (in the chain), the top's outline goal, its abstract's notch check and floorplan check, the targets check, the views
+adds cells (in the chain), the top's outline goal, its abstract's notch check and floorplan check, the targets
+check, the views
 check, the hand-off views (`make handoff`, at release 1.0), the design reviews (`doc/design_review.rst`, rows 1 to
 27).
 
 Open, each with a row in `signoff/pending`: the conflict between the 52% spine target and the outline goal
-(`spine_utilization`), and `ring_clk`'s skew between the levels at SS in the clock report (`clock_skew`, 27.9 ps against 25 ps). Also open, without a row: the mutants that sign-off's check notes as
+(`spine_utilization`), and `ring_clk`'s skew between the levels at SS in the clock report (`clock_skew`, 27.9 ps
+against 25 ps). Also open, without a row: the mutants that sign-off's check notes as
 survivors although it passes (tile 1 of 30; top 2 of 30 and 1 of 20 control, listed in `runs/pia_top_route.rst`),
 for which no better test has been written yet; the route stage itself does not yet use the tile-edge strips (the
 reroute stage does), and the placement trial that keeps the clock leaf stretches free is not in the flow.
