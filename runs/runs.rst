@@ -1019,9 +1019,9 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - ``core_clk`` 17.7 ps top to tiles
      - ``pia_top_route.rst`` (Second closure pass completed)
-   * - CI, fresh clone, empty ``build/`` and HOME
-     - d416c30
-     - ``make test`` passed in 890 s (beside the ECO's router at 14 threads)
+   * - CI, fresh clones, empty ``build/`` and HOME
+     - d416c30, f782f69
+     - ``make test`` passed in 890 s (beside the ECO's router at 14 threads) and 631 s
      - n/a
      - n/a
      - n/a
