@@ -15,12 +15,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
+# Tile size
 set tile_master [[ord::get_db] findMaster pia_tile]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 
-# place_macro moves each tile by up to a track pitch to put its edge pins on the top's tracks, so the channel is
-# drawn that much under the plan's 10 um, which it must not exceed.
+# Channels are drawn one M4 pitch under their 10 um limit, because place_macro moves each tile by up to a track
+# pitch to put its edge pins on the top's tracks.
 set snap_slack [[[ord::get_db_tech] findLayer M4] getPitch]
 set channel [expr {[dbu 10.0] - $snap_slack}]
 set margin [snap_down [dbu 10.0] $site_width]
@@ -32,6 +33,7 @@ set pin_width_m4 [dbu 0.024]
 set pin_width_m5 [dbu 0.024]
 
 # QUERIES
+# Instances by generate index
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,12 +42,13 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {expr {[name_index [$a getName]] - [name_index [$b getName]]}}}} $found]
 }
 
-# The generate index in an instance name, as in g_tile[3].u_tile.
+# Generate index, as in g_tile[3].u_tile
 proc name_index {name} {
   if {![regexp {\[(\d+)\\?\]} $name -> index]} { error "no index in instance name $name" }
   return $index
 }
 
+# Bus bits in index order
 proc bus_bits {bus} {
   set bits {}
   foreach term [[ord::get_db_block] getBTerms] {
@@ -56,6 +59,7 @@ proc bus_bits {bus} {
   return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
 }
 
+# Routing track pitch
 proc track_pitch {layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -65,6 +69,7 @@ proc track_pitch {layer_name} {
   return [lindex [$grid getGridPatternX 0] 2]
 }
 
+# ROWS AND NOTCH
 # Rows that cross the box are cut back to its edges, so no cell or tap stands inside it.
 proc remove_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
@@ -90,18 +95,20 @@ proc remove_rows {x0 y0 x1 y1} {
   }
 }
 
-# The notch's inner corner, kept in the database by the floorplan step.
+# Notch corner from the floorplan's block properties
 proc notch_corner {} {
   set block [ord::get_db_block]
   return [list [[odb::dbIntProperty_find $block notch_x0] getValue] [[odb::dbIntProperty_find $block notch_y0] getValue]]
 }
 
+# Point within reach of the notch
 proc in_notch {x y {reach 0}} {
   lassign [notch_corner] x0 y0
   expr {$x + $reach > $x0 && $y + $reach > $y0}
 }
 
-# Boxes where no top cell can stand: the macros with their halos and the placement blockages.
+# BLOCKED AREAS
+# Macros with halos, and placement blockages
 proc blocked_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -117,7 +124,7 @@ proc blocked_boxes {} {
   return $boxes
 }
 
-# Moves each movable cell that stands in a blocked box to the nearest edge of that box, a row height outside.
+# Each movable cell inside a blocked box is moved one row height past the box's nearest edge.
 proc pull_out_of_blocked {} {
   set boxes [blocked_boxes]
   set die [[ord::get_db_block] getDieArea]

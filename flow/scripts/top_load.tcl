@@ -2,6 +2,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : "SS"}]
 
+# LEF views
 proc top_read_lefs {} {
   global platform_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -14,7 +15,8 @@ proc top_read_lefs {} {
   read_lef $::env(TOP_TILE_LEF)
 }
 
-# The platform's releases of each cell group; the folder also holds a newer SIMPLE view at FF only.
+# Liberty by corner
+# SIMPLE is read from its 211120 release, because the newer release in the folder has an FF view only.
 proc top_cell_libs {corner vts} {
   global platform_dir
   set files {}
@@ -39,6 +41,7 @@ proc top_read_libs {} {
   read_liberty $::env(TOP_TILE_LIB_$corner)
 }
 
+# STAGE DATABASES
 proc top_read_stage {name} {
   read_db $::env(TOP_RESULTS)/$name.odb
   top_read_libs
@@ -49,9 +52,9 @@ proc top_write_stage {name} {
   puts "wrote $::env(TOP_RESULTS)/$name.odb"
 }
 
-# The vertical hops fill a 10 um margin with long straight wires. With a quarter of every layer kept back, the
-# router put them on M5 and M7 and left M3 nearly empty there (38,854 overflow), and with M3 at 10% it did the
-# same. Only with M3 keeping nothing back did it spread them over M3, M5 and M7 with no overflow.
+# ROUTING ADJUSTMENTS
+# M3 keeps its full capacity. With any reduction on M3, even 10%, the global router packs the long vertical hops
+# through the 10 um margin onto M5 and M7, which overflow, and leaves M3 nearly empty.
 proc top_routing_adjustments {} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_global_routing_layer_adjustment M3 0.0

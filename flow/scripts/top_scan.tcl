@@ -1,12 +1,13 @@
 # SCAN FLOPS
-# Synthesis maps the top's flops to DFFHQN, as in the tile. Each is created again as its SDFH twin under its own
-# name, with SE on scan_en. The SRAMs and the tiles are blocks, and their scan is their own.
+# Each DFFHQN flop is recreated as its SDFH twin under the same name, with SE on scan_en. Tiles and SRAMs are
+# blocks with scan of their own and are left alone.
 proc top_scan_replace {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_en [$block findNet scan_en]
   if {$scan_en eq "NULL"} { utl::error FLW 801 "the top has no scan_en net" }
 
+  # Swap to scan twins
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -26,6 +27,7 @@ proc top_scan_replace {} {
     incr swapped
   }
 
+  # No flop left without scan
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -37,6 +39,7 @@ proc top_scan_replace {} {
 }
 
 # CHAIN ORDER
+# Clock port behind a flop
 proc top_clock_port {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
@@ -54,6 +57,7 @@ proc top_clock_port {iterm} {
   return ""
 }
 
+# Cell centre in microns
 proc top_center {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -71,9 +75,8 @@ proc top_serpentine {insts} {
   return [lmap entry $ordered { lindex $entry 2 }]
 }
 
-# Flops behind one clock gate stay together, as in the tile, so that a shift path crosses between clock branches
-# only where a group ends. Groups run east to west by their centre, each of them east to west too, so that a
-# chain ends next to the scan outputs on the west edge.
+# Flops behind one clock gate stay together, so that a shift path crosses between clock branches only where a
+# group ends. Groups and the flops in each run east to west, toward the scan outputs on the west edge.
 proc top_gate_groups {insts} {
   set groups [dict create]
   foreach inst $insts {
@@ -92,9 +95,9 @@ proc top_gate_groups {insts} {
   return $ordered
 }
 
-# Chain ends: the flops nearest to the scan outputs, none of them a synchronizer's first stage. The path from a
-# chain's last flop to its port is timed in the functional mode, and a band's own westernmost flop can stand over
-# 400 um from the ports.
+# Each chain ends at one of the flops nearest the scan outputs, because the path from the last flop to the port
+# is timed in the functional mode and a band's westernmost flop can stand over 400 um away. Synchronizer first
+# stages are skipped.
 proc top_chain_ends {insts count port unsafe} {
   set box [$port getBBox]
   set port_x [um [$box xMin]]
@@ -111,8 +114,8 @@ proc top_chain_ends {insts count port unsafe} {
 }
 
 # STITCHING
-# The first placement's repair may have buffered the wire from the last tile to the scan output. Those buffers
-# are taken out, since the chain's own flops now stand between the two.
+# Buffers that the first placement's repair put between the last tile and the scan output are removed, since
+# the chain's flops now stand between the two.
 proc top_chain_head {port tile_pin} {
   set block [ord::get_db_block]
   set head [$tile_pin getNet]
@@ -153,7 +156,8 @@ proc top_scan_buffer {input name at {output ""}} {
   return $output
 }
 
-# SDFH has only QN, so a scan hop shares the flop's functional net. A hop longer than this gets its own buffer.
+# A scan hop longer than 20 um gets its own buffer, because SDFH has only QN and the hop otherwise loads the
+# flop's functional net.
 set ::top_scan_reach 20.0
 
 # The last tile's scan output takes the first flop, and the port keeps its net, driven by an output buffer
@@ -196,6 +200,7 @@ proc top_scan_stitch {} {
   set tiles [instances_of pia_tile]
   set last_tile [lindex $tiles end]
 
+  # Scan flops by clock
   set core_flops {}
   set ring_flops {}
   set synchronizers {}
