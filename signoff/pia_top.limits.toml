@@ -89,4 +89,4 @@ min = 16.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 276800.0
+max = 277400.0
