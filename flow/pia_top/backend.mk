@@ -25,7 +25,7 @@ $(TOP_STAMPS)/backend_grt: top-always $(TOP_RESULTS)/5_1_cts.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_1_cts.odb flow/scripts/top_grt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
 $(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
@@ -39,11 +39,8 @@ $(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_5_reroute.odb
 $(TOP_STAMPS)/eco_route2: top-always $(TOP_RESULTS)/5_6_eco_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
-$(TOP_STAMPS)/port_skew: top-always $(TOP_RESULTS)/5_7_eco_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_port_skew.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
-
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_8_port_skew.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_8_port_skew.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_7_eco_route.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -69,17 +66,14 @@ $(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
 
 # An ECO that adds cells on the rerouted top: clock buffers for register clock pins over their slew bound, slew
 # buffers and larger drivers, hold buffers, an incremental global route of the changed nets and a detailed route
-# of those nets with every other wire kept (runs/pia_top_eco_route.rst). A second round repairs on the first
+# of those nets with every other wire kept (runs/pia_top_eco_route.rst). Each round also sizes the clock gates for
+# the port registers' spread and balances the levels' clock by VT swaps. A second round repairs on the first
 # round's routed and extracted nets.
 $(TOP_RESULTS)/5_6_eco_route.odb: $(TOP_STAMPS)/eco_route
 	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_5_reroute TOP_ECO_STAGE=5_6_eco_route)
 
 $(TOP_RESULTS)/5_7_eco_route.odb: $(TOP_STAMPS)/eco_route2
 	$(call top_backend_run,top_eco_route.tcl,5_7_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_6_eco_route TOP_ECO_STAGE=5_7_eco_route)
-
-# Each clock gate takes the drive that gives the port registers the smallest spread about their mean clock arrival.
-$(TOP_RESULTS)/5_8_port_skew.odb: $(TOP_STAMPS)/port_skew
-	$(call top_backend_run,top_port_skew.tcl,5_8_port_skew,$(TOP_ROUTE_THREADS))
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
@@ -97,7 +91,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	cp $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.gds $@
 
 # TARGETS
-.PHONY: top-cts top-backend-grt top-route top-eco top-reroute top-eco-route top-port-skew top-final top-gds
+.PHONY: top-cts top-backend-grt top-route top-eco top-reroute top-eco-route top-final top-gds
 
 top-cts: $(TOP_RESULTS)/5_1_cts.odb
 top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
@@ -105,6 +99,5 @@ top-route: $(TOP_RESULTS)/5_3_route.odb
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-reroute: $(TOP_RESULTS)/5_5_reroute.odb
 top-eco-route: $(TOP_RESULTS)/5_7_eco_route.odb
-top-port-skew: $(TOP_RESULTS)/5_8_port_skew.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

@@ -108,6 +108,7 @@ proc fix_clock_buffers {} {
 # and whichever side is early.
 # The tile's mean register latency of the clock, which the view script writes beside the Liberty view.
 proc view_insertion {library clock} {
+  if {[info exists ::view_insertions($library,$clock)]} { return $::view_insertions($library,$clock) }
   set file_name [file rootname $library]
   regsub {_([A-Z]+)$} $file_name {_insertion_\1.txt} file_name
   if {![file exists $file_name]} { utl::error FLW 612 "no tile insertion file $file_name" }
@@ -115,6 +116,7 @@ proc view_insertion {library clock} {
   set text [read $file]
   close $file
   if {![regexp "$clock (\[0-9.\]+)" $text -> value]} { utl::error FLW 613 "$file_name gives no $clock latency" }
+  set ::view_insertions($library,$clock) $value
   return $value
 }
 
@@ -312,4 +314,91 @@ proc delay_early_leaves_with_cells {clock window cell} {
   }
   puts "$clock tile leaves delayed: $added stages"
   return $added
+}
+
+# LEVELS
+# Each tile's registers see the clock at the tile's pin plus the view's insertion. The clock report holds every
+# tile's mean within 25 ps of the mean of the top's own registers, so the top's mean is best kept in the middle
+# of the tiles' spread. Returns {worst offset, middle of the tiles against the top}, in ps at SS.
+proc level_skew {clock} {
+  set insertion [view_insertion $::env(TOP_TILE_LIB_SS) $clock]
+  set register_mean [lindex [mean_arrivals $clock] 1]
+  set offsets [lmap inst $::tiles {
+    expr {[get_property [get_pins "[$inst getName]/$clock"] arrival_max_rise] + $insertion - $register_mean}
+  }]
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  return [list [expr {max(abs($low), abs($high))}] [expr {($low + $high) / 2.0}]]
+}
+
+# The buffers that every tile (side tiles) or every top register (side registers) shares, from the clock port on.
+proc shared_clock_buffers {clock side} {
+  set front [tile_front $clock]
+  if {$side eq "tiles"} {
+    set inst $front
+  } else {
+    set loads {}
+    foreach iterm [[[dict get $::clock_ports $clock] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $front} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return {} }
+    set inst [lindex $loads 0]
+  }
+  set chain {}
+  while {[$inst findITerm Y] ne "NULL"} {
+    lappend chain $inst
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} break
+    set inst [lindex $loads 0]
+  }
+  return $chain
+}
+
+# VT swaps keep every footprint and pin, so they move a side's arrival without a new route: {inst master} pairs.
+proc level_steps {clock side direction} {
+  set steps {}
+  set from [expr {$direction eq "slower" ? "L" : "R"}]
+  set to [expr {$direction eq "slower" ? "R" : "L"}]
+  foreach inst [shared_clock_buffers $clock $side] {
+    set name [[$inst getMaster] getName]
+    if {![regsub "_$from\$" $name "_$to" other]} continue
+    set master [[ord::get_db] findMaster $other]
+    if {$master ne "NULL"} { lappend steps $inst $master }
+  }
+  return $steps
+}
+
+# Swaps one shared buffer at a time, the one that lowers the worst offset most, until the offset is within the
+# target or no swap lowers it by 0.5 ps.
+proc balance_levels {clock target} {
+  lassign [level_skew $clock] skew middle
+  puts [format "%s levels at SS: %.1f ps, tiles' middle %+.1f ps against the top's registers" $clock $skew $middle]
+  set swaps 0
+  while {$skew > $target && $swaps < 12} {
+    if {$middle > 0} {
+      set steps [concat [level_steps $clock registers slower] [level_steps $clock tiles faster]]
+    } else {
+      set steps [concat [level_steps $clock tiles slower] [level_steps $clock registers faster]]
+    }
+    set best ""
+    foreach {inst master} $steps {
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set trial [lindex [level_skew $clock] 0]
+      $inst swapMaster $old
+      if {$trial < $skew - 0.5 && ($best eq "" || $trial < [lindex $best 0])} { set best [list $trial $inst $master] }
+    }
+    if {$best eq ""} break
+    lassign $best skew inst master
+    puts [format "%s levels: %s %s -> %s, %.1f ps" $clock [$inst getName] [[$inst getMaster] getName] \
+      [$master getName] $skew]
+    $inst swapMaster $master
+    set middle [lindex [level_skew $clock] 1]
+    incr swaps
+  }
+  puts [format "%s levels: %d swaps, %.1f ps (target %.1f ps)" $clock $swaps $skew $target]
+  return $swaps
 }

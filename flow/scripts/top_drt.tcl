@@ -219,3 +219,28 @@ proc top_detailed_route_again {stage} {
   }
   return [list $history $reopened]
 }
+
+# ROUTED PARASITICS
+# Extraction rewrites every wire in the database and drops the router's patches (3,391,541 wire entries fell to
+# 1,514,011 on one routed top), so each wire is copied first and put back after the SPEF is written. The
+# extraction's parasitics are then taken off the nets, so that the caller reads the SPEF per corner.
+proc top_extract_keeping_wires {spef} {
+  set block [ord::get_db_block]
+  set saved_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend saved_wires $net $copy
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach {net copy} $saved_wires {
+    $copy attach $net
+  }
+  foreach net [$block getNets] {
+    $net destroyParasitics
+  }
+}

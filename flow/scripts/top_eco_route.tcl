@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_backend_load.tcl
 source [file dirname [info script]]/top_drt.tcl
+source [file dirname [info script]]/top_clock.tcl
 
 # ROUNDS
 # The stage reads TOP_ECO_INPUT and writes TOP_ECO_STAGE, so that a second round can take the first one's routed
@@ -13,26 +14,7 @@ set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
 
 # ROUTED PARASITICS
-# Extraction rewrites every wire in the database and drops the router's patches: on the fifth pass's swapped top
-# the wires' entries fell from 3,391,541 to 1,514,011. Each wire is copied before extraction and put back after
-# it, and the written DEF of the restored database then equals that of the database read.
-set saved_wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  lappend saved_wires $net $copy
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/${stage}_before.spef
-foreach {net copy} $saved_wires {
-  $copy attach $net
-}
-foreach net [$block getNets] {
-  $net destroyParasitics
-}
+top_extract_keeping_wires $::env(TOP_RESULTS)/${stage}_before.spef
 
 # The placement estimate is made first so that the resizer estimates the nets that it changes, and the SPEF then
 # replaces it on every net.
@@ -85,6 +67,12 @@ proc eco_figures {stage} {
   puts [format "ECO %s: %d register clock pins over 55 ps at SS (worst %.1f ps)" $stage \
     [dict get $figures clock_slew] [tcl::mathfunc::max {*}$clock_slews]]
   if {[llength $clock_misses]} { puts "  [join [lrange $clock_misses 0 19] {, }]" }
+  foreach clock {core_clk ring_clk} {
+    lassign [level_skew $clock] skew middle
+    dict set figures levels/$clock $skew
+    puts [format "ECO %s: %s levels %.1f ps at SS, tiles' middle %+.1f ps against the top's registers" $stage \
+      $clock $skew $middle]
+  }
   foreach scene {slow fast} {
     foreach check {max_slew max_capacitance} {
       lassign [limit_misses $check $scene] pins tiles worst
@@ -97,6 +85,7 @@ proc eco_figures {stage} {
   return $figures
 }
 
+clock_buffers_setup
 set before_figures [eco_figures "routed, before"]
 
 # SNAPSHOT
@@ -293,6 +282,87 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "ECO: $upsized drivers upsized for their output slew (data over the limit, clock over 100 ps)"
 
+# PORT REGISTERS
+# Sign-off holds the registers behind the top's data ports within 50 ps of their mean clock arrival. The import's
+# registers hang behind a clock gate whose size sets their arrival against the rest, and the router's repairs
+# change the gate's output net, so every clock gate takes the integer drive that gives the port registers the
+# smallest spread about their mean at SS. The registers are those that a data input reaches or that reach a data
+# output. Clocks, resets and scan are left out.
+set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en}
+set inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in $skip || [string match scan_in* [get_full_name $port]] ? [continue] : $port}
+}]
+set outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port} }]
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell] || ![string match *DF* [get_property $cell ref_name]]} continue
+  set clock [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+  if {[llength $clock]} { dict set port_clock_pins [get_full_name $clock] $clock }
+}
+if {![dict size $port_clock_pins]} { utl::error FLW 1201 "no port register found" }
+
+# {spread mean earliest latest}: the port registers' clock arrival at SS, in ps.
+proc port_spread {} {
+  set arrivals {}
+  dict for {name pin} $::port_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { utl::error FLW 1202 "$name has no clock arrival" }
+    lappend arrivals $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {max($mean - $earliest, $latest - $mean)}] $mean $earliest $latest]
+}
+proc spread_text {figures} {
+  lassign $figures spread mean earliest latest
+  return [format "spread %.1f ps about a mean of %.1f ps (%.1f to %.1f)" $spread $mean $earliest $latest]
+}
+puts "ECO: [dict size $port_clock_pins] port registers, [spread_text [port_spread]]"
+
+proc gate_drive {name} {
+  if {![regexp {^ICGx(\d+)_ASAP7_75t_([A-Z]+)$} $name -> drive vt]} { return "" }
+  return [list $drive $vt]
+}
+set gates_resized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  lassign [gate_drive [$master getName]] drive vt
+  if {$drive eq ""} continue
+  set best [list [lindex [port_spread] 0] $master]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      lassign [gate_drive [$candidate getName]] other other_vt
+      if {$other eq "" || $other_vt ne $vt || $candidate eq $master} continue
+      $inst swapMaster $candidate
+      # A gate's output over 100 ps is read 25 to 45 ps early here against sign-off (the import's gate at ICGx1,
+      # 695 against 740 ps at its registers), so such a size is not taken.
+      set output [get_pins "[$inst getName]/GCLK"]
+      if {[llength $output] != 1} { utl::error FLW 1203 "[$inst getName]/GCLK is not found" }
+      if {[get_property $output slew_max] > 100.0} continue
+      set spread [lindex [port_spread] 0]
+      # Better only by more than 1 ps, so that a gate that clocks no port register stays.
+      if {$spread < [lindex $best 0] - 1.0} { set best [list $spread $candidate] }
+    }
+  }
+  $inst swapMaster [lindex $best 1]
+  if {[lindex $best 1] ne $master} {
+    incr gates_resized
+    puts [format "ECO: port registers, %s %s -> %s, spread %.1f ps" [$inst getName] [$master getName] \
+      [[lindex $best 1] getName] [lindex $best 0]]
+  }
+}
+puts "ECO: $gates_resized clock gates resized, [spread_text [port_spread]]"
+
+# LEVELS
+# The clock buffers above and the gates' sizes move the top's registers against the tiles: on the second closure
+# pass the ECO took ring_clk from 21.9 to 27.9 ps between the levels at SS. The buffers that a whole side shares
+# take the other VT until the top's registers are within 20 ps of every tile again.
+foreach clock {core_clk ring_clk} {
+  balance_levels $clock 20.0
+}
+
 # Hold keeps the clock stage's margin beyond the 8 ps uncertainty of the SDC. At the SRAMs' pins, which need about
 # 50 ps, the repair buffers the net that enters the macro. A hold buffer stands at its endpoint and leaves the rest
 # of the net as routed, so the nets into the tiles are open to it: a load-bus register's scan input shares its
@@ -310,11 +380,14 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 # within the legalizer's default reach of 500 sites and 100 rows (DPL-0036), and 9 of 70 in a later trial that
 # first moved each cell just outside the macro it stood on, since that edge often lies on a plain channel. The
 # reach is therefore 135 um each way, more than a tile's width and height.
+proc vt_twins {name other} {
+  expr {[regsub {_(L|R|SL)$} $name {}] eq [regsub {_(L|R|SL)$} $other {}]}
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} continue
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 0]} continue
+  if {![vt_twins [[$inst getMaster] getName] [lindex [dict get $before_insts $name] 0]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -332,9 +405,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# A net is routed again when its pins changed or when one of its cells is new, resized or moved.
+# A net is routed again when its pins changed or when one of its cells is new, resized or moved. A cell swapped
+# for its other VT keeps its footprint and pins, and its nets keep their wires.
 set added 0
 set resized 0
+set swapped_vt 0
 set moved 0
 set changed_nets {}
 foreach inst [$block getInsts] {
@@ -343,7 +418,10 @@ foreach inst [$block getInsts] {
     incr added
   } else {
     lassign [dict get $before_insts $name] master location
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master && [vt_twins [[$inst getMaster] getName] $master] && [$inst getLocation] eq $location} {
+      incr swapped_vt
+      continue
+    } elseif {[[$inst getMaster] getName] ne $master} {
       incr resized
     } elseif {[$inst getLocation] ne $location} {
       incr moved
@@ -374,8 +452,8 @@ dict for {name net} $changed_nets {
     incr rerouted
   }
 }
-puts "ECO: $added cells added, $resized resized, $moved moved; [dict size $changed_nets] nets changed, $rerouted routed nets opened"
-if {$added + $resized == 0} {
+puts "ECO: $added cells added, $resized resized, $swapped_vt swapped VT, $moved moved; [dict size $changed_nets] nets changed, $rerouted routed nets opened"
+if {$added + $resized + $swapped_vt == 0} {
   utl::warn FLW 1002 "the repairs changed no cell"
 }
 
@@ -399,6 +477,6 @@ foreach scene {slow fast} {
   read_spef -corner $scene $::env(TOP_RESULTS)/${stage}_after.spef
 }
 set after_figures [eco_figures "routed again, extracted in this session"]
-foreach key {setup_slow hold_slow hold_fast clock_slew max_slew/slow max_slew/fast max_capacitance/slow max_capacitance/fast} {
+foreach key {setup_slow hold_slow hold_fast clock_slew levels/core_clk levels/ring_clk max_slew/slow max_slew/fast max_capacitance/slow max_capacitance/fast} {
   puts [format "ECO %-22s before %10s  after %10s" $key [dict get $before_figures $key] [dict get $after_figures $key]]
 }

@@ -9,9 +9,8 @@ source [file dirname [info script]]/top_scan.tcl
 top_scan_replace
 
 # SPINE WIDTH
-# The spine holds the SRAMs and the top's own cells at the planned utilization, but it is never wider than the
-# locked die goal allows. With the scan flops counted, 52% asks for 48.7 um and the goal allows 47.6 um, so the
-# goal sets the width and the spine runs at about 53%.
+# The spine holds the SRAMs and the scan netlist's own cells at the planned utilization. It is never wider than
+# the locked die goal allows, which stops the flow's width growing past the outline.
 set export_pins [concat {force_out_valid force_out_ready core_clk core_rst_n} [bus_bits force_out_data]]
 set block [ord::get_db_block]
 set cell_area 0

@@ -31,18 +31,18 @@ tile_clock_arrivals "on the global route"
 # the nets into the tiles left out), and a repair cut short so left the parasitics inconsistent for the timing
 # repair after it (EST-0104). The placement's last repair, which buffers every net longer than 100 um, stands, and
 # the slew misses that remain after the detailed route are listed there (runs/pia_top_route.rst, closure pass).
-# The clock's balance is measured here and not changed: the leaves and the levels came within 20 ps of the clock
-# stage's estimate, and a delay buffer added here needs a route of its own ahead of the timing repair, which
-# stopped that repair with EST-0104 as well.
+# The clock's balance is measured here and not changed. A delay buffer added here needs a route of its own ahead
+# of the timing repair, which stopped that repair with EST-0104 as well. The ECO corrects the levels on the
+# routed top.
 foreach clock {core_clk ring_clk} {
   puts [format "%s insertion difference on the global route: %.1f ps" $clock [lindex [insertion_gap $clock] 0]]
 }
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-# With global-route parasitics every buffer costs an incremental route, and repairing 512 endpoints to the clock
-# stage's margin ran at two buffers a minute. The fifth pass ended this repair at +0.3 ps at FF and was -1.4 ps
-# once routed, so hold keeps 3 ps beyond the uncertainty here.
+# Setup fell by 42 ps from here to the routed top on the second closure pass, and after routing only VT swaps
+# recover it, so the repair aims 40 ps above the target. Hold fell by 25 ps at FF, but every hold buffer here
+# costs an incremental route (two buffers a minute), so hold keeps 3 ps and the ECO repairs it on routed wires.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement [list $reach $reach]

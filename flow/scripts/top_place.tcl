@@ -18,6 +18,19 @@ proc report_stage {name} {
   report_design_area
 }
 
+# LEAF STRETCHES
+# The clock stage puts the tiles' leaf buffers on the short rows that the floorplan leaves in the channels. Cells
+# placed there are pushed out by those fixed buffers, up to a tile's width away, after the placement's repairs
+# have seen them in place. These rows stay empty until the placement is finished.
+set block [ord::get_db_block]
+set leaf_blockages {}
+foreach row [$block getRows] {
+  if {![string match leaf_row_* [$row getName]]} continue
+  set box [$row getBBox]
+  lappend leaf_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "leaf stretches kept free: [llength $leaf_blockages]"
+
 # GLOBAL PLACEMENT
 # The initial placement puts some cells inside tiles, SRAMs, the notch or plain channels, where the placer's density
 # force is flat and cannot move them out. They are set just outside before the placer spreads the cells.
@@ -56,7 +69,6 @@ top_scan_stitch
 # PORT BUFFERS
 # Every port that meets the top's own logic gets a buffer at the port (sign-off's port_buffers item: 124 ports met
 # logic directly in the fourth pass). The scan outputs already have theirs from the stitch and are left alone.
-set block [ord::get_db_block]
 set scan_out_nets {}
 foreach port [$block getBTerms] {
   if {[string match scan_out* [$port getName]]} {
@@ -84,12 +96,14 @@ report_stage detailed
 # TIMING REPAIR
 # Legalisation moved some cells far from their drivers, so slew and capacitance are repaired again first. Nets
 # longer than 100 um get buffers here: in the fifth pass the routed top kept 15 pins over the 320 ps slew limit
-# at SS, all on nets of 114 to 150 um (tile 15's drain outputs, the sequencer's chain position flops).
+# at SS, all on nets of 114 to 150 um (tile 15's drain outputs, the sequencer's chain position flops). The
+# second closure pass had 55 pins over the limit at global route and 77 once routed, so slew keeps a 20% margin.
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design -max_wire_length 100 -slew_margin 20
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement [list $reach $reach]
 check_placement -verbose
+foreach blockage $leaf_blockages { odb::dbBlockage_destroy $blockage }
 top_write_stage 4_5_timing
 top_write_stage 4_place
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_backend_load.tcl
+source [file dirname [info script]]/top_drt.tcl
 top_backend_load 5_2_grt
 set reports $::env(TOP_RESULTS)/reports
 
@@ -66,12 +67,15 @@ foreach pin $off_track {
 puts "port shapes moved onto their tracks: [llength $off_track]"
 
 # DETAILED ROUTE
+# The tracks beside the tiles' edges that hold a wire but not its via get strips of obstruction for the route.
+set strips [top_tile_edge_obstructions]
 detailed_route \
   -output_drc $reports/5_3_route_drc.rpt \
   -output_maze $::env(TOP_RESULTS)/5_3_maze.log \
   -droute_end_iter 64 \
   -drc_report_iter_step 1 \
   -verbose 1
+foreach strip $strips { odb::dbObstruction_destroy $strip }
 
 if {![design_is_routed]} {
   utl::error FLW 703 "nets are left unrouted"
