@@ -5,11 +5,13 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [top_cell_libs $corner {LVT RVT SLVT}] {
   read_liberty $lib
 }
+
+# TILE DATABASE
 read_db $::env(TILE_ODB)
 
 # CONSTRAINTS
-# The tile's own constraints, less its driving cells: write_timing_model would count the clock port's driver
-# into every arc and so hide hold at the top.
+# The tile's set_driving_cell lines are dropped, because write_timing_model counts the clock port's driver into
+# every arc and so hides hold at the top.
 set file [open $::env(TILE_SDC)]
 set lines [split [read $file] \n]
 close $file
@@ -23,7 +25,8 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-# A tile database with its clock tree gives the views its insertion delay, which the top's tree allows for.
+# Clocks are propagated when the tile has its tree, so that the views carry the insertion delay that the top's
+# tree allows for.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
     set_propagated_clock [all_clocks]
@@ -32,7 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # VIEWS
-# One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
+# Each corner is written in a session of its own, because with several corners loaded every view takes the
+# slow corner's clock-to-output.
 write_timing_model -library_name pia_tile_$corner -cell_name pia_tile $::env(TOP_VIEWS)/pia_tile_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEWS)/pia_tile.lef

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/top_load.tcl
 
-# Both corners stay loaded after placement, so that one repair sees setup at SS and hold at FF. Each corner
-# takes the tile's view of that corner.
+# LIBRARIES BY CORNER
+# Both corners stay loaded after placement, so that one repair sees setup at SS and hold at FF.
 proc top_backend_load {name} {
   global platform_dir
   define_corners slow fast
@@ -24,26 +24,31 @@ proc top_backend_load {name} {
     }
   }
   top_backend_constraints
+
+  # Parasitics, layers and cells
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
-  # The platform's *xp* pattern also bars the HB delay cells, which take fewer cells for hold.
+  # The HB delay cells are allowed again, because the *xp* pattern bars them and they repair hold with fewer
+  # cells.
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 
-# scan_en is left free, so that hold repair also covers the shift paths. Sign-off fixes it by case
-# analysis in each mode.
-# The tile's Liberty view gives its input pins no transition limit, so without one on the design the repairs
-# left a 415 um wire from the west margin to tile 0's scan_in[0] with a 1,471 ps slew at the pin (-157.2 ps
-# setup at global route, fourth pass). The design takes the cells' own limit.
+# CONSTRAINTS
+# scan_en is left free, so that hold repair also covers the shift paths. Sign-off fixes it by case analysis in
+# each mode.
+# The design takes the cells' own 320 ps transition limit, because the tile view gives its input pins none and
+# the repairs would otherwise leave long wires into tile pins with very slow edges.
 proc top_backend_constraints {} {
   read_sdc $::env(TOP_SDC)
   unset_case_analysis [get_ports scan_en]
   set_max_transition 320 [current_design]
 }
 
+# REPORTS
+# Timing summary per corner
 proc top_timing_summary {stage} {
   puts "TIMING $stage"
   foreach scene {slow fast} {
@@ -56,7 +61,7 @@ proc top_timing_summary {stage} {
   }
 }
 
-# The worst paths of a stage: several a group in the reports folder, the worst one on the console.
+# Worst paths per group to the reports folder, the worst one on the console
 proc top_stage_reports {stage paths} {
   set reports $::env(TOP_RESULTS)/reports
   report_checks -path_delay max -scenes slow -group_path_count $paths -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
@@ -65,9 +70,10 @@ proc top_stage_reports {stage paths} {
   report_checks -path_delay min -scenes fast -digits 1
 }
 
-# A hop that joins two tiles directly crosses a plain channel, where no cell can stand. A buffer on it is
-# legalized at the next crossing, 50 um away, and the detour costs more setup than the buffer gains hold, so
-# the repairs leave these nets alone and the hops are held by the tree's balance between the tiles.
+# HOP NETS
+# Nets that join two tiles directly are do-not-touch for the repairs, and their hold rests on the tree's balance
+# between the tiles. They cross a plain channel where no cell can stand, and a buffer legalized at the next
+# crossing 50 um away costs more setup than it gains hold.
 proc top_protect_hops {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# Verdicts
 set failures 0
 proc verdict {ok name detail} {
   puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
@@ -11,7 +12,7 @@ proc verdict {ok name detail} {
 }
 
 # NOTCH
-# The notch is the placement blockage in the die's north-east corner, counted from the die's origin as in LEF.
+# Notch corner from the die origin, as in LEF
 set die [$block getDieArea]
 set notch ""
 foreach blockage [$block getBlockages] {
@@ -43,11 +44,12 @@ verdict [expr {[$master getWidth] == [$die dx] && [$master getHeight] == [$die d
     [um [$die dx]] [um [$die dy]]]
 
 # SHAPES IN THE NOTCH
-# A shape that covers any area north-east of the notch's corner stands in the router's way.
+# A shape that covers any area north-east of the notch corner stands in the node router's way.
 proc in_notch {box} {
   expr {[$box xMax] > $::notch_x0 && [$box yMax] > $::notch_y0}
 }
 
+# Obstructions
 set obstructions 0
 set blocked {}
 foreach box [$master getObstructions] {
@@ -59,6 +61,7 @@ verdict [expr {$obstructions > 0}] obstructions "$obstructions rectangles"
 verdict [expr {![llength $blocked]}] notch_obstructions \
   "[llength $blocked] in the notch[expr {[llength $blocked] ? ": [join [lrange $blocked 0 4] {, }]" : ""}]"
 
+# Pin shapes
 set pin_shapes 0
 set pins_in_notch {}
 foreach mterm [$master getMTerms] {

@@ -5,6 +5,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# Verdicts
 set failures 0
 proc verdict {ok name detail} {
   puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
@@ -12,7 +13,7 @@ proc verdict {ok name detail} {
 }
 
 # TARGETS
-# Grid positions {column row} in chain order. Rows 1 and 3 stand turned by 180 degrees.
+# Tile grid positions (column, row) in chain order. Rows 1 and 3 are placed R180.
 set chain_grid {{2 0} {3 0} {4 0} {4 1} {3 1} {2 1} {2 2} {2 3} {1 3} {0 3} {0 2} {1 2} {1 1} {0 1} {0 0} {1 0}}
 set channel_limit 10.0
 set margin_target 10.0
@@ -30,6 +31,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $tiles] == 16}] tile_count "[llength $tiles] instances of pia_tile"
 verdict [expr {[llength $srams] == 8}] sram_count "[llength $srams] SRAM instances"
 
+# Tile grid
 set xs {}
 set ys {}
 foreach inst $tiles {
@@ -59,6 +61,7 @@ set rows [cluster $ys]
 verdict [expr {[llength $columns] == 5 && [llength $rows] == 4}] tile_grid \
   "[llength $columns] columns, [llength $rows] rows"
 
+# Tile places and orientations
 set place {}
 set placed_index {}
 foreach inst $tiles {
@@ -73,10 +76,9 @@ foreach inst $tiles {
 }
 
 # VERTICAL HOPS
-# The hops follow the tiles as placed, in the netlist's chain order. A vertical hop runs on the side of the
-# tile's chain output: east in R0 and MX, west in R180 and MY. Hops in one channel
-# or margin must not share a row, since a 10 um channel holds one hop's wires. The spine's two sides are
-# apart: the west hop runs over the force column and the east one through the bay.
+# A vertical hop runs on the side of the tile's chain output, east in R0 and MX and west in R180 and MY. Hops in
+# one channel or margin must not share a row, because a 10 um channel holds the wires of one hop only. The spine
+# counts as two sides, since the west hop runs over the force column and the east one through the bay.
 set hop_rows {}
 for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
   set from [dict get $placed_index $index]
@@ -113,9 +115,10 @@ foreach position [dict keys $place] {
   }
 }
 
+# MARGINS
 set west_margin [um [expr {[[[dict get $place {0 0}] getBBox] xMin] - [$die xMin]}]]
 set east_margin [um [expr {[$die xMax] - [[[dict get $place {4 0}] getBBox] xMax]}]]
-# The notch is the placement blockage in the die's north-east corner.
+# Notch blockage in the north-east corner
 set notch_x0 ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -136,9 +139,8 @@ foreach name {west_margin east_margin notch_margin} {
 }
 
 # SPINE
-# The SRAMs stand in two columns against the spine's edges, upright, with their pins (the master's left edge)
-# facing into the spine. Each force bank faces an open bay: no other SRAM stands across the spine from its pin
-# edge anywhere along its height, so that its accumulate logic stands at its own pins.
+# Each SRAM stands upright in the spine with its pin edge facing the spine centre. A force bank must face an
+# open bay, with no SRAM across the spine from its pin edge, so that its accumulate logic can stand at its pins.
 set spine_x0 [[[dict get $place {1 0}] getBBox] xMax]
 set spine_x1 [[[dict get $place {2 0}] getBBox] xMin]
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
@@ -152,6 +154,7 @@ foreach inst $srams {
   verdict [expr {$inside && $faces_centre && $upright}] sram_orientation \
     "[$inst getName] [$inst getOrient] at [format %.2f [um [$box xMin]]] um"
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  # Force bank bay
   set facing {}
   foreach other $srams {
     set other_box [$other getBBox]
@@ -164,9 +167,8 @@ foreach inst $srams {
     "[$inst getName] faces [expr {[llength $facing] ? [join $facing {, }] : "an open bay"}]"
 }
 
-# The spine's utilization counts the SRAMs and every top cell whose centre lies in the spine, over the spine's
-# full height. Before placement the top's cells stand nowhere yet, and all of them are counted, as the floorplan's
-# width rule counts them.
+# Spine utilization counts the SRAMs and every top cell centred in the spine, over its full height. Before
+# placement every top cell counts, as in the floorplan's width rule.
 set spine_area [expr {double($spine_x1 - $spine_x0) * ([$die yMax] - [$die yMin])}]
 set used 0.0
 set unplaced 0
@@ -188,11 +190,14 @@ puts "spine utilization counts $unplaced unplaced cells"
 puts [format "FIGURE die_area_um2 %.0f" [expr {[um [$die dx]] * [um [$die dy]]}]]
 
 # KEEP-OUTS
+# Notch size
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
 verdict [expr {abs($notch_x0 - [[[dict get $place {3 1}] getBBox] xMin]) < 100 &&
   abs($notch_y0 - [[[dict get $place {2 2}] getBBox] yMin]) < 100}] notch_size \
   [format "corner at %.3f %.3f um, two tiles by two" [um $notch_x0] [um $notch_y0]]
+
+# Notch blocked on every layer
 set missing {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} continue
@@ -207,6 +212,8 @@ foreach layer [$tech getLayers] {
   if {!$covered} { lappend missing [$layer getName] }
 }
 verdict [expr {![llength $missing]}] notch_routing "layers without a blockage: [expr {[llength $missing] ? $missing : "none"}]"
+
+# No instance in the notch
 set intruders {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -223,6 +230,8 @@ proc pin_box {name} {
   }
   return {}
 }
+
+# Pin sides
 set reach [expr {round(($corner_reach + $tolerance) * $dbu)}]
 set bad {}
 foreach bterm [$block getBTerms] {

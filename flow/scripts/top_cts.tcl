@@ -6,9 +6,8 @@ set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
 
 # SRAM CLOCK PINS
-# The tree builder puts the SRAMs on a macro tree of their own, balanced against other macros, which would
-# clock them far from the flops that talk to them. They leave the clock net here and join a leaf of the
-# register tree below.
+# The SRAM clock pins leave the clock net here and join a register tree leaf after the build. Left on it, they
+# get a macro tree of their own, balanced against other macros, and are clocked far from the flops they talk to.
 set sram_clock_pins {}
 foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeram_256x128]] {
   set pin [$inst findITerm clk]
@@ -17,8 +16,8 @@ foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeram_256x128
 }
 
 # TILE CLOCK PINS
-# The tiles' clock pins leave the clock nets as well and get the distribution built below, so that the builder
-# makes the register trees alone and does not stretch them to match a macro branch.
+# The tile clock pins leave the clock nets too and get their own distribution below, so that the tree builder
+# does not stretch the register trees to match a macro branch.
 set tiles [instances_of pia_tile]
 if {[llength $tiles] != 16} {
   utl::error FLW 602 "found [llength $tiles] pia_tile instances, the tile clock distribution expects 16"
@@ -35,7 +34,7 @@ foreach clock {core_clk ring_clk} {
 }
 
 # CLOCK TREE
-# The tree is built against M5, as in the tile.
+# Clock wires estimated on M5, as in the tile
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis \
@@ -45,8 +44,8 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Each SRAM takes the leaf of its own clock's register tree that clocks the most flops within 30 um of its
-# clock pin. The leaves are found through the tree's buffers only, so a gated branch is never taken.
+# SRAM LEAVES
+# Leaves are found through the tree's buffers only, so a gated branch is never taken.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -71,7 +70,8 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# With the spread placement a leaf may stand further off: the nearest one within 60 um is taken then.
+# Each SRAM joins the leaf that clocks the most flops within 30 um of its clock pin. With a spread placement no
+# leaf may be that close, and the nearest one within 60 um is taken instead.
 foreach {pin root} $sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -89,8 +89,8 @@ foreach {pin root} $sram_clock_pins {
   }
   if {$best eq "" && $nearest ne ""} { set best $nearest; set best_flops $nearest_flops }
   if {$best eq ""} { utl::error FLW 601 "no leaf of [$root getName] within 60 um of [[$pin getInst] getName]" }
-  # The SRAM's clock pin takes a buffer of its own beside it, fed like that leaf: on the leaf's own net two
-  # position banks and 13 flops saw 116 to 140 ps of slew at SS in the closure pass's first clock stage.
+  # The SRAM clock pin gets a buffer of its own beside it, parallel to the leaf, because two position banks on
+  # the leaf's own net with its flops see up to 140 ps of clock slew at SS.
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
   }
@@ -106,8 +106,7 @@ foreach {pin root} $sram_clock_pins {
   puts "[[$pin getInst] getName]/clk beside [$best getName] ($best_flops flops)"
 }
 
-# A buffer of the register trees: the tree builder's own (clkbuf_*) and those of its net repair (wire*,
-# load_slew*, max_length*), but not the tiles' distribution and the delay buffers of the steps below.
+# Register tree buffers, without the tile distribution or delay buffers
 proc register_tree_buffer {inst} {
   set name [$inst getName]
   set distribution {^(tile_|(core|ring)_clk_register_delay_|gate_delay_)}
@@ -115,14 +114,9 @@ proc register_tree_buffer {inst} {
 }
 
 # LEAF PLACES
-# The tree builder left some leaf buffers far from the registers that they drive: in the fourth pass 8 leaves of the
-# import's capture clock stood 120 to 185 um from their registers in the crossings, whose clock pins then saw
-# 332 ps of slew at SS behind 99.7 ps of wire (sign-off's clock slew and port register skew). A buffer of the
-# register trees that drives only registers, clock gates and the builder's dummy loads is moved to its loads'
-# centre when it stands more than 25 um from it, with its dummy loads; the legalizer below finds it a place. The
-# buffers that the tree builder's net repair adds (wire*, load_slew*) count too: in the fifth pass such buffers drove
-# the import's capture registers and three reset pipelines, whose clock pins saw 125 to 185 ps of slew at SS once
-# routed.
+# A register tree buffer that drives only registers, clock gates and dummy loads is moved with its dummy loads
+# to its loads' centre when it stands more than 25 um from it. The tree builder and its net repair (wire*,
+# load_slew*) can leave a leaf over 100 um from its registers, whose clock pins then see over 300 ps of slew.
 proc relocate_leaf_buffers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -172,13 +166,9 @@ proc relocate_leaf_buffers {} {
 relocate_leaf_buffers
 
 # SPREAD LOADS
-# Some nets of the register trees reach loads far apart: in the fifth pass a level-3 buffer of the core tree drove
-# the core reset synchronizer and two force banks 328 um apart, and the ring tree's upper levels drove the ring
-# node and the tiles' reset pipelines across 170 um and more, with 170 to 280 ps of slew at SS on the estimate.
-# Where a load of such a net sees more than 45 ps, its loads are grouped by place (30 um from a group's first
-# member), and every group gets a buffer of its own at its centre but the one nearest the driver, when that
-# lies within 30 um of it, so each register's clock pin hangs on a short net. The buffers add one stage to those
-# loads, which the balancing steps below and the hold repair then see.
+# A register tree net can reach loads a few hundred um apart. When one of its loads sees more than 45 ps of slew
+# at SS, the loads are grouped within 30 um of each group's first member, and every group gets a buffer at its
+# centre except the nearest one when it lies within 30 um of the driver.
 proc split_spread_clock_nets {radius limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
@@ -216,7 +206,7 @@ proc split_spread_clock_nets {radius limit} {
       }
       if {!$placed} { lappend groups [list [list $x $y $iterm]] }
     }
-    # The nearest group stays on the driver only when it lies within reach of it.
+    # Nearest group kept on the driver
     lassign [lindex $groups 0 0] seed_x seed_y
     set kept [expr {abs($seed_x - $driver_x) + abs($seed_y - $driver_y) <= $radius ? 1 : 0}]
     if {[llength $groups] > $kept} { lappend split [list $net [lrange $groups $kept end] $worst [llength $groups]] }
@@ -255,16 +245,14 @@ proc split_spread_clock_nets {radius limit} {
 split_spread_clock_nets [dbu 30.0] 45.0
 
 # TILE CLOCK DISTRIBUTION
-# The tiles' clock pins face the horizontal channels between rows 0 and 1 and between rows 2 and 3, where no
-# cell can stand. Each group of pins gets a leaf buffer in the crossing, margin or spine edge beside it, and the
-# leaves hang on a tree of identical buffers whose spans are matched as far as the floorplan allows, so the
-# router only joins fixed points. The buffers are made in odb, because insert_buffer crashed in the legalizer.
+# The tile clock pins face the channels between rows 0 and 1 and between rows 2 and 3. Each group of pins gets
+# a leaf buffer in the crossing, margin or spine edge beside it, on a tree of identical buffers with spans
+# matched as far as the floorplan allows, all fixed. The buffers are made in odb, because insert_buffer crashed in the legalizer.
 source [file dirname [info script]]/top_clock.tcl
 clock_buffers_setup
 
-# The trunk keeps twice the spacing at the minimum width. In the fourth pass it was drawn at twice the width too,
-# which the kit's width rules forbid (an even multiple of the minimum on M4 to M7: 26 sign-off DRC markers, and
-# 6 Rect Only markers of the router where a wide wire met a via).
+# The trunk gets double spacing but keeps the minimum width, because the kit's rules forbid a width at an even
+# multiple of the minimum on M4 to M7.
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M4 M5 M6 M7} {
@@ -274,7 +262,7 @@ foreach name {M4 M5 M6 M7} {
 }
 create_ndr -name tile_clock_trunk -width $ndr_widths -spacing $ndr_spacings
 
-# The line midway across the channel that a tile's clock pin faces.
+# Channel centre line facing a clock pin
 proc pin_channel {inst pin_name} {
   set box [$inst getBBox]
   lassign [[$inst findITerm $pin_name] getAvgXY] found x y
@@ -283,7 +271,7 @@ proc pin_channel {inst pin_name} {
   utl::error FLW 606 "[$inst getName]/$pin_name is on neither the north nor the south edge"
 }
 
-# Spine
+# Spine between tile columns
 set columns {}
 foreach inst $tiles {
   set box [$inst getBBox]
@@ -302,9 +290,8 @@ if {[lindex $spine 1] - [lindex $spine 0] < 3 * $channel} {
 set spine_centre [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
 
 # Core clock leaves
-# The core clock pins sit at the middle of the tiles' edges, so those of rows 0 and 1 (and of rows 2 and 3) face
-# each other in pairs across their channel. A pair's leaf stands on the stretch of row that the floorplan keeps in
-# the channel between them.
+# The core clock pins sit at the middle of the tile edges and face each other in pairs across their channel.
+# Each pair's leaf stands on the stretch of row that the floorplan keeps in the channel between them.
 set core_pins {}
 foreach inst $tiles {
   dict set core_pins $inst [pin_channel $inst core_clk]
@@ -334,8 +321,8 @@ if {[llength $paired] != [llength $tiles]} {
 }
 
 # Ring clock leaves
-# The ring clock pins sit near a corner of each tile, so every pin takes the free place nearest to it on its
-# channel's line, spine included, and the pins whose places share a stretch of row share a leaf.
+# The ring clock pins sit near a tile corner. Each pin takes the nearest free place on its channel line, spine
+# included, and pins whose places share a stretch of row share a leaf.
 set ring_groups {}
 foreach inst $tiles {
   lassign [pin_channel $inst ring_clk] x y
@@ -356,17 +343,12 @@ dict for {span members} $ring_groups {
 }
 
 # Trunk and branches
-# Every net of the distribution is one span with its loads at its far end, so that the slew stays within the 60 ps
-# held at the registers: in the fifth pass one branch buffer a side drove all of its leaves, whose inputs saw 409 to
-# 497 ps at global route. A chain of repeaters runs from the clock port to the centre in the spine, on the line
-# midway between the two clock channels, and from there along the spine's centre to each clock channel. Along a
-# channel each side is a chain with a repeater at every leaf's stretch of row, which drives that leaf and the next
-# stretch; the last leaf hangs on the repeater before it. Cells stand only on those stretches, at crossings, in the
-# margins and in the spine, and a span is at most a tile pitch (114 um).
+# Every net of the distribution is one span of at most a tile pitch with its loads at the far end, to keep the
+# slew within the 60 ps held at the registers. One branch buffer driving all the leaves of a side gives over
+# 400 ps.
 set clock_span [dbu 115.0]
 
-# Places along a Manhattan route where a buffer can stand, each as far on as the span allows, short of the
-# route's last point.
+# Repeater places along a route, each as far on as the span allows
 proc route_stands {points span} {
   set samples {}
   set along 0
@@ -402,7 +384,7 @@ proc route_stands {points span} {
   return $stands
 }
 
-# Repeaters named stem_1, stem_2 and so on from source along the route, short of its last point.
+# Repeater chain along a route
 proc clock_repeaters {stem source points} {
   set nets {}
   set index 0
@@ -414,6 +396,7 @@ proc clock_repeaters {stem source points} {
   return $nets
 }
 
+# Leaf name from its tiles
 proc leaf_name {clock members} {
   return tile_${clock}_leaf_[join [lmap inst $members { name_index [$inst getName] }] _]
 }
@@ -427,8 +410,8 @@ proc build_tile_clock {clock leaves} {
   set reach [expr {$tile_width / 4}]
 
   # Trunk
-  # From a port on the south edge the trunk runs up the spine; from one on the west edge it runs along the
-  # margin and then the channel between rows 1 and 2.
+  # From a south edge port the trunk runs along the edge and up the spine. From a west edge port it runs along
+  # the margin and then the channel between rows 1 and 2 to the centre.
   set port_box [$port getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -447,6 +430,8 @@ proc build_tile_clock {clock leaves} {
   lappend trunk_nets $centre_net
 
   # Branches
+  # Each side of a channel is a repeater chain with a repeater at every leaf's stretch of row, which drives that
+  # leaf and the next stretch. The last leaf hangs on the repeater before it.
   set leaf_count 0
   foreach line $lines {
     set way [expr {$line > $centre_y ? "north" : "south"}]
@@ -499,6 +484,7 @@ proc build_tile_clock {clock leaves} {
 build_tile_clock core_clk $core_leaves
 build_tile_clock ring_clk $ring_leaves
 
+# Legalize around the distribution
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reach [expr {int([um $tile_width])}]
@@ -510,16 +496,11 @@ foreach inst $tile_clock_buffers {
   puts [format "  %-30s (%.3f, %.3f)" [$inst getName] [um $x] [um $y]]
 }
 
-# INSERTION DELAY
-# The tiles' own registers see the clock at the tile's pin plus the insertion delay of the tile's view. The
-# register tree's mean insertion at SS is brought to the same figure by buffers between the clock port and
-# whichever side is early.
 # GATED BRANCHES
-# The tree builder balances the branches behind clock gates against the free ones only coarsely: in the fourth pass
-# the import's capture registers came 121 ps before the mean of the top's registers at SS, against sign-off's 50 ps
-# of port register skew, and launched into position bank 2 22.3 ps short of hold at FF. A core_clk gate whose
-# registers' mean arrival at SS lies more than 25 ps before the mean of all the top's core_clk registers gets
-# clock buffers ahead of its clock pin, one for each 22 ps (a BUFx12 stage at SS), beside the gate.
+# A core_clk gate whose registers arrive more than 25 ps before the mean of the top's core_clk registers at SS
+# gets clock buffers beside it, one for each 22 ps (a BUFx12 stage at SS). The tree builder balances gated
+# branches only coarsely, and early import capture registers exceed the 50 ps port register skew and miss hold
+# at FF.
 proc gate_registers {gate} {
   set found {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -542,6 +523,7 @@ proc gate_registers {gate} {
   return $found
 }
 
+# Mean clock arrival at SS
 proc mean_clock_arrival {insts} {
   set sum 0.0
   foreach inst $insts {
@@ -550,6 +532,7 @@ proc mean_clock_arrival {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
+# Early gates
 set core_register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[[[$pin instance] cell] name] in {pia_tile fakeram_256x64 fakeram_256x128}} continue
@@ -568,6 +551,8 @@ foreach gate [$block getInsts] {
   if {$early <= 25.0 || $count < 1} continue
   dict set gate_delays $gate [list $registers $early $count]
 }
+
+# Delay buffers ahead of each gate
 set gate_buffers 0
 dict for {gate entry} $gate_delays {
   lassign $entry registers early count
@@ -592,17 +577,12 @@ dict for {gate entry} $gate_delays {
 puts [format "gated branches delayed: %d, %d buffers; register mean at SS %.1f ps, was %.1f ps" \
   [dict size $gate_delays] $gate_buffers $register_mean_after $register_mean]
 
-# TILE LEAVES
-# The distribution's branches differ in length: in the clock stage's trial of the fifth pass the tiles' core_clk
-# pins spread from 430.4 to 493.1 ps at SS (tiles 8 to 15 earliest), against 30 ps between tiles. Each core_clk
-# leaf whose tiles' mean arrival at SS lies more than 20 ps before the latest leaf's gets clock buffers ahead of
-# it, beside it, enough of them at 22 ps each to bring it within 20 ps. Matching the leaves fully (to 15.5 ps at
-# SS) made tiles 8 to 15 launch 75 ps later into the top's logic, and the worst setup path after the clock
-# stage's repair, tile 15 to a force bank's clock gate, stood at -54.6 ps.
-# ring_clk gets both steps too, its leaves by delay cells. Release 1.0 built its distribution without them, and
-# its tiles' registers spread from 456.9 to 635.8 ps at SS against the top's ring_clk registers at 597.9 ps (clock
-# report): 140.9 ps between the levels against 25 ps, and 91.0 ps between chain neighbours against 80 ps, since
-# each side of a channel is a chain of repeaters whose later leaves come later.
+# TILE LEAVES AND INSERTION DELAY
+# Early leaves are delayed to within 20 ps of the latest one, not fully, because a full match moves the early
+# tiles' launch into the top's logic so late that setup fails. The ring_clk leaves lie much further apart and
+# take delay cells, so that their stages fit on the leaf's stretch of row.
+# The register trees' mean insertion at SS is then brought to the tiles' own by delay buffers at the clock port
+# on whichever side is early. A tile's insertion is its pin arrival plus the insertion delay of its view.
 estimate_parasitics -placement
 delay_early_leaves core_clk 20.0
 fix_clock_buffers
@@ -611,6 +591,7 @@ delay_early_leaves_with_cells ring_clk 20.0 HB4xp67_ASAP7_75t_L
 fix_clock_buffers
 match_insertion ring_clk
 
+# Final legalization
 estimate_parasitics -placement
 detailed_placement -max_displacement [list $reach $reach]
 fix_clock_buffers
@@ -621,7 +602,7 @@ foreach clock {core_clk ring_clk} {
   puts "tile $clock pins at FF (ps): [lmap pin $tile_pins { format %.1f [get_property $pin arrival_min_rise] }]"
 }
 
-# Clock slew at the registers and at the tiles' clock pins, at SS on the estimate
+# Clock slew at SS
 set slews {}
 foreach pin [concat [all_registers -clock_pins] [lmap inst $tiles { get_pins "[$inst getName]/core_clk" }] \
   [lmap inst $tiles { get_pins "[$inst getName]/ring_clk" }]] {
@@ -632,13 +613,15 @@ set over [llength [lsearch -all -inline -regexp $slews {^(4[5-9]|[5-9][0-9]|[0-9
 puts [format "clock pins over 45 ps at SS: %d of %d; the worst:" $over [llength $slews]]
 foreach entry [lrange $slews 0 9] { puts [format "  %.1f ps %s" {*}$entry] }
 
+# Skew and latency
 foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene
   report_clock_latency -clocks {core_clk ring_clk} -scenes $scene > $reports/5_1_cts_latency_$scene.rpt
 }
 
 # CONSTRAINTS AGAINST THE TREE
-# The port budgets count from the registers' mean clock arrival, which exists only now.
+# The constraints are read again, because the port budgets count from the registers' mean clock arrival, which
+# exists only now.
 set ::clock_tree_built 1
 top_backend_constraints
 estimate_parasitics -placement

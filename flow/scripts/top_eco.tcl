@@ -3,9 +3,7 @@ top_backend_load 5_3_route
 set block [ord::get_db_block]
 
 # ROUTED TIMING
-# Setup, hold and slew are judged on the extracted routing, one SPEF read for each corner. The routed top of the
-# fourth pass missed setup by 13.4 ps at SS, hold by 22.3 ps at FF and the 320 ps slew limit on 151 pins at SS,
-# with no stage to mend them.
+# Setup, hold and slew are judged on the extracted routing, with one SPEF read for each corner.
 define_process_corner -ext_model_index 0 X
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -16,6 +14,8 @@ proc eco_extract {name} {
 }
 eco_extract before
 top_timing_summary "routed, before the ECO"
+
+# Worst setup, hold and slew
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 proc eco_misses {} {
@@ -28,13 +28,9 @@ proc eco_misses {} {
 lassign [eco_misses] setup_worst hold_worst slew_violations
 
 # REPAIR
-# A detailed route after any change routes the whole top again: in a trial on the fourth pass's routed top, 122
-# added or resized cells and 222 rerouted nets sent the router into a first pass that stood at 24,249
-# violations at 10% after 7 minutes, as long as the top's own detailed route. The ECO therefore only swaps cells
-# for their other VT (LVT and RVT), which has the same footprint and pins and keeps every wire: the tiles' clock
-# distribution towards RVT while paths from the tiles miss hold, then cells towards LVT on setup misses at SS.
-# Slew misses need buffers and stay as they are. On the fourth pass's routed top (its distribution nets renamed
-# as the finish stage does) 7 setup swaps took setup at SS from -13.4 to +2.7 ps.
+# The ECO only swaps cells to their other VT (LVT or RVT), which keeps the footprint, pins and every wire,
+# because an added or resized cell sends the detailed router through the whole top again. Slew misses need
+# buffers and are left alone.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 proc eco_swap {inst from to} {
@@ -42,7 +38,7 @@ proc eco_swap {inst from to} {
   if {![string match *_ASAP7_75t_$from $name]} { return 0 }
   set master [[ord::get_db] findMaster [string range $name 0 end-1]$to]
   if {$master eq "NULL"} { return 0 }
-  # The clock stage fixes its buffers; a swap keeps their place, pins and wires.
+  # Fixed clock buffers may swap too, since a swap keeps their place, pins and wires.
   set fixed [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $inst swapMaster $master
@@ -50,15 +46,13 @@ proc eco_swap {inst from to} {
   return 1
 }
 
-# A swap marks its nets for the global router, which must be set up for it; nothing is routed again, since the
-# swaps are applied to the routed database by top_eco_apply.tcl. The timer's figures after a swap are read only
-# on a new extraction, and only for the tile clock's swaps: in the fifth pass the timer showed -1,524.7 ps of
-# setup after 22 swaps without one, where the finish stage's extraction of the same swaps showed +15.3 ps, and
-# after a setup repair even a new extraction read wrong (see HOLD).
+# Incremental global routing is started because a swap marks its nets for the global router. Nothing is routed
+# again, since top_eco_apply.tcl applies the swaps to the routed database. Timing after a swap is read only on a
+# new extraction, and only for the tile clock swaps, because the timer's figures after swaps are far off.
 global_route -start_incremental
 
 # TILE CLOCK
-# The worst setup and hold of the paths that start at a tile's pin, that end at one, and of the hops.
+# Worst slack from, to and between tiles
 proc tile_path_slacks {} {
   set result {}
   foreach {kind delay scene} {setup max slow hold min slow hold min fast} {
@@ -75,20 +69,19 @@ proc tile_path_slacks {} {
   puts "ECO tile paths (ps, 1e6 = none within 150 ps): $result"
   return $result
 }
-# The distribution is balanced against the register tree before routing with estimated wires. In the fifth pass
-# the routed tiles' core_clk pins came at 395.5 to 444.0 ps at SS, while the top's registers averaged 713 ps, and
-# paths from the tiles into the spine's registers missed hold by 32.5 ps at SS (56 endpoints), with 72.4 ps of
-# setup left on paths from the tiles and 29.2 ps of hold at FF on paths into them. Swapping every buffer of the
-# distribution to RVT overshot (from the tiles +55.5 ps of hold but -23.4 ps of setup at SS; into them -9.7 ps of
-# hold at FF), so the stages that all tiles share take RVT one at a time, from the clock port on, while a path
-# from a tile misses hold. A swap that leaves a path from or into the tiles short of setup at SS or of hold at FF,
-# where none was, is taken back, and the swaps stop there.
+# Tile paths broken by a swap
 proc tile_paths_broken {before after} {
   foreach key {setup/slow/from setup/slow/to hold/fast/to hold/slow/to hold/fast/hop hold/slow/hop} {
     if {[dict get $before $key] >= 0 && [dict get $after $key] < 0} { return 1 }
   }
   return 0
 }
+
+# Shared distribution stages to RVT
+# The distribution is balanced on estimated wires before routing, so the routed tiles can be clocked well ahead
+# of the top's registers and paths from the tiles miss hold. The stages that all tiles share take RVT one at a
+# time from the clock port while such a path misses, because swapping them all at once overshoots into setup
+# misses. A swap that breaks a tile path that passed is taken back, and the swaps stop there.
 set tile_slacks [tile_path_slacks]
 set shared {}
 foreach name {tile_core_clk_root tile_core_clk_trunk_1 tile_core_clk_trunk_2 tile_core_clk_trunk_3 tile_core_clk_centre} {
@@ -117,11 +110,9 @@ top_timing_summary "after the tile clock's swaps"
 lassign [eco_misses] setup_worst hold_worst slew_violations
 
 # HOLD
-# The hold misses left are the top's own, between registers with little or no logic. One cell of each missing
-# path, the earliest with 25 ps of setup slack at SS at its output, takes RVT. Every path and slack is read on
-# the extraction above before any swap, and nothing is read again: after swaps and a new extraction the timer
-# read 1,589 missing paths where the summary showed a handful (fifth pass), so the finish stage's extraction,
-# in a session of its own, judges the result.
+# One cell of each path that still misses hold, the earliest with 25 ps of setup slack at SS at its output,
+# takes RVT. Paths and slacks are read once on the extraction above, before any swap, because after swaps even a
+# new extraction gives the timer false misses. The finish stage judges the result in its own session.
 set candidates {}
 foreach scene {slow fast} {
   foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max -0.0] {
@@ -141,17 +132,18 @@ foreach scene {slow fast} {
     lappend candidates $cells
   }
 }
-# The setup slacks are read once every path is read: a query that updates the timer invalidates found paths.
+# Setup slacks are read only after every path is found, because a query that updates the timer invalidates found
+# paths.
 set candidates [lmap cells $candidates { lmap cell $cells { list [lindex $cell 0] [get_property [lindex $cell 1] slack_max] } }]
 
 # SETUP
-# The setup repair runs on the same extraction, before the hold swaps, and the hold swaps leave alone the cells
-# that it changed. The tile clock's swaps touched do-not-touch buffers only, which the hold swaps skip, so a
-# cell whose master differs from the one it was routed with was changed by the repair.
+# The setup repair runs on the same extraction before the hold swaps, which skip the cells it changed. Those are
+# the cells whose master differs from the routed one, since the tile clock swaps touched do-not-touch buffers only.
 if {$setup_worst < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -verbose
 }
 
+# Hold swaps
 set hold_swaps 0
 set seen {}
 foreach cells $candidates {
@@ -166,10 +158,9 @@ foreach cells $candidates {
 }
 puts "ECO: [llength $candidates] paths miss hold, $hold_swaps cells swapped to RVT for them"
 
-# No summary follows: the finish stage extracts the swapped layout in a session of its own.
-
-# The database in memory has lost the router's patches to extraction, so the swaps go to a list that
-# top_eco_apply.tcl applies to the routed database.
+# SWAP LIST
+# The swaps go to a list for top_eco_apply.tcl, because extraction has dropped the router's patches from the
+# database in memory. No timing summary follows, since the finish stage extracts the swapped layout anew.
 set file [open $::env(TOP_RESULTS)/5_4_eco_swaps.txt w]
 set changed 0
 foreach inst [$block getInsts] {

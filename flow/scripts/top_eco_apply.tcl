@@ -1,7 +1,8 @@
-# Applies the ECO's VT swaps (5_4_eco_swaps.txt from top_eco.tcl) to the routed top. Each cell takes the master of
-# its other VT, with the same footprint and pins, so every wire stays as the router left it.
 read_db $::env(TOP_RESULTS)/5_3_route.odb
 set block [ord::get_db_block]
+
+# VT SWAPS
+# Each cell takes the master of its other VT with the same footprint and pins, so every wire stays as routed.
 set file [open $::env(TOP_RESULTS)/5_4_eco_swaps.txt]
 set count 0
 foreach line [split [string trim [read $file]] "\n"] {

@@ -3,16 +3,17 @@ top_backend_load 5_8_port_skew
 set block [ord::get_db_block]
 
 # FILL
-# Row gaps in the spine, the crossings and the margins are filled with decaps and fillers.
+# Decaps and fillers in row gaps
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
 filler_placement $fill_cells
 check_placement -verbose
-# global_connect skips do-not-touch instances. The clock stage connects its fixed buffers' supplies before it
-# fixes them (in the fourth pass it did not, and 64 supply pins stayed open); they are opened here all the same,
-# so that the supply check below judges every instance after one connection.
+
+# SUPPLY CHECK
+# Do-not-touch instances are opened for one global_connect, which skips them, so that the check below judges
+# every instance after the same connection.
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -24,6 +25,8 @@ global_connect
 foreach inst $fixed {
   $inst setDoNotTouch 1
 }
+
+# Open supply pins
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -38,10 +41,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # NAMES
-# A net that shares an instance's name has its nodes (name:index) taken for pins of the instance by the SPEF
-# reader, which drops them (STA-1652): in the fourth pass the clock stage named its buffers' nets so, and the
-# tiles' clock pins were timed at 70.6 ps at FF instead of 210 ps and more. The clock stage now names them apart;
-# any such net left takes a suffix here, before the netlist, DEF and SPEF are written.
+# A net that shares an instance's name gets a suffix before the netlist, DEF and SPEF are written. The SPEF
+# reader takes such a net's nodes for pins of the instance and drops them (STA-1652).
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -59,6 +60,8 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(TOP_GDS_DEF)
+
+# Netlist without physical cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -69,8 +72,8 @@ write_verilog -remove_cells $physical $::env(TOP_RESULTS)/6_final.v
 write_abstract_lef -bloat_occupied_layers $::env(TOP_RESULTS)/pia_top.lef
 
 # ABSTRACT OUTLINE
-# The writer blocks every layer that holds a shape over the block's bounding box, notch included. The node
-# router stands in the notch, so each of those rectangles is cut to the L.
+# The obstruction rectangles are cut back to the L, because the writer blocks each used layer over the whole
+# bounding box, notch included, where the node router stands.
 set microns [$block getDbUnitsPerMicron]
 set notch_x0 [expr {[[odb::dbIntProperty_find $block notch_x0] getValue] / double($microns)}]
 set notch_y0 [expr {[[odb::dbIntProperty_find $block notch_y0] getValue] / double($microns)}]

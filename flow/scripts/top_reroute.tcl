@@ -5,16 +5,16 @@ set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
 
 # ROUTER MARKERS
-# The detailed route can end with markers that its last passes no longer move. In the closure pass one M6 short
-# was left where scan_chain[33] leaves tile 2's scan_out[6] on the tile's east edge: the only gap between the
-# edge and the VDD strap on M5 beside it holds a few tracks, and the route stepped onto an M7 track over the tile,
-# whose M6 landing lies in the tile's obstruction. The nets of the route stage's last markers lose their wires
-# here and are routed again on the swapped top, with every other wire kept. The VT swaps of the stage before keep
-# each cell's footprint and pins, so the markers still stand where the router left them.
+# The nets named by the detailed route's last markers lose their wires and are routed again on the swapped top,
+# with every other wire kept. The router's last passes can leave a marker that they no longer move, such as a
+# short at a tile pin with only a few tracks between the tile edge and an M5 strap. The VT swaps keep each
+# cell's footprint and pins, so the markers still stand where the router left them.
 set marker_file $reports/5_3_route_drc.rpt
 if {![file exists $marker_file]} {
   utl::error FLW 1101 "no marker report $marker_file of the detailed route"
 }
+
+# Marker nets
 set stream [open $marker_file]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -29,7 +29,8 @@ foreach line $lines {
 }
 puts "reroute: $markers markers of the detailed route on [dict size $nets] nets: [dict keys $nets]"
 
-# A marker between a signal net and a supply strap opens the signal net only: the supply's wires are the grid's.
+# RIP-UP AND REROUTE
+# Only signal nets are opened, because a supply net's wires belong to the power grid.
 if {$markers} {
   set opened 0
   foreach name [dict keys $nets] {
