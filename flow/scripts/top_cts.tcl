@@ -628,8 +628,9 @@ estimate_parasitics -placement
 top_timing_summary "after clock tree, before repair"
 
 # TIMING REPAIR
+# Setup fell by about 45 ps from this estimate to the global route on the second closure pass.
 top_protect_hops
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 detailed_placement -max_displacement [list $reach $reach]
 check_placement -verbose
