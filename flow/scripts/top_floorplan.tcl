@@ -9,9 +9,10 @@ source [file dirname [info script]]/top_scan.tcl
 top_scan_replace
 
 # SPINE WIDTH
-# The spine holds the SRAMs and the scan netlist's own cells at the planned utilization. It is never wider than
-# the locked die goal allows, which stops the flow's width growing past the outline.
+# The spine is sized for the SRAMs and the scan netlist's cells at the planned utilization, but never wider
+# than the locked die goal allows, because the flow's width would otherwise grow past the outline.
 set export_pins [concat {force_out_valid force_out_ready core_clk core_rst_n} [bus_bits force_out_data]]
+# Cell and SRAM area
 set block [ord::get_db_block]
 set cell_area 0
 set sram_area 0
@@ -27,10 +28,13 @@ foreach inst [$block getInsts] {
 set spine_height [expr {4 * $tile_height + 3 * $channel}]
 set spine_by_area [snap_up [expr {($cell_area + $sram_area) / ($spine_utilization * $spine_height)}] $site_width]
 
-# The core starts one row inside the die, so the outermost rails and their vias lie within it. One spare row at
-# the top takes the last row of tiles if place_macro lifts it onto the tracks.
+# Die height
+# The core starts one row inside the die, so that the outermost rails and their vias lie within it. One spare
+# row at the top takes the last row of tiles if place_macro lifts it onto the tracks.
 set edge $row_height
 set die_height [snap_up [expr {$edge + $spine_height + $row_height + $edge}] $row_height]
+
+# Widest spine within the die goal
 set limits [open signoff/pia_top.limits.toml]
 if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_goal]} {
   error "no die_area_um2 goal in signoff/pia_top.limits.toml"
@@ -40,6 +44,7 @@ set widest_die [snap_down [expr {$die_area_goal * $dbu * $dbu / $die_height}] $s
 set spine_by_goal [snap_down [expr {$widest_die - 2 * $margin - 5 * $tile_width - 3 * $channel}] $site_width]
 set spine_width [expr {min($spine_by_area, $spine_by_goal)}]
 
+# Room for the SRAM columns
 set sram_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
 set sram_gap [expr {2 * $macro_halo_x}]
 if {$spine_width < 2 * ($sram_gap + $sram_width + $macro_halo_x)} {
@@ -50,6 +55,7 @@ puts [format "spine: cells %.0f um2, SRAMs %.0f um2, %.2f um by area, %.2f um by
   [expr {100.0 * ($cell_area + $sram_area) / ($spine_width * $spine_height)}]]
 
 # DIE
+# Tile columns and rows
 set column_x [list $margin]
 foreach gap [list $channel $spine_width $channel $channel] {
   lappend column_x [expr {[lindex $column_x end] + $tile_width + $gap}]
@@ -64,17 +70,19 @@ set spine_x1 [lindex $column_x 2]
 set notch_x0 [lindex $column_x 3]
 set notch_y0 [lindex $row_y 2]
 
+# Die, core and tracks
 initialize_floorplan -die_area [list 0 0 [um $die_width] [um $die_height]] \
   -core_area [list 0 [um $edge] [um $die_width] [um [expr {$die_height - $edge}]]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "die: %.3f x %.3f um, spine %.3f to %.3f um" [um $die_width] [um $die_height] [um $spine_x0] [um $spine_x1]]
 
 # TILES
-# Chain order from the spine: tile k of the RTL stands at grid position (column, row) k of this list. The chain
-# runs east along row 0, west along row 1 and so on, so that every vertical hop has a channel or margin of its
-# own. Tiles in rows 0 and 2 take their input from the west (R0), those in rows 1 and 3 from the east (R180).
+# The chain starts at the spine, and tile k of the RTL stands at the grid position (column, row) k of this list.
+# The order gives every vertical hop a channel or margin of its own. Tiles in rows 0 and 2 are R0 and take
+# their input from the west, those in rows 1 and 3 are R180 and take it from the east.
 set chain_grid {{2 0} {3 0} {4 0} {4 1} {3 1} {2 1} {2 2} {2 3} {1 3} {0 3} {0 2} {1 2} {1 1} {0 1} {0 0} {1 0}}
 
+# Tile placement
 set tiles [instances_of pia_tile]
 if {[llength $tiles] != [llength $chain_grid]} {
   error "found [llength $tiles] pia_tile instances, the floorplan has [llength $chain_grid]"
@@ -91,11 +99,11 @@ foreach inst $tiles {
 }
 
 # SRAMS
-# The force banks stack in the west column from the south edge with their pins to the east, so that each faces an
-# open bay over its own height and no two of them share a stretch of the spine. Two force banks facing each other
-# across a centre needed three channel widths there to route. Two position banks stand above the force banks and
-# two at the north end of the east column, and only these face each other across the centre. The west hop, the
-# tail and drain buses cross the west column above M4, where the SRAMs have no obstruction.
+# Force banks and two position banks stack in the west column from the south edge, pins to the east, so that
+# each faces an open bay over its own height. The other two position banks stand at the north end of the east
+# column, and only these face the west column across the centre. The west hop and the tail and drain buses
+# cross the west column above M4, where the SRAMs have no obstruction.
+# West column from the south edge
 set sram_x [list [expr {$spine_x0 + $sram_gap}] [expr {$spine_x1 - $sram_gap - $sram_width}]]
 set position_banks [instances_of fakeram_256x64]
 set y $edge
@@ -104,6 +112,8 @@ foreach inst [concat [instances_of fakeram_256x128] [lrange $position_banks 0 1]
   $inst setPlacementStatus FIRM
   set y [snap_up [expr {$y + [[$inst getMaster] getHeight] + 2 * $macro_halo_y}] $row_height]
 }
+
+# East column from the north edge
 set y [expr {$die_height - $edge}]
 foreach inst [lreverse [lrange $position_banks 2 3]] {
   set y [snap_down [expr {$y - [[$inst getMaster] getHeight]}] $row_height]
@@ -114,7 +124,7 @@ foreach inst [lreverse [lrange $position_banks 2 3]] {
 set bay_x0 [expr {[lindex $sram_x 0] + $sram_width + $macro_halo_x}]
 
 # NOTCH
-# The node router sits here: nothing of the top is placed or routed inside it.
+# Nothing of the top is placed or routed where the node router sits.
 set notch [list $notch_x0 $notch_y0 $die_width $die_height]
 odb::dbIntProperty_create $block notch_x0 $notch_x0
 odb::dbIntProperty_create $block notch_y0 $notch_y0
@@ -127,12 +137,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # CLOCK LEAF ROWS
-# The tiles' clock pins face the plain channels. The clock distribution's last buffers stand on a short stretch of
-# the channel's middle row beside each pin, so that a pin hangs on a few microns of wire: from a crossing, about
-# 57 um away, the pins saw 67 to 111 ps of slew at SS in the fifth pass, against the 60 ps held at the registers.
-# A stretch holds the leaves and the repeaters that pass along the channel, up to nine clock buffers, and
-# stretches that overlap are merged. The placer may put cells there too (load bus registers beside the tiles'
-# load pins); the clock stage's legalizer moves them aside for the fixed clock buffers.
+# The tiles' clock pins face the plain channels, and their last clock buffers stand on a short row in the
+# channel's middle beside each pin, because from the nearest crossing the pin slew exceeds the 60 ps held
+# at the registers. A stretch of 8.64 um holds up to nine clock buffers, leaves and channel repeaters, and
+# stretches that overlap are merged.
+# Leaf row stretches
 set leaf_row_width [snap_up [dbu 8.64] $site_width]
 set leaf_row_count 0
 set core [$block getCoreArea]
@@ -160,8 +169,8 @@ proc clock_leaf_rows {insts x0 x1} {
 }
 
 # PLAIN CHANNELS
-# Only the load bus, clock, reset and hops cross a channel between two facing tiles, so top cells stand at channel
-# crossings, in the margins and in the spine.
+# Only the load bus, clock, reset and hops cross a channel between two facing tiles, so the channels are
+# blocked and top cells stand at crossings, in the margins and in the spine.
 set occupied {}
 foreach position $chain_grid { dict set occupied $position 1 }
 foreach position $chain_grid {
@@ -188,7 +197,7 @@ foreach position $chain_grid {
       odb::dbRow_create $block leaf_row_[incr leaf_row_count] $site $leaf_x0 $leaf_y $leaf_orientation \
         HORIZONTAL [expr {($leaf_x1 - $leaf_x0) / $site_width}] $site_width
     }
-    # The placement blockage covers the channel but the stretches.
+    # Blockage around the leaf rows
     set left [lindex $segment 0]
     foreach {leaf_x0 leaf_x1} [concat $leaf_rows [list [lindex $segment 2] [lindex $segment 2]]] {
       if {$leaf_x0 > $left} { odb::dbBlockage_create $block $left $y0 $leaf_x0 $y1 }
@@ -202,7 +211,7 @@ foreach position $chain_grid {
 }
 
 # TIES
-# One tie cell a load, so that no constant net runs across the die.
+# One tie cell per load, so that no constant net runs across the die.
 foreach tie {TIELOx1_ASAP7_75t_ TIEHIx1_ASAP7_75t_} pin {L H} {
   foreach vt $::env(TOP_VT) {
     set master ${tie}[string map {VT ""} $vt]
@@ -218,7 +227,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_[string map {VT ""} [lind
   -halo_width_x [um $macro_halo_x] -halo_width_y [um $macro_halo_y]
 
 # PINS
-# Import pins on both inner edges of the notch, next to its corner, facing the router.
+# Import pins on both inner edges of the notch
 set import_pins [concat atom_in_valid [bus_bits atom_in_data] atom_in_ready]
 set half [expr {[llength $import_pins] / 2}]
 set corner_reach [dbu 20.0]
@@ -237,11 +246,12 @@ foreach name $import_pins index [lsearch -all $import_pins *] {
   }
 }
 
-# Export, core clock and reset on the south edge below the bay, ring and scan on the west edge at the channel
-# between rows 1 and 2, which is free of load traffic.
+# Export, core clock and reset below the bay
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [um $bay_x0] [um [expr {$spine_x1 - $macro_halo_x}]]] \
   -pin_names $export_pins
 
+# Ring and scan pins on the west edge
+# They take the channel between rows 1 and 2, which carries no load traffic.
 set ring_pins [concat {ring_clk ring_rst_n ring_in_valid ring_in_start ring_out_valid ring_out_start scan_en} \
   [bus_bits ring_in_data] [bus_bits ring_out_data] [bus_bits scan_in] [bus_bits scan_out]]
 set ring_centre [expr {[lindex $row_y 2] - $channel / 2}]
