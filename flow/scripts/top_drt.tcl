@@ -1,10 +1,8 @@
 # NON-DEFAULT RULES
-# The clock nets carry the non-default rules that the clock stage gave them. Loaded from a routed database, the
-# router judges their finished wires against those rules at every cell pin and supply rail they pass: in the first
-# run of the reroute stage it reported 345 M1 and M2 spacing markers on the clock nets, none of them fixed in two
-# more passes, where the route stage had ended with one marker in all. The rules only guided the route stage; the
-# sign-off routing check holds these nets to the LEF's spacing. They are taken off every net before the router
-# runs again, which leaves each wire as drawn.
+# Non-default rules are taken off every net before a routed top is routed again, which leaves each wire as
+# drawn. Loaded from a routed database, the router judges the clock nets' finished wires against those rules at
+# every cell pin and rail they pass and reports spacing markers that it does not fix, while sign-off holds these
+# nets to the LEF spacing.
 proc top_clear_nondefault_rules {stage} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -18,20 +16,15 @@ proc top_clear_nondefault_rules {stage} {
 }
 
 # TILE EDGES
-# The tile's abstract blocks M1 to M6 up to its outline. A track beside that edge can be far enough from it for a
-# wire and too near for a via, whose landing on the layer below or above is wider than the wire: in the second
-# closure pass the M3 track 27 nm west of tile 6 (spacing 18, half width 9) carried net8163 up the tile's west
-# edge, and its V2's M2 landing, 14 nm each side of the track, stood 13 nm from the tile's M2 obstruction. The
-# detailed route left that marker, and the reroute stage moved it 3.4 um along the same track in each of its 64
-# passes. The router holds a wide shape, such as the tile's obstruction, to the layer's spacing for wide metal
-# (72 nm on M4 to M7, 18 nm on M2 and M3). Along each edge of a tile, on each signal layer whose tracks run along
-# that edge, every track outside the tile that is far enough from the tile for a wire but too near for the landing
-# of one of its vias on a layer that the tile blocks gets a strip of routing obstruction of the wire's own width on
-# it. A strip of minimum width is held to the minimum spacing, so the tracks beside it stay free. Returns the
-# obstructions, which the router's stage removes when the router is done.
+# The tile abstract blocks M1 to M6 up to its outline, and the router holds that obstruction to the wide metal
+# spacing. A track beside the edge can then be far enough for a wire but too near for the wider landing of its
+# via, and the router leaves a marker there that it cannot fix. Every such track along a tile edge gets a strip of
+# routing obstruction of the wire's own width, which is held to the minimum spacing only and leaves the tracks
+# beside it free. Returns the obstructions, which the calling stage removes after the route.
 proc top_tile_edge_obstructions {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  # Tiles and their blocked layers
   set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "pia_tile"} { lappend tiles $inst }
@@ -44,8 +37,9 @@ proc top_tile_edge_obstructions {} {
     if {[$layer getType] eq "ROUTING"} { dict set wide [$layer getName] [$layer getSpacing 1000000 1000000] }
   }
 
-  # Reach of each routing layer's vias across an edge parallel to its tracks: the largest landing half-width plus
-  # wide spacing on a layer that the tile blocks.
+  # Via reach by layer
+  # The reach is the largest landing half-width across the layer's tracks plus the wide spacing, taken over the
+  # landings on layers that the tile blocks.
   set reach {}
   foreach via [$tech getVias] {
     set boxes [lmap box [$via getBoxes] { expr {[[$box getTechLayer] getType] eq "ROUTING" ? $box : [continue]} }]
@@ -63,7 +57,7 @@ proc top_tile_edge_obstructions {} {
     }
   }
 
-  # The router's signal layers (top_backend_load): M1 holds only the cells' pins.
+  # Strips on the signal layers
   set strips {}
   foreach name [dict keys $reach] {
     if {$name ni {M2 M3 M4 M5 M6 M7}} continue
@@ -96,6 +90,7 @@ proc top_tile_edge_obstructions {} {
       }
     }
   }
+
   set obstructions [lmap strip $strips { odb::dbObstruction_create $block {*}$strip }]
   set counts {}
   foreach strip $strips { dict incr counts [[lindex $strip 0] getName] }
@@ -103,8 +98,9 @@ proc top_tile_edge_obstructions {} {
   return $obstructions
 }
 
-# A routed top can hold wires in the strips, where its route ran without them. Those nets lose their wires, so
-# that the router routes them outside the strips. Returns the nets opened.
+# NETS IN THE STRIPS
+# A routed top can have wires in the strips from a route that ran without them. Those nets are opened so that the
+# router routes them again outside the strips. Returns the nets opened.
 proc top_open_nets_in_strips {stage obstructions} {
   set block [ord::get_db_block]
   set bounds {}
@@ -156,18 +152,18 @@ proc top_open_nets_in_strips {stage obstructions} {
 }
 
 # DETAILED ROUTE OF A ROUTED TOP
-# The ECO stages open some nets of the routed top and route them again. The non-default rules come off first and
-# the tiles' edges get their strips, which open the nets that have wires there (both above). The router keeps every net that still has its wires and routes the opened ones. A pin of a net that was
-# not opened can be left without an access point (DRT-1231), which stops the router: that net's wires are opened
-# as well and the router runs again, at most five times. The stage stops on any other router error, on markers
-# left at the end and on unrouted nets. Returns the markers by iteration of the last attempt, and the number of
-# nets opened for the strips and for DRT-1231.
+# The ECO stages open some nets of the routed top and route them again, with the non-default rules taken off and
+# the tile edge strips in place. A pin of a net that was not opened can be left without an access point, which
+# stops the router with DRT-1231. That net is opened as well and the router runs again, up to five attempts in
+# all. Returns the markers by iteration of the last attempt and the number of nets opened.
 proc top_detailed_route_again {stage} {
   set block [ord::get_db_block]
   set reports $::env(TOP_RESULTS)/reports
   set drt_log $reports/${stage}_drt.log
   top_clear_nondefault_rules $stage
   set strips [top_tile_edge_obstructions]
+
+  # Route, reopening on DRT-1231
   set attempts 0
   set reopened [llength [top_open_nets_in_strips $stage $strips]]
   while 1 {
@@ -198,6 +194,7 @@ proc top_detailed_route_again {stage} {
     }
   }
 
+  # Markers by iteration
   set stream [open $drt_log]
   set drt_text [read $stream]
   close $stream
@@ -208,6 +205,8 @@ proc top_detailed_route_again {stage} {
     lappend history "$iteration:$count"
   }
   puts "$stage: router markers by iteration (attempt $attempts): $history"
+
+  # Clean and complete route
   if {[llength $counts] == 0 || [lindex $counts end] != 0} {
     utl::error FLW 1005 "the router ended with [lindex $counts end] violations"
   }
@@ -221,9 +220,9 @@ proc top_detailed_route_again {stage} {
 }
 
 # ROUTED PARASITICS
-# Extraction rewrites every wire in the database and drops the router's patches (3,391,541 wire entries fell to
-# 1,514,011 on one routed top), so each wire is copied first and put back after the SPEF is written. The
-# extraction's parasitics are then taken off the nets, so that the caller reads the SPEF per corner.
+# Each wire is copied before extraction and put back after the SPEF is written, because extraction rewrites
+# every wire in the database and drops the router's patches. The extracted parasitics are then taken off the
+# nets, so that the caller reads the SPEF per corner.
 proc top_extract_keeping_wires {spef} {
   set block [ord::get_db_block]
   set saved_wires {}

@@ -4,15 +4,16 @@ top_backend_load 5_2_grt
 set reports $::env(TOP_RESULTS)/reports
 
 # ENTRY CHECK
-# A top far from its setup target at global route goes back to placement before the long detailed route. The
-# bar holds for paths that start inside the block. Paths from input ports are listed: in the fourth pass the
-# scan-in ports' paths to tile 0, 450 um and more through the crossings, stood at -110.3 ps at global route,
-# and buffering them is work of its own (runs/pia_top_route.rst).
+# The stage stops when setup at SS is worse than -50 ps at global route, so that such a top goes back to
+# placement before the long detailed route. Paths from input ports are listed but not held to that bar, because
+# the scan-in paths to tile 0 run 450 um and more through the crossings and miss it at global route.
 if {![grt::have_routes]} {
   utl::error FLW 701 "the database holds no global route"
 }
 estimate_parasitics -global_routing
 top_timing_summary "entering detailed route"
+
+# Worst setup path from inside the block
 set inputs {}
 foreach port [all_inputs] { dict set inputs [get_full_name $port] 1 }
 set worst ""
@@ -35,9 +36,9 @@ if {$worst < -50} {
 }
 
 # PIN ACCESS
-# The import pins on the notch's west edge stood 18 nm off the M4 tracks, since the floorplan counts them from
-# the notch's corner, which lies off the track grid, and the router left atom_in_data[37] unconnected after its
-# first pass (DRT-0206, closure pass). Each port shape off its layer's tracks moves onto the nearest track.
+# Port shapes off their layer's tracks are moved onto the nearest track. The floorplan counts the import pins
+# from the notch corner, which lies off the track grid, and the router can leave such a pin unconnected
+# (DRT-0206).
 set block [ord::get_db_block]
 set off_track {}
 foreach bterm [$block getBTerms] {
@@ -67,7 +68,7 @@ foreach pin $off_track {
 puts "port shapes moved onto their tracks: [llength $off_track]"
 
 # DETAILED ROUTE
-# The tracks beside the tiles' edges that hold a wire but not its via get strips of obstruction for the route.
+# Tracks beside the tile edges that can hold a wire but not its via are blocked by strips during the route.
 set strips [top_tile_edge_obstructions]
 detailed_route \
   -output_drc $reports/5_3_route_drc.rpt \
@@ -77,6 +78,7 @@ detailed_route \
   -verbose 1
 foreach strip $strips { odb::dbObstruction_destroy $strip }
 
+# Completion and antennas
 if {![design_is_routed]} {
   utl::error FLW 703 "nets are left unrouted"
 }
