@@ -534,11 +534,18 @@ Not covered by the testbenches
 The tile and top testbenches check the rules above at the ports, with these exceptions, which no run is
 built to reach:
 
-* The W0-to-R1 and W0-to-R2 bypasses. The schedule does not exercise them (specification, section
-  Latencies), and a mutant that removes the W0-to-R1 bypass survives the tile bench.
-* Outcomes that the top does not cause at a tile: slots closer than ``E`` cycles, a load entry of ``E`` or
-  above, an upstream and a local drain record in one cycle, and a configuration write while pairs are in the
-  lane.
+* The W0-to-R2 bypass. Neither W0 bypass is exercised by the schedule (specification, section Latencies).
+  The tile bench reaches the W0-to-R1 bypass with slots two cycles apart in its window run, and every other
+  run fails if its slots make W0 and R1 meet on one entry, as worked out from the slots at the ports and the
+  specification's latencies. W0 and R2 meet only when a ``last`` slot is replaced one cycle after it arrives.
+* Outcomes that the top does not cause at a tile: slots one cycle apart, an upstream and a local drain record
+  in one cycle, and a configuration write while pairs are in the lane. The tile bench covers slots two to
+  five cycles apart and loads of entries ``E`` to 15.
+* At the top, bit 3 of a tile's load entry. The sequencer numbers the entries of a block from 0 to ``E - 1``
+  and the load bus passes them unchanged, so no top run sets that bit, and no port of the top shows it.
+* At the top, the bank write of a beat that ``atom_in`` takes at the edge at which the internal core reset
+  takes hold. The beat is lost with the abandoned frame, and a write of it would land in a word that the next
+  frame's import writes before any read, so no port shows whether it happens.
 * A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow in that
   cycle.
 * A refusal and a ``STATUS`` clear in one cycle.

@@ -59,6 +59,7 @@ module pia_tile_tb;
     longint      cycle;
     slot_t       slot;
     logic [95:0] partial;
+    int          reads;                    // entries read before a newer slot replaces it
   } flight_t;
 
   typedef struct packed {
@@ -85,6 +86,8 @@ module pia_tile_tb;
     int    gap;
     int    upstream_tiles;
     slot_t slots[$];
+    int    spacing[int];                   // cycles after the slot before, where not E
+    load_t stray_loads[int];               // loads of entries E and above, by cycle after the first slot
   endclass
 
   // CLOCKS
@@ -300,6 +303,11 @@ module pia_tile_tb;
   bit          model_overflow = 1'b0;
   bit          model_refused = 1'b0;
 
+  // W0-to-R1 bypass
+  longint      last_read[STATIONARY_ENTRIES];
+  bit          close_slots = 1'b0;
+  int          bypass_meetings = 0;
+
   function automatic void mismatch(string message);
     errors++;
     $display("MISMATCH [%s] %s", test_name, message);
@@ -486,8 +494,10 @@ module pia_tile_tb;
   endfunction
 
   function automatic void reset_core_model();
-    for (int entry = 0; entry < STATIONARY_ENTRIES; entry++)
+    for (int entry = 0; entry < STATIONARY_ENTRIES; entry++) begin
       model_entry[entry].valid = 1'b0;
+      last_read[entry] = -1000;
+    end
     model_rc2 = '0;
     model_seg_shift = '0;
     model_overflow = 1'b0;
@@ -518,9 +528,18 @@ module pia_tile_tb;
       chain_in_index = slot.atom.index;
       chain_in_position = slot.atom.position;
       if (!in_reset) begin
+        // a slot that comes sooner than E cycles replaces the resident one, which never reaches chain_out
+        foreach (flights[i])
+          if (cycle - flights[i].cycle < flights[i].reads) begin
+            flight = flights[i];
+            flight.reads = int'(cycle - flight.cycle);
+            flights[i] = flight;
+            expect_slot.delete(flight.cycle + CHAIN_LATENCY);
+          end
         flight.cycle = cycle;
         flight.slot = slot;
         flight.partial = '0;
+        flight.reads = STATIONARY_ENTRIES;
         flights.push_back(flight);
         expect_slot[cycle + CHAIN_LATENCY] = slot;
         upstream_due[cycle + FORCE_LATENCY] = slot.upstream;
@@ -593,8 +612,22 @@ module pia_tile_tb;
 
     foreach (flights[i]) begin
       offset = core_cycle - flights[i].cycle - 2;
-      if (offset >= 0 && offset < STATIONARY_ENTRIES) begin
+      if (offset >= 0 && offset < flights[i].reads) begin
         entry = int'(offset);
+
+        // R1 reads in t + 15 and W0 writes in t + 17 for a pair read (R0) in t, so the two meet on an entry
+        // read two cycles apart. Only slots closer than E cycles do that.
+        if (core_cycle - last_read[entry] == 2) begin
+          if (close_slots)
+            bypass_meetings++;
+          else
+            mismatch($sformatf("cycle %0d: entry %0d read two cycles apart, so W0 and R1 meet on it", core_cycle,
+                               entry));
+        end else if (core_cycle - last_read[entry] < 2) begin
+          mismatch($sformatf("bench schedule: entry %0d read in consecutive cycles", entry));
+        end
+        last_read[entry] = core_cycle;
+
         stationary = model_entry[entry];
         moving = flights[i].slot;
         pair = pair_force(stationary, moving.atom, active);
@@ -646,7 +679,8 @@ module pia_tile_tb;
     measure_sustained();
     // a load seen last cycle is written now and serves this cycle's read through the bypass
     if (pending_load_valid) begin
-      model_entry[pending_load.entry] = pending_load.atom;
+      if (pending_load.entry < STATIONARY_ENTRIES)
+        model_entry[pending_load.entry] = pending_load.atom;
       pending_load_valid = 1'b0;
     end
     if (in_reset)
@@ -917,6 +951,7 @@ module pia_tile_tb;
     longint finish;
     longint cycle;
     longint last_slots[$];
+    longint slot_cycle;
     slot_t slot;
     Block block;
 
@@ -937,13 +972,21 @@ module pia_tile_tb;
       if (first_slot < previous_last + STATIONARY_ENTRIES)
         first_slot = previous_last + STATIONARY_ENTRIES;
       schedule_loads(block, first_slot, previous_last, start);
+      foreach (block.stray_loads[offset])
+        if (!load_plan.exists(first_slot + offset))
+          load_plan[first_slot + offset] = block.stray_loads[offset];
+        else
+          mismatch($sformatf("bench schedule: stray load at %0d meets a planned load", first_slot + offset));
+      slot_cycle = first_slot;
       foreach (block.slots[i]) begin
         slot = block.slots[i];
         slot.first = (i == 0);
         slot.last = (i == block.slots.size() - 1);
-        slot_plan[first_slot + i * STATIONARY_ENTRIES] = slot;
+        if (i > 0)
+          slot_cycle += block.spacing.exists(i) ? block.spacing[i] : STATIONARY_ENTRIES;
+        slot_plan[slot_cycle] = slot;
       end
-      previous_last = first_slot + (block.slots.size() - 1) * STATIONARY_ENTRIES;
+      previous_last = slot_cycle;
       last_slots.push_back(previous_last);
       if (previous_last + CHAIN_LATENCY + FORCE_LATENCY > finish)
         finish = previous_last + CHAIN_LATENCY + FORCE_LATENCY;
@@ -1231,6 +1274,43 @@ module pia_tile_tb;
                                       random_partial(1 << 30)));
     blocks.push_back(block);
     run_blocks(blocks);
+
+    // Slots closer than E cycles. Two cycles apart, the newer slot's pairs on entries 0 and 1 read their
+    // accumulators in the cycle of the older pairs' write-back, through the W0-to-R1 bypass.
+    blocks.delete();
+    block = new();
+    for (int entry = 0; entry < STATIONARY_ENTRIES; entry++) begin
+      block.stationary[entry] = make_atom(1'b1, 70 + entry, offset_position(center, 40));
+      block.reload[entry] = 1'b1;
+    end
+    block.load_policy = LOAD_RANDOM;
+    block.gap = 0;
+    block.upstream_tiles = 1;
+    for (int i = 0; i < 16; i++)
+      block.slots.push_back(make_slot(make_atom(1'b1, 400 + i, offset_position(center, 40)),
+                                      random_partial(1 << 30)));
+    block.spacing[1] = 2;
+    block.spacing[3] = 2;
+    block.spacing[4] = 2;
+    block.spacing[6] = 3;
+    block.spacing[8] = 4;
+    block.spacing[10] = 5;
+    block.spacing[13] = 2;
+
+    // Loads of entries E to 15 write no entry. Entries 8 to 13 would land on entries 0 to 5 if bit 3 of the
+    // entry number were lost.
+    for (int n = STATIONARY_ENTRIES; n < 16; n++) begin
+      load_t stray;
+      stray.entry = 4'(n);
+      stray.atom = make_atom(1'b1, 500 + n, offset_position(center, 40));
+      block.stray_loads[10 + 4 * (n - STATIONARY_ENTRIES)] = stray;
+    end
+    blocks.push_back(block);
+    close_slots = 1'b1;
+    run_blocks(blocks);
+    close_slots = 1'b0;
+    if (bypass_meetings == 0)
+      mismatch("slots two cycles apart did not meet the W0-to-R1 bypass");
 
     load_busy_level = 1'b0;
     settle();
@@ -1812,7 +1892,10 @@ module pia_tile_tb;
     for (int entry = 0; entry < STATIONARY_ENTRIES; entry++) begin
       model_entry[entry] = '0;
       model_total[entry] = '0;
+      last_read[entry] = -1000;
     end
+    close_slots = 1'b0;
+    bypass_meetings = 0;
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       table_c0[segment] = '0;
       table_c1[segment] = '0;
@@ -1879,6 +1962,7 @@ module pia_tile_tb;
                          expect_force.num(), expect_drain.num()));
     $display("checked %0d slots, %0d partials, %0d drain records, %0d ring bytes, %0d idle cycles, %0d held outputs; %0d active pairs",
              slot_checks, force_checks, drain_checks, ring_checks, idle_checks, hold_checks, active_pairs);
+    $display("W0 and R1 met on one entry in %0d cycles", bypass_meetings);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -11,6 +11,7 @@ module pia_top_tb;
   localparam int TABLE_WORDS = 64;
   localparam int WRITE_SPACING = 16;             // ring cycles between write packets to one node
   localparam int RESET_SETTLE = 16;              // core cycles for the reset synchronizer and its pipeline
+  localparam int RESET_LATENCY = 4;              // core cycles from the core_rst_n pin to the top's and tiles' logic
   localparam real RING_PERIOD = 10.0;
   localparam int MAX_PACKETS = 4096;
   localparam int BROADCAST = -1;
@@ -295,6 +296,8 @@ module pia_top_tb;
   bit tx_start_command = 1'b0;
   int idle_left = 0;
   ring_item_t tx_item = '0;
+  int last_byte5_ticket = -1;
+  real last_byte5_ns = 0.0;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
@@ -307,6 +310,8 @@ module pia_top_tb;
       ring_in_data <= sent_packet[tx_ticket][8*tx_byte +: 8];
       if (tx_byte == 5) begin
         tx_byte = 0;
+        last_byte5_ticket = tx_ticket;
+        last_byte5_ns = $realtime;
         if (tx_start_command)
           start_issued = 1'b1;
       end else
@@ -583,6 +588,9 @@ module pia_top_tb;
   longint last_atom_cycle = 0;
   real    last_atom_ns = 0.0;
   int core_reset_age = 0;                        // core cycles since core_rst_n fell, 0 while it is high
+  int core_release_age = 0;                      // core cycles since core_rst_n rose
+  int reset_offers = 0;                          // atom_in offered while the core logic is in reset
+  int release_offers = 0;                        // atom_in offered in the cycles after core_rst_n rises
 
   localparam logic [63:0] SPARE_WORD = 64'hA5A5_0F0F_F0F0_5A5A;
 
@@ -595,16 +603,39 @@ module pia_top_tb;
     $asserton;
   end
 
-  // transfers in the few cycles before the synchronized reset takes hold are neither counted nor judged
+  // A beat may still be taken at the edge at which the synchronized reset takes hold, the fifth edge that samples
+  // core_rst_n low, and is lost with the frame. Transfers up to that edge are neither counted nor judged.
   function automatic bit core_reset_pending();
-    return !core_rst_n && core_reset_age <= RESET_SETTLE;
+    return !core_rst_n && core_reset_age <= RESET_LATENCY + 1;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       core_reset_age++;
-    else
+      core_release_age = 0;
+    end else begin
+      if (core_reset_age > 0 || core_release_age > 0)
+        core_release_age++;
       core_reset_age = 0;
+    end
+
+    // ports stay closed while the core is in reset
+    if (!core_rst_n && core_reset_age > RESET_LATENCY + 1) begin
+      if (atom_in_ready !== 1'b0)
+        fail("atom_in_ready is high while the core is in reset");
+      if (force_out_valid !== 1'b0)
+        fail("force_out_valid is high while the core is in reset");
+      if (atom_in_valid)
+        reset_offers++;
+    end
+
+    // and in the cycles after it, which no START can reach yet
+    if (core_rst_n && core_release_age >= 1 && core_release_age <= RESET_LATENCY + 2) begin
+      if (atom_in_ready !== 1'b0)
+        fail($sformatf("atom_in_ready is high %0d cycles after core_rst_n rose", core_release_age));
+      if (atom_in_valid)
+        release_offers++;
+    end
 
     if (atom_in_valid && atom_in_ready && !core_reset_pending()) begin
       if (!core_rst_n)
@@ -728,15 +759,6 @@ module pia_top_tb;
     stalled_data = force_out_data;
     force_out_ready <= next_ready();
   end
-
-  // ports stay closed while the core is in reset
-  always @(posedge core_clk)
-    if (!core_rst_n && core_reset_age > RESET_SETTLE) begin
-      if (atom_in_ready !== 1'b0)
-        fail("atom_in_ready is high while the core is in reset");
-      if (force_out_valid !== 1'b0)
-        fail("force_out_valid is high while the core is in reset");
-    end
 
   // FRAMES
   int frame_count = 0;
@@ -940,6 +962,25 @@ module pia_top_tb;
     wait_core_ready();
     if (check_all)
       check_status("after core reset", NO_NODES, ALL_NODES, 0, 0, 0);
+  endtask
+
+  // Core reset that reaches a tile at the core_clk edge at which its node's core side takes a write. Byte 5 is held
+  // three ring cycles at the top, passes the top's node and the tiles before this one in two cycles each, and the
+  // tile's node raises its request two cycles later. The core side takes the request at the third core edge after
+  // that, through its two-flop synchronizer, and the reset acts at the fifth edge that samples core_rst_n low.
+  // A held core clock moves the core edges against the ring's, so the take is counted from a core edge.
+  task automatic core_reset_at_take(int ticket, int tile, int cycles);
+    real request_ns;
+    real edge_ns;
+    real take_ns;
+    while (last_byte5_ticket != ticket)
+      @(negedge ring_clk);
+    request_ns = last_byte5_ns + real'(3 + 2 + 2 * tile + 2) * RING_PERIOD;
+    @(posedge core_clk);
+    edge_ns = $realtime;
+    take_ns = edge_ns + ($floor((request_ns - edge_ns) / core_period) + 3.0) * core_period;
+    #(take_ns - (real'(RESET_LATENCY) + 0.75) * core_period - $realtime);
+    core_reset_pulse(cycles);
   endtask
 
   // RING RESET
@@ -1194,6 +1235,19 @@ module pia_top_tb;
 
     // accepted once idle; the kept table gives the exact forces
     run_case_frame("n143 after refused writes in reset");
+
+    // A read of a table address returns 0 and writes nothing. Then a write to tile 11's word 44 (c0 of segment 22,
+    // which four active pairs of tile 11 read in n143) meets a core reset at the edge at which the tile's core side
+    // takes it. The write is not performed, and the request, still up when the core leaves reset, is refused.
+    ring_read(12, 8'd44, value, returned);
+    if (returned && value !== '0)
+      fail($sformatf("tile 11 read of table address 2c returned %08h", value));
+    ticket = ring_push(1'b1, 12, 8'd44, case_config[44] ^ 32'h0001_0000, 1'b1);
+    core_reset_at_take(ticket, 11, 200);
+    wait_core_ready();
+    check_status("after a core reset met a write to tile 11 as it was taken", NODES'(1) << 12, ALL_NODES, 0, 0, 0);
+    clear_refused();
+    run_case_frame("n143 after a core reset in a tile write's handshake");
   endtask
 
   // Overflow bits of the rule-breaking cases. In wrapmove every tile wraps a moving partial and no stationary total, in
@@ -1232,6 +1286,10 @@ module pia_top_tb;
   task automatic test_resets();
     test_core_reset_part();
     test_ring_reset_part();
+    $display("atom_in offered in %0d cycles of core reset and %0d cycles after its release", reset_offers,
+             release_offers);
+    if (reset_offers == 0 || release_offers == 0)
+      fail("no atom was offered in a core reset or in the cycles after it");
   endtask
 
   task automatic test_widef();
