@@ -372,8 +372,13 @@ proc level_steps {clock side direction} {
 }
 
 # Swaps one shared buffer at a time, the one that lowers the worst offset most, until the offset is within the
-# target or no swap lowers it by 0.5 ps.
+# target or no swap lowers it by 0.5 ps. A swap may not take setup at SS below zero or below where it stood.
+proc setup_slack {} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]
+}
+
 proc balance_levels {clock target} {
+  set floor [expr {min([setup_slack], 0.0)}]
   lassign [level_skew $clock] skew middle
   puts [format "%s levels at SS: %.1f ps, tiles' middle %+.1f ps against the top's registers" $clock $skew $middle]
   set swaps 0
@@ -388,7 +393,9 @@ proc balance_levels {clock target} {
       set old [$inst getMaster]
       $inst swapMaster $master
       set trial [lindex [level_skew $clock] 0]
+      set setup [setup_slack]
       $inst swapMaster $old
+      if {$setup < $floor} continue
       if {$trial < $skew - 0.5 && ($best eq "" || $trial < [lindex $best 0])} { set best [list $trial $inst $master] }
     }
     if {$best eq ""} break

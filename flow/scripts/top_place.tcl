@@ -24,15 +24,31 @@ proc report_stage {name} {
 
 # LEAF STRETCHES
 # The leaf rows in the channels are blocked until placement is finished. The clock stage puts its fixed leaf
-# buffers there, and any cell placed on them would be pushed up to a tile's width away after the repairs.
+# buffers there, and any cell placed on them would be pushed up to a tile's width away after the repairs. The
+# end caps and taps keep their sites, or the placement check fails on them.
 set block [ord::get_db_block]
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set leaf_blockages {}
 foreach row [$block getRows] {
   if {![string match leaf_row_* [$row getName]]} continue
   set box [$row getBBox]
-  lappend leaf_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set left [$box xMin]
+  set spans [expr {[dict exists $fixed_spans [$box yMin]] ? [dict get $fixed_spans [$box yMin]] : {}}]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span cell_x0 cell_x1
+    if {$cell_x1 <= $left || $cell_x0 > [$box xMax]} continue
+    if {$cell_x0 > $left} {
+      lappend leaf_blockages [odb::dbBlockage_create $block $left [$box yMin] $cell_x0 [$box yMax]]
+    }
+    set left [expr {max($left, $cell_x1)}]
+  }
 }
-puts "leaf stretches kept free: [llength $leaf_blockages]"
+puts "leaf stretches kept free: [llength $leaf_blockages] blockages"
 
 # GLOBAL PLACEMENT
 # Cells that the initial placement leaves inside tiles, SRAMs, the notch or plain channels are moved just
