@@ -390,7 +390,8 @@ writes in ``t + 17``. For the pair of a ``last`` slot, R2 reads the tag and tota
 pair on the same entry reads it in ``t + E + 15``, which is ``t + 21`` at ``E = 6``, four cycles after the
 write-back and three after the drain read. The W0-to-R1 and W0-to-R2 bypasses are built as the interface
 specifies, but the schedule does not exercise them. On each entry, the R1 read of a pair comes two cycles
-before the W0 write of the same pair, and its R2 read one cycle after it. No test reaches them.
+before the W0 write of the same pair, and its R2 read one cycle after it. Only slots closer than ``E`` cycles
+make W0 and R1 meet. The top never sends such slots, and the tile bench reaches the bypass with them.
 
 The register file keeps each entry's position and accumulator part and has three read ports (R0 lane
 position, R1 accumulator, R2 drain) and two write ports (W0 write-back with tag, W1 load). W1 bypasses to R0
