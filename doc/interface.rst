@@ -549,6 +549,11 @@ built to reach:
 * A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow in that
   cycle.
 * A refusal and a ``STATUS`` clear in one cycle.
+* A write that a tile's core side performs one to five core cycles before a core reset reaches it. A probe on
+  the RTL outside the benches found such a write performed while the node still reported it ``refused``,
+  because the reset clears the acknowledge before the ring side sees it and the core side then refuses the
+  request that is still up. This breaks the rule above that a refused write is not performed, and it is open.
+  The top bench's refused run covers the case in which the reset reaches the tile in the cycle of the take.
 * A broadcast read through the whole array. The tile bench checks broadcast reads at one node.
 * Clock ratios other than the nominal 10 to 1. Both benches run ``core_clk`` at 1.0 GHz and ``ring_clk`` at
   100 MHz with a fixed offset between their edges.
