@@ -391,10 +391,13 @@ proc balance_levels {clock target} {
     set best ""
     foreach {inst master} $steps {
       set old [$inst getMaster]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $master
       set trial [lindex [level_skew $clock] 0]
       set setup [setup_slack]
       $inst swapMaster $old
+      $inst setDoNotTouch $touch
       if {$setup < $floor} continue
       if {$trial < $skew - 0.5 && ($best eq "" || $trial < [lindex $best 0])} { set best [list $trial $inst $master] }
     }
@@ -402,7 +405,10 @@ proc balance_levels {clock target} {
     lassign $best skew inst master
     puts [format "%s levels: %s %s -> %s, %.1f ps" $clock [$inst getName] [[$inst getMaster] getName] \
       [$master getName] $skew]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $master
+    $inst setDoNotTouch $touch
     set middle [lindex [level_skew $clock] 1]
     incr swaps
   }

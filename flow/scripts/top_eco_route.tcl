@@ -9,6 +9,7 @@ source [file dirname [info script]]/top_clock.tcl
 # path up, which left hold at -23.1 ps at FF once routed. The second round sees those nets extracted.
 set stage $::env(TOP_ECO_STAGE)
 top_backend_load $::env(TOP_ECO_INPUT)
+source [file dirname [info script]]/top_geometry.tcl
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
 file mkdir $reports
