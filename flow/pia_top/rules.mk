@@ -98,7 +98,7 @@ $(TOP_RESULTS)/5_global_route.odb: $(TOP_STAMPS)/grt
 	$(call top_run,top_global_route.tcl,5_global_route)
 
 # TARGETS
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-check-abstract top-check-abstract-fault top-image top-congestion-image top-route-image top-early top-ci
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-check-abstract top-check-abstract-fault top-image top-congestion-image top-route-image top-early top-ci top-spine-tracks
 
 top-synth: $(TOP_NETLIST)
 top-views: $(TOP_VIEWS)/pia_tile_SS.lib
@@ -153,3 +153,10 @@ top-ci:
 	$(MAKE) --no-print-directory top-check-floorplan top-early TOP_BUILD=build/pia_top_ci \
 	  TILE_ODB=$(TOP_CI_TILE_ODB) TOP_TILE_VIEWS=build/pia_top_ci/views \
 	  TOP_EARLY_INPUT=build/pia_top_ci/results/3_pdn.odb
+
+# The global route's track shares in the spine by layer, read from its guides.
+TOP_TRACKS_STAGE ?= 5_2_grt
+top-spine-tracks: $(TOP_RESULTS)/$(TOP_TRACKS_STAGE).odb
+	TOP_TRACKS_STAGE=$(TOP_TRACKS_STAGE) TOP_TRACKS_OUT=$(TOP_BUILD)/spine_guides.txt $(TOP_ENV) $(TOP_OPENROAD) \
+	  flow/scripts/top_spine_tracks.tcl > $(TOP_LOGS)/spine_tracks.log 2>&1 || (tail -20 $(TOP_LOGS)/spine_tracks.log; exit 1)
+	python3 flow/scripts/top_spine_tracks.py $(TOP_BUILD)/spine_guides.txt
