@@ -46,7 +46,7 @@ Top ports
    * - ``atom_in_ready``
      - out
      - 1
-     - high during ``IMPORT`` until the ``N``-th record is taken
+     - high from the second cycle of ``IMPORT`` until the ``N``-th record is taken
    * - ``force_out_valid``
      - out
      - 1
@@ -246,15 +246,19 @@ Take a slot ``S`` presented at ``chain_in`` in cycle ``c`` (``chain_in_slot`` hi
 Inside the tile, ``S`` is resident from cycle ``c + 2``. The lane reads entry ``e`` (R0) in cycle
 ``c + 2 + e``, and the force of that pair reaches both accumulators in cycle ``c + 18 + e``. The position
 and partial presented in the same cycle as ``S`` belong to different slots, because the partial trails its
-slot by 17 cycles. After a core reset, the chain outputs other than ``chain_out_slot`` carry no meaning until
-the next slot, and ``chain_out_force`` none until the next partial.
+slot by 17 cycles. After a core reset, ``chain_out_valid``, ``chain_out_first`` and ``chain_out_last`` are low,
+``chain_out_index`` and ``chain_out_position`` carry no meaning until the next slot, and ``chain_out_force``
+none until the next partial.
 
 The top keeps these rules:
 
 * Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame. A slot that comes
   sooner replaces the resident one. Pairs of the earlier slot that were already read still reach the
-  stationary accumulators. Its other pairs are not evaluated, and neither it nor its partial reaches
-  ``chain_out``.
+  stationary accumulators, through the W0-to-R1 bypass when the slots are two cycles apart. Its other pairs
+  are not evaluated, and neither it nor its partial reaches ``chain_out``.
+* Slots one cycle apart are the exception. The newer slot's pair on entry 0 reads the accumulator (R1) one
+  cycle before the older pair's write-back, so its own write-back replaces the older pair's and that update
+  is lost. Where the newer slot is ``first`` the entry restarts from zero either way.
 * A load earlier than its window overwrites a position that the previous block still reads, and a later
   one is missed. The tile writes W1 one cycle after the load port, and the W1-to-R0 bypass serves a write
   in the cycle of the read. For the first block after reset or after an idle period, the window opens once
@@ -381,17 +385,17 @@ A write to ``STATUS`` acts in the ring domain when byte 5 arrives, with no hands
 clears ``refused``.
 
 Any other write enters the core domain. The node captures address and data in a hold register and starts a
-four-phase handshake. The node raises a request, the core side answers with an acknowledge and an
-``accepted`` bit, the request falls, and then the acknowledge falls. Each direction passes a two-flop
+four-phase handshake. The node raises a request, the core side answers on one of two acknowledge lines
+(accept or refuse), the request falls, and then the acknowledge falls. Each line passes a two-flop
 synchronizer, and the hold register stays stable while the request is up. A write that the core side
-accepts is performed in the core in full. Writes to addresses that the node does not decode pass the
-handshake like others and are then ignored.
+accepts is performed in the core in full, one ``core_clk`` cycle after the core side takes the request.
+Writes to addresses that the node does not decode pass the handshake like others and are then ignored.
 
 A write is refused, not performed, and sets the node's sticky ``refused`` bit when:
 
 * the node's previous handshake is still pending (request or acknowledge up) when byte 5 arrives,
 * the core is in reset, as seen through a synchronizer in the ring domain,
-* the core side answers ``accepted = 0``, because the core is busy (a frame is running at the top,
+* the core side answers with the refuse line, because the core is busy (a frame is running at the top,
   ``load_busy`` is high at a tile), or because the request was already up when the core side left reset.
   The core side accepts only a request that it saw low after its reset.
 
@@ -435,7 +439,8 @@ A tile answers at hop ``k + 1`` or to a broadcast.
        bit 2 ``load_busy`` (synchronized), bit 3 core in reset (synchronized)
 
 ``TABLE`` has no reset. The overflow bit is set by any 32-bit accumulate of the tile that overflows and
-cleared by the rising edge of ``load_busy`` and by a core reset.
+cleared by a core reset and by the rising edge of ``load_busy``. The tile registers ``load_busy`` first, so
+the clear acts in the cycle after ``load_busy`` rises at the port.
 
 A pair takes ``RC2`` and ``SEG_SHIFT`` as they stand five cycles after its R0 read, and its ``TABLE`` words as
 they stand six cycles after it. A write that lands while pairs are in the lane therefore reaches only the
@@ -498,12 +503,14 @@ timing and Tile registers. At the top's ports and registers:
    * - ``STATUS`` read while a handshake of that node is pending
      - returns the bits as they stand when byte 2 passes the node. A refusal returned later shows in the
        next read
-   * - an overflow in a tile in the cycle in which ``load_busy`` rises
-     - the overflow bit is cleared and then set again, and it ends up set
+   * - an overflow in a tile while ``load_busy`` rises
+     - an overflow in the cycle after ``load_busy`` rises at the tile's port leaves the bit set. One in the
+       cycle of the rise itself is cleared
    * - a second write to one node while its handshake is pending
      - the second is refused and sets ``refused``, and the first completes
    * - a broadcast write and a write to one tile within 16 ``ring_clk`` cycles
-     - whichever reaches that tile's byte 5 second is refused there
+     - whichever reaches that tile's byte 5 second is refused there if the first one's handshake is still
+       pending, and performed otherwise. Within the host's 16 cycles either can happen
    * - a tile write whose handshake completes as ``START`` is accepted
      - the tile performs it if it saw ``load_busy`` low and refuses it otherwise. A performed write lands
        before the frame's first pair, because import and the first loads take longer than the load bus. The
@@ -514,9 +521,12 @@ timing and Tile registers. At the top's ports and registers:
      - the pending request is dropped. If the core side had seen it, the write completes in full. Otherwise
        it does not happen
    * - ``atom_in`` during a core reset
-     - not accepted, ``atom_in_ready`` is low. A frame in progress is abandoned, and a new ``START`` is needed
+     - ``atom_in_ready`` falls after the fifth ``core_clk`` edge that samples ``core_rst_n`` low, at which the
+       internal reset takes hold. A beat can still be taken at that edge and is lost. From the sixth edge on
+       nothing is accepted. A frame in progress is abandoned, and a new ``START`` is needed
    * - ``force_out`` during a core reset
-     - ``force_out_valid`` is low, and the records not yet taken are lost
+     - ``force_out_valid`` falls after the same fifth edge, so a record can still be taken at it. The
+       records not yet taken are lost
    * - ``atom_in_valid`` outside ``IMPORT``
      - not accepted, ``atom_in_ready`` is low
    * - chain, load or drain inputs of a tile during its core reset
@@ -543,17 +553,23 @@ built to reach:
   five cycles apart and loads of entries ``E`` to 15.
 * At the top, bit 3 of a tile's load entry. The sequencer numbers the entries of a block from 0 to ``E - 1``
   and the load bus passes them unchanged, so no top run sets that bit, and no port of the top shows it.
-* At the top, the bank write of a beat that ``atom_in`` takes at the edge at which the internal core reset
-  takes hold. The beat is lost with the abandoned frame, and a write of it would land in a word that the next
-  frame's import writes before any read, so no port shows whether it happens.
-* A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow in that
-  cycle.
+* At the top, a beat that ``atom_in`` takes at the edge at which the internal core reset takes hold.
+  ``atom_in_ready`` is a register and is still high at that edge, and the same edge clears the import's
+  bank write, so the beat is lost with the abandoned frame. A write of it would land in a word that the next
+  frame's import writes before any read, so no port shows whether it happens. Taking the beat breaks the rule
+  that no port accepts a transfer while the logic behind it is in reset, and it is open. ``force_out_valid``
+  is a register in the same way, and a record can leave at that edge.
+* A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow within a
+  cycle of that rise.
 * A refusal and a ``STATUS`` clear in one cycle.
-* A write that a tile's core side performs one to five core cycles before a core reset reaches it. A probe on
-  the RTL outside the benches found such a write performed while the node still reported it ``refused``,
-  because the reset clears the acknowledge before the ring side sees it and the core side then refuses the
-  request that is still up. This breaks the rule above that a refused write is not performed, and it is open.
-  The top bench's refused run covers the case in which the reset reaches the tile in the cycle of the take.
+* A write that a tile's core side performs shortly before a core reset takes hold there. When the reset
+  clears the acknowledge before a ``ring_clk`` edge samples it, the core side refuses the request that is
+  still up after the reset, and the node reports ``refused`` for a write that was performed. At the nominal
+  clocks this happens when the reset takes hold at one of the first five or six ``core_clk`` edges after
+  the write, depending on the phase of the two clocks. Only a ``TABLE`` word keeps such a write, because the
+  reset clears ``RC2`` and ``SEG_SHIFT``. This breaks the rule above that a refused write is not performed,
+  and it is open. The top bench's refused run covers the case in which the reset reaches the tile in the
+  cycle of the take.
 * A broadcast read through the whole array. The tile bench checks broadcast reads at one node.
 * Clock ratios other than the nominal 10 to 1. Both benches run ``core_clk`` at 1.0 GHz and ``ring_clk`` at
   100 MHz with a fixed offset between their edges.
