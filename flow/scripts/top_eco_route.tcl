@@ -17,9 +17,6 @@ file mkdir $reports
 # ROUTED PARASITICS
 top_extract_keeping_wires $::env(TOP_RESULTS)/${stage}_before.spef
 
-# The placement estimate is made first so that the resizer estimates the nets that it changes, and the SPEF then
-# replaces it on every net.
-estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(TOP_RESULTS)/${stage}_before.spef
 }
@@ -104,6 +101,99 @@ set before_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before_nets [$net getName] [net_pins $net]
+}
+
+# PORT REGISTERS
+# Sign-off holds the registers behind the top's data ports within 50 ps of their mean clock arrival. The import's
+# registers hang behind a clock gate whose size sets their arrival against the rest, and the router's repairs
+# change the gate's output net, so every clock gate takes the integer drive that gives the port registers the
+# smallest spread about their mean at SS. The registers are the core_clk registers that a data input reaches or
+# that reach a data output. Clocks, resets, scan and the ring's ports, whose bound is 500 ps, are left out.
+set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en}
+set inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in $skip || [string match scan_in* [get_full_name $port]] ? [continue] : $port}
+}]
+set outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port} }]
+set core_clock_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] { dict set core_clock_pins [get_full_name $pin] 1 }
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell] || ![string match *DF* [get_property $cell ref_name]]} continue
+  set clock [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+  if {[llength $clock] && [dict exists $core_clock_pins [get_full_name $clock]]} {
+    dict set port_clock_pins [get_full_name $clock] $clock
+  }
+}
+if {![dict size $port_clock_pins]} { utl::error FLW 1201 "no port register found" }
+
+# {spread mean earliest latest}: the port registers' clock arrival at SS, in ps.
+proc port_spread {} {
+  set arrivals {}
+  dict for {name pin} $::port_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { utl::error FLW 1202 "$name has no clock arrival" }
+    lappend arrivals $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {max($mean - $earliest, $latest - $mean)}] $mean $earliest $latest]
+}
+proc spread_text {figures} {
+  lassign $figures spread mean earliest latest
+  return [format "spread %.1f ps about a mean of %.1f ps (%.1f to %.1f)" $spread $mean $earliest $latest]
+}
+puts "ECO: [dict size $port_clock_pins] port registers, [spread_text [port_spread]]"
+
+proc gate_drive {name} {
+  if {![regexp {^ICGx(\d+)_ASAP7_75t_([A-Z]+)$} $name -> drive vt]} { return "" }
+  return [list $drive $vt]
+}
+set gates_resized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  lassign [gate_drive [$master getName]] drive vt
+  if {$drive eq ""} continue
+  set best [list [lindex [port_spread] 0] $master]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      lassign [gate_drive [$candidate getName]] other other_vt
+      if {$other eq "" || $other_vt ne $vt || $candidate eq $master} continue
+      $inst swapMaster $candidate
+      # A gate's output over 100 ps is read 25 to 45 ps early here against sign-off (the import's gate at ICGx1,
+      # 695 against 740 ps at its registers), so such a size is not taken.
+      set output [get_pins "[$inst getName]/GCLK"]
+      if {[llength $output] != 1} { utl::error FLW 1203 "[$inst getName]/GCLK is not found" }
+      if {[get_property $output slew_max] > 100.0} continue
+      set spread [lindex [port_spread] 0]
+      # Better only by more than 1 ps, so that a gate that clocks no port register stays.
+      if {$spread < [lindex $best 0] - 1.0} { set best [list $spread $candidate] }
+    }
+  }
+  $inst swapMaster [lindex $best 1]
+  if {[lindex $best 1] ne $master} {
+    incr gates_resized
+    puts [format "ECO: port registers, %s %s -> %s, spread %.1f ps" [$inst getName] [$master getName] \
+      [[lindex $best 1] getName] [lindex $best 0]]
+  }
+}
+puts "ECO: $gates_resized clock gates resized, [spread_text [port_spread]]"
+
+# LEVELS
+# The buffers that a whole side of a clock shares take the other VT until the top's registers are within 20 ps of
+# every tile. The ECO's clock buffers move the top's registers (ring_clk from 21.9 to 27.9 ps on the second
+# closure pass), so the second round corrects the first one's.
+foreach clock {core_clk ring_clk} {
+  balance_levels $clock 20.0
+}
+
+# The swaps above are judged on the routed parasitics alone. Once the resizer has estimated the placement, a
+# swapped cell's nets lose their parasitics until the next repair. The placement estimate is made now so that the
+# resizer estimates the nets that it changes, and the SPEF then replaces it on every net.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(TOP_RESULTS)/${stage}_before.spef
 }
 
 # REPAIR
@@ -282,87 +372,6 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$swapped} break
 }
 puts "ECO: $upsized drivers upsized for their output slew (data over the limit, clock over 100 ps)"
-
-# PORT REGISTERS
-# Sign-off holds the registers behind the top's data ports within 50 ps of their mean clock arrival. The import's
-# registers hang behind a clock gate whose size sets their arrival against the rest, and the router's repairs
-# change the gate's output net, so every clock gate takes the integer drive that gives the port registers the
-# smallest spread about their mean at SS. The registers are those that a data input reaches or that reach a data
-# output. Clocks, resets and scan are left out.
-set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en}
-set inputs [lmap port [all_inputs] {
-  expr {[get_full_name $port] in $skip || [string match scan_in* [get_full_name $port]] ? [continue] : $port}
-}]
-set outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port} }]
-set port_clock_pins {}
-foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {![llength $cell] || ![string match *DF* [get_property $cell ref_name]]} continue
-  set clock [get_pins -quiet -of_objects $cell -filter "name==CLK"]
-  if {[llength $clock]} { dict set port_clock_pins [get_full_name $clock] $clock }
-}
-if {![dict size $port_clock_pins]} { utl::error FLW 1201 "no port register found" }
-
-# {spread mean earliest latest}: the port registers' clock arrival at SS, in ps.
-proc port_spread {} {
-  set arrivals {}
-  dict for {name pin} $::port_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} { utl::error FLW 1202 "$name has no clock arrival" }
-    lappend arrivals $arrival
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  return [list [expr {max($mean - $earliest, $latest - $mean)}] $mean $earliest $latest]
-}
-proc spread_text {figures} {
-  lassign $figures spread mean earliest latest
-  return [format "spread %.1f ps about a mean of %.1f ps (%.1f to %.1f)" $spread $mean $earliest $latest]
-}
-puts "ECO: [dict size $port_clock_pins] port registers, [spread_text [port_spread]]"
-
-proc gate_drive {name} {
-  if {![regexp {^ICGx(\d+)_ASAP7_75t_([A-Z]+)$} $name -> drive vt]} { return "" }
-  return [list $drive $vt]
-}
-set gates_resized 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  lassign [gate_drive [$master getName]] drive vt
-  if {$drive eq ""} continue
-  set best [list [lindex [port_spread] 0] $master]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      lassign [gate_drive [$candidate getName]] other other_vt
-      if {$other eq "" || $other_vt ne $vt || $candidate eq $master} continue
-      $inst swapMaster $candidate
-      # A gate's output over 100 ps is read 25 to 45 ps early here against sign-off (the import's gate at ICGx1,
-      # 695 against 740 ps at its registers), so such a size is not taken.
-      set output [get_pins "[$inst getName]/GCLK"]
-      if {[llength $output] != 1} { utl::error FLW 1203 "[$inst getName]/GCLK is not found" }
-      if {[get_property $output slew_max] > 100.0} continue
-      set spread [lindex [port_spread] 0]
-      # Better only by more than 1 ps, so that a gate that clocks no port register stays.
-      if {$spread < [lindex $best 0] - 1.0} { set best [list $spread $candidate] }
-    }
-  }
-  $inst swapMaster [lindex $best 1]
-  if {[lindex $best 1] ne $master} {
-    incr gates_resized
-    puts [format "ECO: port registers, %s %s -> %s, spread %.1f ps" [$inst getName] [$master getName] \
-      [[lindex $best 1] getName] [lindex $best 0]]
-  }
-}
-puts "ECO: $gates_resized clock gates resized, [spread_text [port_spread]]"
-
-# LEVELS
-# The clock buffers above and the gates' sizes move the top's registers against the tiles: on the second closure
-# pass the ECO took ring_clk from 21.9 to 27.9 ps between the levels at SS. The buffers that a whole side shares
-# take the other VT until the top's registers are within 20 ps of every tile again.
-foreach clock {core_clk ring_clk} {
-  balance_levels $clock 20.0
-}
 
 # Hold keeps the clock stage's margin beyond the 8 ps uncertainty of the SDC. At the SRAMs' pins, which need about
 # 50 ps, the repair buffers the net that enters the macro. A hold buffer stands at its endpoint and leaves the rest
