@@ -1,0 +1,145 @@
+Third closure pass: the top at the 52% outline
+=============================================
+
+The locked die goal of the top is now 277,400 um2, so the floorplan's 52% rule sets the spine's width. The
+whole back end of the top runs again on that floorplan, with the fixes that the second closure pass left for
+a rebuild (runs/pia_top_route.rst, Second closure pass completed). The tile is the signed-off tile of release
+1.0, rebuilt from its unchanged scripts on a new machine.
+
+Flow changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - change
+     - reason
+   * - floorplan
+     - the spine's width follows the 52% rule (48.71 um), the die goal no longer caps it
+     - the goal was derived from the cell area before scan insertion
+   * - placement
+     - hard placement blockages over the 33 leaf rows in the channels while the cells are placed and
+       repaired, taken off before ``4_place.odb``; the last electrical repair keeps a 20% slew margin
+     - the placement trial of the second pass (placed WNS +27.7 ps, clock stage's largest move 160 to 54 um,
+       slew pins at global route 55 to 27); the second pass had 77 slew pins once routed
+   * - clock stage, global route
+     - setup margin 40 ps in both repairs (was 20); hold margin unchanged (clock stage 5 ps, global route
+       3 ps)
+     - setup fell by about 45 ps from the clock stage to the global route and by 42 ps from the global
+       route to the routed top on the second pass, and after routing only VT swaps recover it; hold fell by
+       25 ps at FF, but each hold buffer at global route costs an incremental route, and the ECO repairs hold
+       on routed wires
+   * - route
+     - the tile-edge strips of routing obstruction during the detailed route
+     - they removed the markers along the tiles' edges in the reroute and ECO stages of the second pass
+   * - ECO route (both rounds)
+     - sizes each clock gate for the smallest spread of the port registers (the port skew stage is
+       removed); balances each clock between the levels by VT swaps of the buffers that one side shares,
+       when the worst tile is more than 20 ps from the top's registers, without lowering setup; VT swaps keep
+       their wires; one extraction procedure shared with no copy
+     - the ECO's clock buffers took ``ring_clk`` between the levels from 21.9 to 27.9 ps at SS on the second
+       pass; the port skew stage repeated the ECO's extraction and a route
+   * - reports
+     - ``make top-spine-tracks``: the global route's track shares in the spine by layer, from its guides
+     - the pass is judged at global route against the second pass
+
+Trials before the chain
+-----------------------
+
+While the tile was routed, the top ran from synthesis to global route in a folder of its own against views of
+the tile's clock-tree database, with an insertion file written by hand (the abstract of that database has none).
+Its figures say nothing of the pass, but it found three faults in the new steps before the chain reached them:
+
+- The first form of the leaf-row blockages covered each row's end caps, and the placement check stopped on 60 of
+  them (DPL-0033, "Placed in rows check failed"). The blockages now leave every fixed cell's sites (87b6ceb).
+- The clock procedures that the ECO now uses need the geometry procedures (``instances_of``), which the ECO did
+  not source, and a VT swap of a do-not-touch clock buffer stops with ODB-0368 (b522ff6).
+- On the chain's global route, a test of the level balance with estimated parasitics read every trial swap 20 to
+  50 ps wrong, as if the swapped cell's nets had lost their parasitics. On the routed tile with its SPEF alone, a
+  swap of ``clkbuf_2_3_0_core_clk`` to RVT read +8.9 ps at its load and 0.0 ps once swapped back. The gate
+  sizing and the balance now run on the SPEF before the ECO makes its placement estimate, and the port
+  registers are the 539 ``core_clk`` ones that sign-off counts (bcba9a2).
+
+Floorplan to global route
+-------------------------
+
+``make top-gds`` at b522ff6, from synthesis, on the rebuilt tile (its final report repeats release 1.0's: setup
++9.8 ps at SS, hold +22.1 ps at SS and +4.3 ps at FF; its detailed route took 1 h 58 min beside the trial).
+
+.. code-block:: text
+
+    spine: cells 2886 um2, SRAMs 8427 um2, 48.71 um by area, 48.98 um by the die goal, width 48.71 um, 52.0%
+    die: 619.380 x 447.660 um, spine 228.274 to 276.982 um
+    FIGURE spine_utilization_pct 51.9
+    FIGURE die_area_um2 277272
+    floorplan check: 0 failed
+
+Against the second pass (its clock and global-route stages, and the placement trial of that pass that kept the
+leaf stretches free, both in runs/pia_top_route.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - its leaf trial
+     - third pass
+   * - spine width, utilization at the floorplan
+     - 47.61 um, 53.2%
+     - 47.61 um, 53.2%
+     - 48.71 um, 51.9%
+   * - placed WNS at SS
+     - -0.2 ps
+     - +27.7 ps
+     - +0.1 ps
+   * - clock stage: largest move of its first legalization
+     - 159.7 um
+     - 54.3 um
+     - 23.8 um
+   * - clock stage, after repair: setup at SS; hold SS / FF; hold buffers
+     - -45.0 ps; +13.3 / +5.0 ps; 728
+     - +20.5 ps; +8.4 / +5.0 ps; 734
+     - +39.4 ps; +9.3 / +5.2 ps; 1,138
+   * - global route, before repair: setup at SS; hold at FF
+     - -24.9 ps; -23.2 ps
+     - -32.2 ps; -38.4 ps
+     - -17.4 ps; -53.6 ps
+   * - global route, after repair: setup at SS; hold SS / FF; hold buffers
+     - +20.5 ps; +18.7 / +2.1 ps; 49
+     - +20.0 ps; +6.1 / +2.2 ps; 248
+     - +14.9 ps; +4.7 / +3.0 ps; 59
+   * - overflow; wire length
+     - 0
+     - not recorded
+     - 0; 736,716 um
+   * - pins over 320 ps in the global-route stage's report
+     - 55
+     - 27
+     - 76, the worst three the inputs of the clock stage's split buffers (831.1, 541.3 and 514.3 ps)
+   * - insertion difference on the global route, ``core_clk`` / ``ring_clk``
+     - 16.7 / 25.8 ps
+     - 7.8 / 20.8 ps
+     - 3.6 / 32.9 ps
+
+The global route's repair did not reach the new 40 ps setup margin: 168 endpoints were repaired and it stopped
+at +14.9 ps (RSZ-0062); the entry check of the route stage read +40.6 ps from inside the block. The clock
+stage's ``ring_clk`` insertion match added no delay buffer, since one overshot, and left 19.9 ps; on the global
+route it reads 32.9 ps, which the ECO's balance is to take in.
+
+Track shares in the spine on the global route (``make top-spine-tracks``, from the guides; the trial's global
+route above read within 10 points of these on every layer). The second pass's guides were not kept, and the
+spine figures recorded for it in runs/pia_top_spine.rst were counted another way, so there is no like-for-like
+column:
+
+.. code-block:: text
+
+    spine 228.31 to 277.01 um, 0.29 to 447.05 um
+    M2 H: worst 20 um window along the spine 119% at 270.3 um, mean 21%
+    M3 V: worst cut across the spine 63% at 182.3 um, mean 35%
+    M4 H: worst 20 um window along the spine 62% at 249.3 um, mean 9%
+    M5 V: worst cut across the spine 41% at 219.3 um, mean 19%
+    M6 H: worst 20 um window along the spine 38% at 229.3 um, mean 9%
+    M7 V: worst cut across the spine 33% at 216.8 um, mean 10%
+
+M2 counts every guide, pin access included, against the wire tracks, so it can read over 100%.
