@@ -1029,3 +1029,53 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - tile rebuilt on a new machine from its unchanged scripts (``make tile-backend``)
+     - b522ff6
+     - views; detailed route 1 h 58 min beside a trial, 0 violations
+     - +9.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - the final report equals release 1.0's
+     - ``pia_top_pass3.rst`` (Floorplan to global route)
+   * - top trial to global route against the tile's clock-tree views, insertion written by hand
+     - bc96fe1 to b522ff6
+     - placement stopped on the leaf blockages over 60 end caps (DPL-0033), then global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - found three faults in the new steps; figures not kept
+     - ``pia_top_pass3.rst`` (Trials before the chain)
+   * - top third closure pass, floorplan to global route at the 52% outline
+     - b522ff6
+     - global route; spine 48.71 um, 51.9% at the floorplan check
+     - +14.9
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - n/a
+     - 25,278 cells; 76 slew pins; ``ring_clk`` 32.9 ps between the levels
+     - ``pia_top_pass3.rst`` (Floorplan to global route)
+   * - benches for the mutant survivors (``signoff run --only bench,mutants``)
+     - 35ceba9
+     - tile 30 of 30 caught; top 28 of 30 and 20 of 20 control; survivors 9 and 11 listed as unreachable
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_survivors.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - a0eae2f
+     - ``make test`` passed in 1,103 s (beside the top's placement and clock stages)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
