@@ -155,6 +155,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   lassign [gate_drive [$master getName]] drive vt
   if {$drive eq ""} continue
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set best [list [lindex [port_spread] 0] $master]
   foreach lib [[ord::get_db] getLibs] {
     foreach candidate [$lib getMasters] {
@@ -172,6 +174,7 @@ foreach inst [$block getInsts] {
     }
   }
   $inst swapMaster [lindex $best 1]
+  $inst setDoNotTouch $touch
   if {[lindex $best 1] ne $master} {
     incr gates_resized
     puts [format "ECO: port registers, %s %s -> %s, spread %.1f ps" [$inst getName] [$master getName] \
