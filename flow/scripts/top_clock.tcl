@@ -357,12 +357,37 @@ proc shared_clock_buffers {clock side} {
   return $chain
 }
 
+# The buffers of the top's register tree within a few levels of the clock port. A swap of one that drives only
+# part of the registers moves their mean by that part.
+proc register_tree_buffers {clock depth} {
+  set front [tile_front $clock]
+  set found {}
+  set level {}
+  foreach iterm [[[dict get $::clock_ports $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $front} { lappend level [$iterm getInst] }
+  }
+  for {set index 0} {$index < $depth && [llength $level]} {incr index} {
+    set next {}
+    foreach inst $level {
+      if {[$inst findITerm Y] eq "NULL" || [[$inst getMaster] isBlock]} continue
+      lappend found $inst
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend next [$iterm getInst] }
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
 # VT swaps keep every footprint and pin, so they move a side's arrival without a new route: {inst master} pairs.
+# The tiles' side offers the buffers that every tile shares, the registers' side the upper levels of its tree.
 proc level_steps {clock side direction} {
   set steps {}
   set from [expr {$direction eq "slower" ? "L" : "R"}]
   set to [expr {$direction eq "slower" ? "R" : "L"}]
-  foreach inst [shared_clock_buffers $clock $side] {
+  set insts [expr {$side eq "tiles" ? [shared_clock_buffers $clock tiles] : [register_tree_buffers $clock 8]}]
+  foreach inst $insts {
     set name [[$inst getMaster] getName]
     if {![regsub "_$from\$" $name "_$to" other]} continue
     set master [[ord::get_db] findMaster $other]
