@@ -350,3 +350,9 @@ completed): the top's whole sign-off run passes. What it gives the findings abov
 - Finding 25: the spine holds 56.1% of its area on this top at the outline goal's width; the conflict with the
   52% target stays open in ``signoff/pending``.
 - Finding 26: static drop 1.32% on ``VDD`` and 1.55% on ``VSS`` against 2.0%. Covered.
+
+Third closure pass (52% outline, ``runs/pia_top_pass3.rst``): the locked die goal now allows the spine that the
+52% rule asks for.
+
+- Finding 25: the floorplan check reads 51.9% for the spine on the scan netlist (48.71 um, die 277,272 um2
+  against 277,400 um2), with every channel at most 10 um and each force bank facing an open bay. Covered.
