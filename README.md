@@ -16,50 +16,52 @@ force banks in one column facing a logic bay.
 
 ## Status
 
-The second closure pass is built at 98a8bb6: the tile of release 1.0 and the top from the second pass's clock
-stage (84eb866, `ring_clk` balanced) through detailed route, VT-swap ECO, the reroute stage with strips of routing
-obstruction beside the tiles' edges, the ECO route that adds cells in two rounds, the port register skew stage,
-finish and GDS (`make top-gds`). Its records are committed after it. The tile's figures are release 1.0's, whose
-build (71612ec) is unchanged at this level.
+The last signed-off top is the second closure pass as built at 98a8bb6. Since then the locked die goal of the
+top has risen to 277,400 um2, and the flow at HEAD builds the third closure pass at the 52% outline
+(`runs/pia_top_pass3.rst`), which has not yet been through sign-off. The database that HEAD's `make` builds is
+therefore not the signed-off one.
 
 - Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
-  the routed tile of release 1.0. Its views match its netlist within 3.7 ps at every pin (`make views-check`,
-  16 of 16).
+  the routed tile of release 1.0 (71612ec). The tile rebuilt from its unchanged scripts at b522ff6 repeats that
+  build's final report (setup +9.8 ps at SS, hold +22.1 ps at SS and +4.3 ps at FF).
 - Top, second closure pass (98a8bb6): the whole `signoff run --record` gives **SIGNOFF PASS** (29 checks passed,
-  none open; not applicable: frozen, antenna, rebuilt, faults, record), and both levels are therefore signed off as
-  built at this commit; no release has been cut from it. Setup +2.3 ps at SS, hold +17.8 ps at SS and +4.4 ps at
-  FF, the port registers within 29.9 ps of their mean at SS (34.6 ps at TT, 36.0 ps at FF), register clock slew
-  40.1 ps at worst at TT, no pin over 320 ps, DRC 0 markers, static drop 1.55%. The run before it, at 20597c9 with
-  the import's clock gate at ICGx3, gave SIGNOFF FAIL on port register skew (53.1 ps at SS) and on four pending
-  rows that no longer had anything under them; both are in `runs/pia_top_route.rst`.
-- Flat timing on that top (both netlists and their SPEF, SS and FF, both modes): 6 of 6 pass, setup +2.2 ps at SS
-  (tile 15 into the force accumulator), hold +4.3 ps at FF; the top's port budgets now count from the top's own
-  registers, as in sign-off. The clock report: 7 of 8 lines within the specification's bounds; `ring_clk` from the
-  top's registers to the tiles is 27.9 ps at SS against 25 ps (21.9 ps on the same pass before its ECO).
-- Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL (slack, clocks, electrical, routing),
-  `runs/pia_top_route.rst`, section Closure pass.
+  none open), with setup +2.3 ps at SS, hold +4.4 ps at FF, the port registers within 29.9 ps of their mean at
+  SS and static drop 1.55%. Flat timing passes 6 of 6. The clock report passes 7 of 8: `ring_clk` from the top's
+  registers to the tiles is 27.9 ps at SS against 25 ps. Its spine ran at 53.2% at the floorplan, because the
+  old die goal capped its width.
+- Top, third closure pass (chain at b522ff6 and later, in progress): the spine is 48.71 um and the floorplan
+  check reads 51.9%; the global route has no overflow, setup +14.9 ps at SS and hold +3.0 ps at FF, and reads
+  `ring_clk` 32.9 ps apart between the levels, which the ECO's new level balance is to take in. The stages
+  after the global route are recorded in `runs/pia_top_pass3.rst` as far as they ran.
+- Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL.
 
-Closed: specification and interface (`doc/`), bit-exact model and generated cases, RTL of both levels at
-`STATIONARY_ENTRIES = 6`, tile and top benches, mutants and coverage at both levels (in CI), the four-state reset
-check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile routed and signed
-off, the top's routing, slack, clocks and electrical classes and flat timing (second closure pass), the ECO that
-adds cells (in the chain), the top's outline goal, its abstract's notch check and floorplan check, the targets
-check, the views
-check, the hand-off views (`make handoff`, at release 1.0), the design reviews (`doc/design_review.rst`, rows 1 to
-27).
+Closed: specification and interface (`doc/`, the interface read again against the RTL in `runs/interface_reread.rst`),
+bit-exact model and generated cases, RTL of both levels at `STATIONARY_ENTRIES = 6`, tile and top benches,
+mutants and coverage at both levels (in CI; survivors 27 and 101 now caught, `runs/mutant_survivors.rst`), the
+four-state reset check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile
+routed and signed off, the top's outline goal and floorplan check at 52%, its abstract's notch check, the
+targets check, the views check, the hand-off views (`make handoff`, at release 1.0), the design reviews
+(`doc/design_review.rst`, rows 1 to 27).
 
-Open, each with a row in `signoff/pending`: the conflict between the 52% spine target and the outline goal
-(`spine_utilization`), and `ring_clk`'s skew between the levels at SS in the clock report (`clock_skew`, 27.9 ps
-against 25 ps). Also open, without a row: the mutants that sign-off's check notes as
-survivors although it passes (tile 1 of 30; top 2 of 30 and 1 of 20 control, listed in `runs/pia_top_route.rst`),
-for which no better test has been written yet; the route stage itself does not yet use the tile-edge strips (the
-reroute stage does), and the placement trial that keeps the clock leaf stretches free is not in the flow.
+Open:
+- The third closure pass through its ECO rounds, finish, GDS and a whole recorded sign-off run, with flat
+  timing and the clock report on it (`clock_skew` in `signoff/pending` keeps the second pass's 27.9 ps until
+  then).
+- Release 1.1: a clean-checkout `make signoff SIGNOFF_FLAGS=--release` and new hand-off views.
+- Mutant survivors 9 (top, bit 3 of a tile's load entry, which no top run can set) and 11 (top, the reset of
+  the import's bank write, whose effect reaches no port). Both are listed in the interface specification.
+- Three points where the RTL breaks the interface's own rules, found by probes and reading, not fixed:
+  a tile's table write performed one to five core cycles before a core reset reaches the tile is reported
+  refused; `atom_in` can take a beat, and `force_out` hand over a record, at the edge at which the internal
+  core reset takes hold; slots one cycle apart at a tile lose the older pair's update (the top never sends
+  them).
 
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
 the build of 71612ec. P2 is the second closure pass as built at 98a8bb6, whose whole sign-off run gives the top's
-rows of `runs/signoff.csv` (the tile's rows are release 1.0's).
+rows of `runs/signoff.csv` (the tile's rows are release 1.0's). P3 is the third closure pass at the 52% outline,
+whose chain starts at b522ff6 and has not been signed off; the other rows stay P2's until it is.
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -72,9 +74,9 @@ rows of `runs/signoff.csv` (the tile's rows are release 1.0's).
 | clock slew | 60 ps at the registers | tile met; top 40.1 ps at worst at TT on 4,020 pins | tile sign-off (R1.0), top sign-off (P2) | met |
 | clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | P2: `core_clk` top to tiles 17.7 ps at SS and 13.9 ps at FF, neighbours 14.9 and 13.1 ps; `ring_clk` top to tiles 27.9 ps at SS and 13.6 ps at FF, neighbours 17.1 and 15.7 ps (R1.0: `ring_clk` 140.9 ps top to tiles) | `make clock-report` (P2, R1.0) | open: `ring_clk` top to tiles at SS |
 | flat timing | setup and hold across both levels, SS and FF, both modes | P2: 6 of 6 pass; setup +2.2 ps at SS (tile 15 into the force accumulator), hold +16.9 ps at SS and +4.3 ps at FF; between the levels setup +51.9 ps top to tile, +182.9 ps tile to tile | `make flat-timing` (P2) | met |
-| outline | die goal 10,930 um2 tile, 276,800 um2 top | tile 10,856.2 um2; top 276,788 um2 | tile and top sign-off (R1.0) | met |
+| outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,272 um2 (P3; P2 276,788 um2 against the old goal of 276,800 um2) | tile sign-off (R1.0), `make top-check-floorplan` (P3) | met |
 | tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
-| spine utilization | 52% | 53.2% at the floorplan and 56.1% routed, at the outline goal's width of 47.61 um (52% asks 48.71 um and 277,271 um2) | `make top-check-floorplan` on the final top (R1.0) | open: the two limits conflict |
+| spine utilization | 52% | P3: 51.9% at the floorplan at 48.71 um (P2: 53.2% at the floorplan and 56.1% routed at the old goal's width of 47.61 um) | `make top-check-floorplan` (P3 at b522ff6, P2) | met at the floorplan; the routed figure of P3 is not measured yet |
 | channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` on the final top (R1.0) | met |
 | layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (R1.0) | met |
 | SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), `make targets-check` (R1.0) | met |
@@ -98,8 +100,8 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 | `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, the SDC of each mode written out with its budgets as numbers, bump points) |
 | `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check; flat timing and the clock report wait for the top's run and are skipped when it fails, so run `make -k flat-timing clock-report` after it |
-| `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route; the top's by VT swaps that keep every wire, then `make top-reroute`, which routes the nets of the route's last markers again beside strips of routing obstruction at the tiles' edges, the ECO route that adds cells in two rounds and the port register skew stage), fill, GDS and the tile's views |
-| `make top-eco-route`, `make top-port-skew` | the top's ECO that adds clock, slew and hold buffers and larger drivers and routes the changed nets (both rounds), and the stage that sizes the clock gates for the port registers' spread; both are in the chain to GDS |
+| `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route; the top's by VT swaps that keep every wire, then `make top-reroute`, which routes the nets of the route's last markers again beside strips of routing obstruction at the tiles' edges, and the ECO route that adds cells in two rounds), fill, GDS and the tile's views |
+| `make top-eco-route`, `make top-spine-tracks` | the top's ECO that adds clock, slew and hold buffers and larger drivers, sizes the clock gates for the port registers' spread, balances each clock between the levels by VT swaps and routes the changed nets (both rounds, in the chain to GDS); the global route's track shares in the spine by layer |
 | `make flat-timing`, `make clock-report`, `make views-check` | flat timing across both levels at SS and FF in both modes, the clock arrivals of the two levels against the skew bounds of the specification, and the tile's views against its netlist; each has a fault run (`-fault`) |
 | `make targets-check` | SLVT share, tile utilization, register-file area and slacks, routing layers |
 | `make top-check-abstract`, `make handoff-sdc-fault` | the top's abstract leaves the notch free; the hand-off SDC stops on a constraint that names no object; each has a fault run (`-fault` for the abstract) |
