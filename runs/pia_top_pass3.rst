@@ -143,3 +143,34 @@ column:
     M7 V: worst cut across the spine 33% at 216.8 um, mean 10%
 
 M2 counts every guide, pin access included, against the wire tracks, so it can read over 100%.
+
+Detailed route to the ECO route
+-------------------------------
+
+- Detailed route with the tile-edge strips (148 strips: M2 8, M3 59, M4 16, M5 16, M6 3, M7 46), 14 threads:
+  markers by iteration 23,335, 7,883, 7,238, 521, 135, 101, 91, 26, ..., 4, 2, 2 and **0 after 41
+  iterations** (1 h 40 min; the second pass ended at 2 markers after 1 h 13 min). Until iteration 11 five
+  import pins on the notch's west edge (``atom_in_data[38]`` to ``[42]``, M4) stood in shorts with the VDD via
+  stacks of the M5 stripe 48 nm west of them; the wider spine put that stripe next to the notch's edge. The
+  last four markers stood at tiles 11 and 15 on the spine's west edge. No antenna violation.
+- VT-swap ECO: routed and extracted, setup -52.7 ps at SS and hold -23.2 ps at FF, 146 slew pins (second pass
+  -21.6 ps, -23.2 ps and 77); after 34 swaps setup +1.1 ps at SS. Setup fell by 67.6 ps from the global route
+  (+14.9 ps) to the routed top, against 42 ps on the second pass, so the global route's repair, which stopped
+  25 ps short of its 40 ps margin, did not cover the drift.
+- Reroute stage: no marker, nothing opened.
+- ECO route, first round (``5_6_eco_route``), before its repairs, on the routed extraction: setup +1.1 ps at
+  SS, hold -20.8 ps at FF, 140 slew pins at SS, 5 register clock pins over 55 ps (worst 56.2 ps). The levels
+  read 47.4 ps on ``core_clk`` (tiles 34.2 ps early in the middle) and 44.4 ps on ``ring_clk`` (tiles 27.6 ps
+  late). The gate sizing took the four export entry gates to ICGx2 and the import's capture gate to ICGx4
+  (539 port registers, spread 91.9 to 82.6 ps about a mean of 759.6 ps, 677.0 to 778.9 ps). The balance took
+  ``core_clk`` to 15.3 ps with two swaps on the tiles' trunk and ``ring_clk`` to 17.0 ps with three on the
+  registers' tree. The repairs then added 62 cells (2 halfway buffers, 1 clock buffer, hold buffers), upsized
+  3 drivers and opened 82 routed nets. On the placement estimate of the changed nets the stage read setup
+  -45.1 ps at SS, hold +5.1 ps at FF, no slew pin, and the levels at 15.2 and 17.9 ps. Its router started at
+  1,594 markers.
+
+Not done in this session: the end of the first round's route and its routed figures, the second round,
+finish, GDS, the whole sign-off run, flat timing and the clock report. Two points need reading before the
+next run. The port registers' spread of 82.6 ps is far over sign-off's 50 ps, and no gate size brings the
+early registers (677 ps) in. The setup of -45.1 ps after the repairs was not traced; the balance's own check
+held setup at or above zero while it swapped.
