@@ -1079,3 +1079,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - top third closure pass, detailed route, VT-swap ECO, reroute, first ECO round (in progress)
+     - b522ff6 (route and VT ECO), 6145986 (ECO round)
+     - route 0 markers after 41 iterations (1 h 40 min); ECO round stopped by the end of the session in its router
+     - +1.1 (after VT swaps; -52.7 routed)
+     - 0.0
+     - -20.8 (FF, before the ECO round)
+     - 0
+     - 0 (router)
+     - levels 15.3 / 17.0 ps after the balance; port registers' spread 82.6 ps
+     - ``pia_top_pass3.rst`` (Detailed route to the ECO route)
