@@ -169,7 +169,13 @@ Detailed route to the ECO route
   -45.1 ps at SS, hold +5.1 ps at FF, no slew pin, and the levels at 15.2 and 17.9 ps. Its router started at
   1,594 markers.
 
-Not done in this session: the end of the first round's route and its routed figures, the second round,
+The first round's router **failed**: after one restart for a pin without access (DRT-1231), it held 297
+markers from its fourth pass to its end (1,594, 381, 356, 305, then 297 for 18 passes), and the stage stopped
+with FLW-1005. The final marker report holds 197 shorts, 26 spacing and 74 end-of-line and cut-spacing
+markers; the most frequent pairs are ``in_force[584]`` with ``net10447`` (10) and ``_03983_`` with
+``u_export.g_entry[2].load`` (9), and one new net shorts to VSS. The cause was not read in this session.
+
+Not done in this session: the cause of those markers, the second round,
 finish, GDS, the whole sign-off run, flat timing and the clock report. Two points need reading before the
 next run. The port registers' spread of 82.6 ps is far over sign-off's 50 ps, and no gate size brings the
 early registers (677 ps) in. The setup of -45.1 ps after the repairs was not traced; the balance's own check

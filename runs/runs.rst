@@ -1079,9 +1079,9 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
-   * - top third closure pass, detailed route, VT-swap ECO, reroute, first ECO round (in progress)
+   * - top third closure pass, detailed route, VT-swap ECO, reroute, first ECO round (failed)
      - b522ff6 (route and VT ECO), 6145986 (ECO round)
-     - route 0 markers after 41 iterations (1 h 40 min); ECO round stopped by the end of the session in its router
+     - route 0 markers after 41 iterations (1 h 40 min); the ECO round stopped with 297 router markers (FLW-1005)
      - +1.1 (after VT swaps; -52.7 routed)
      - 0.0
      - -20.8 (FF, before the ECO round)

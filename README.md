@@ -34,8 +34,9 @@ therefore not the signed-off one.
   `ring_clk` 32.9 ps apart between the levels. The detailed route with the tile-edge strips ended with no
   marker (41 iterations), and the VT-swap ECO brought routed setup from -52.7 to +1.1 ps at SS. The first ECO
   round balanced the levels to 15.3 ps (`core_clk`) and 17.0 ps (`ring_clk`) on its extraction, and was in its
-  router when the session ended. Two points are open before sign-off: the port registers' spread of 82.6 ps
-  against 50 ps, and setup at -45.1 ps on the estimate after the round's repairs (`runs/pia_top_pass3.rst`).
+  router, which stopped with 297 markers (FLW-1005). Three points are open before sign-off: the port registers' spread of 82.6 ps
+  against 50 ps, setup at -45.1 ps on the estimate after the round's repairs, and the router's markers
+  (`runs/pia_top_pass3.rst`).
 - Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL.
 
 Closed: specification and interface (`doc/`, the interface read again against the RTL in `runs/interface_reread.rst`),
