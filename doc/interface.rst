@@ -255,7 +255,8 @@ The top keeps these rules:
 * Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame. A slot that comes
   sooner replaces the resident one. Pairs of the earlier slot that were already read still reach the
   stationary accumulators, through the W0-to-R1 bypass when the slots are two cycles apart. Its other pairs
-  are not evaluated, and neither it nor its partial reaches ``chain_out``.
+  are not evaluated, and neither it nor its partial reaches ``chain_out``. A replaced ``last`` slot drains
+  only the entries whose pairs it read.
 * Slots one cycle apart are the exception. The newer slot's pair on entry 0 reads the accumulator (R1) one
   cycle before the older pair's write-back, so its own write-back replaces the older pair's and that update
   is lost. Where the newer slot is ``first`` the entry restarts from zero either way.
@@ -359,8 +360,9 @@ The ring runs from ``ring_in`` through the top's node and then tiles 0 to 15 in 
 Each node passes a byte on after 2 ``ring_clk`` cycles (input and output register). The top holds ``ring_in``
 back by 3 more cycles, so that a ring reset ends at the pins when ``ring_rst_n`` rises (specification, section
 Resets). A byte takes 37 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A start byte begins a new
-packet, and a packet cut short before byte 5 has no effect. Bytes after byte 5 pass unchanged until the next
-start.
+packet. A packet cut short before byte 5 writes no register, and each node passes its bytes on as it would a
+full packet's (hit or hop count in byte 0, a read's data bytes replaced). Bytes after byte 5, and bytes before
+the first start byte after a ring reset, pass unchanged until the next start.
 
 Addressing
 ----------
@@ -379,10 +381,10 @@ Reads and writes
 
 A read replaces bytes 2 to 5 with the handling node's ``STATUS`` in bits 3:0 and zero elsewhere. Only
 ``STATUS`` can be read, and any other address reads 0. A broadcast read returns tile 15's ``STATUS``,
-because each tile replaces the data in turn.
+because each tile replaces the data in turn. A write leaves bytes 1 to 5 unchanged.
 
-A write to ``STATUS`` acts in the ring domain when byte 5 arrives, with no handshake. Writing 1 to bit 0
-clears ``refused``.
+A write to ``STATUS`` acts in the ring domain when byte 5 arrives, with no handshake. A write to ``STATUS`` is
+never refused. Writing 1 to bit 0 clears ``refused``.
 
 Any other write enters the core domain. The node captures address and data in a hold register and starts a
 four-phase handshake. The node raises a request, the core side answers on one of two acknowledge lines
@@ -498,7 +500,7 @@ timing and Tile registers. At the top's ports and registers:
      - refused, ``refused`` set, the running frame unchanged
    * - any core-domain write while the core is in reset
      - refused, ``refused`` set
-   * - ``STATUS`` write during a frame or a core reset
+   * - ``STATUS`` write during a frame or a core reset, or while a handshake is pending
      - performed in the ring domain
    * - ``STATUS`` read while a handshake of that node is pending
      - returns the bits as they stand when byte 2 passes the node. A refusal returned later shows in the

@@ -179,7 +179,8 @@ A later write of ``ATOM_COUNT`` does not change the running frame. The interface
 Configuration ring, gives the registers and the refusal rules.
 
 While the core is busy, the top drives ``load_busy`` high to all tiles, and the tiles refuse configuration
-writes. A moving atom then meets the same kernel in all 16 tiles. The rising edge of ``load_busy`` also
+writes. Each tile's kernel then stays fixed for the whole frame, and a pair uses the registers of the tile that
+holds its stationary atom. The rising edge of ``load_busy`` also
 clears the tiles' overflow bits, and each bit covers one frame.
 
 
