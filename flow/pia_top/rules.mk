@@ -98,7 +98,7 @@ $(TOP_RESULTS)/5_global_route.odb: $(TOP_STAMPS)/grt
 	$(call top_run,top_global_route.tcl,5_global_route)
 
 # TARGETS
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-check-abstract top-check-abstract-fault top-image top-congestion-image top-route-image top-early top-ci top-spine-tracks
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-grt top-check-floorplan top-check-floorplan-fault top-check-abstract top-check-abstract-fault top-image top-congestion-image top-route-image top-early top-ci top-spine-tracks
 
 top-synth: $(TOP_NETLIST)
 top-views: $(TOP_VIEWS)/pia_tile_SS.lib
@@ -110,6 +110,24 @@ top-grt: $(TOP_RESULTS)/5_global_route.odb
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_pdn.odb
 top-check-floorplan: $(TOP_CHECK_ODB)
 	TOP_CHECK_ODB=$(TOP_CHECK_ODB) $(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_check_floorplan.tcl
+
+# Passes only when the check fails the spine's utilization on a floorplan with 2,000 more cells than it was
+# sized for, and when the floorplan stops on a die goal 5,000 um2 under the locked one.
+TOP_FLOORPLAN_FAULT := $(TOP_BUILD)/floorplan_fault
+top-check-floorplan-fault: $(TOP_CHECK_ODB) $(TOP_NETLIST) $(TOP_OWN_VIEWS)
+	mkdir -p $(TOP_FLOORPLAN_FAULT)
+	TOP_CHECK_ODB=$(TOP_CHECK_ODB) TOP_FAULT_ODB=$(TOP_FLOORPLAN_FAULT)/cells.odb $(TOP_OPENROAD) \
+	  flow/scripts/top_check_floorplan_fault.tcl > $(TOP_FLOORPLAN_FAULT)/cells_db.log 2>&1
+	! $(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_ODB=$(TOP_FLOORPLAN_FAULT)/cells.odb \
+	  > $(TOP_FLOORPLAN_FAULT)/cells.log 2>&1
+	grep '^FAIL spine_utilization' $(TOP_FLOORPLAN_FAULT)/cells.log | sed 's/^/expected to fail: /'
+	grep -q '^FAIL spine_utilization' $(TOP_FLOORPLAN_FAULT)/cells.log
+	awk '$$1 == "max" && previous ~ /die_area_um2/ { $$3 = $$3 - 5000 } { print; previous = $$0 }' \
+	  signoff/pia_top.limits.toml > $(TOP_FLOORPLAN_FAULT)/limits.toml
+	! TOP_LIMITS=$(TOP_FLOORPLAN_FAULT)/limits.toml $(TOP_ENV) TOP_RESULTS=$(TOP_FLOORPLAN_FAULT) $(TOP_OPENROAD) \
+	  flow/scripts/top_floorplan.tcl > $(TOP_FLOORPLAN_FAULT)/goal.log 2>&1
+	grep 'caps the spine' $(TOP_FLOORPLAN_FAULT)/goal.log | sed 's/^/expected to fail: /'
+	grep -q 'caps the spine' $(TOP_FLOORPLAN_FAULT)/goal.log
 
 # The abstract must leave the notch to the node's router. It reads the final database and abstract as they stand.
 TOP_CHECK_LEF ?= $(TOP_RESULTS)/pia_top.lef
@@ -150,7 +168,7 @@ top-route-image: $(TOP_RESULTS)/6_final.odb
 # which CI's tile run leaves, checked, and held to sign-off's early checks with its taps.
 TOP_CI_TILE_ODB := build/pia_tile/4_1_global_place.odb
 top-ci:
-	$(MAKE) --no-print-directory top-check-floorplan top-early TOP_BUILD=build/pia_top_ci \
+	$(MAKE) --no-print-directory top-check-floorplan top-check-floorplan-fault top-early TOP_BUILD=build/pia_top_ci \
 	  TILE_ODB=$(TOP_CI_TILE_ODB) TOP_TILE_VIEWS=build/pia_top_ci/views \
 	  TOP_EARLY_INPUT=build/pia_top_ci/results/3_pdn.odb
 

@@ -168,7 +168,8 @@ foreach inst $srams {
 }
 
 # Spine utilization counts the SRAMs and every top cell centred in the spine, over its full height. Before
-# placement every top cell counts, as in the floorplan's width rule.
+# placement every top cell counts, as in the floorplan's width rule, and the target of 52% +- 1 applies. Placed
+# databases carry the clock tree and the repairs' buffers as well, so their figure has no verdict.
 set spine_area [expr {double($spine_x1 - $spine_x0) * ([$die yMax] - [$die yMin])}]
 set used 0.0
 set unplaced 0
@@ -184,9 +185,13 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
 }
+set utilization [expr {100.0 * $used / $spine_area}]
 puts [format "FIGURE spine_width_um %.3f" [um [expr {$spine_x1 - $spine_x0}]]]
-puts [format "FIGURE spine_utilization_pct %.1f" [expr {100.0 * $used / $spine_area}]]
+puts [format "FIGURE spine_utilization_pct %.1f" $utilization]
 puts "spine utilization counts $unplaced unplaced cells"
+if {$unplaced} {
+  verdict [expr {abs($utilization - 52.0) <= 1.0}] spine_utilization [format "%.1f%% at the floorplan (52%% +- 1)" $utilization]
+}
 puts [format "FIGURE die_area_um2 %.0f" [expr {[um [$die dx]] * [um [$die dy]]}]]
 
 # KEEP-OUTS

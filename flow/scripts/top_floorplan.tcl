@@ -9,8 +9,8 @@ source [file dirname [info script]]/top_scan.tcl
 top_scan_replace
 
 # SPINE WIDTH
-# The spine is sized for the SRAMs and the scan netlist's cells at the planned utilization, but never wider
-# than the locked die goal allows, because the flow's width would otherwise grow past the outline.
+# The spine is sized for the SRAMs and the scan netlist's cells at the planned utilization. The floorplan stops
+# when the locked die goal allows less, because a narrower spine would run above the utilization target.
 set export_pins [concat {force_out_valid force_out_ready core_clk core_rst_n} [bus_bits force_out_data]]
 # Cell and SRAM area
 set block [ord::get_db_block]
@@ -35,14 +35,19 @@ set edge $row_height
 set die_height [snap_up [expr {$edge + $spine_height + $row_height + $edge}] $row_height]
 
 # Widest spine within the die goal
-set limits [open signoff/pia_top.limits.toml]
+set limits_file [expr {[info exists ::env(TOP_LIMITS)] ? $::env(TOP_LIMITS) : "signoff/pia_top.limits.toml"}]
+set limits [open $limits_file]
 if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_goal]} {
-  error "no die_area_um2 goal in signoff/pia_top.limits.toml"
+  error "no die_area_um2 goal in $limits_file"
 }
 close $limits
 set widest_die [snap_down [expr {$die_area_goal * $dbu * $dbu / $die_height}] $site_width]
 set spine_by_goal [snap_down [expr {$widest_die - 2 * $margin - 5 * $tile_width - 3 * $channel}] $site_width]
-set spine_width [expr {min($spine_by_area, $spine_by_goal)}]
+if {$spine_by_goal < $spine_by_area} {
+  error [format "die goal of %.0f um2 caps the spine at %.2f um, under the %.2f um that %.0f%% utilization needs" \
+    $die_area_goal [um $spine_by_goal] [um $spine_by_area] [expr {100 * $spine_utilization}]]
+}
+set spine_width $spine_by_area
 
 # Room for the SRAM columns
 set sram_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
