@@ -29,7 +29,7 @@ $(TOP_STAMPS)/route: top-always $(TOP_RESULTS)/5_2_grt.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_2_grt.odb flow/scripts/top_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
 
 $(TOP_STAMPS)/eco: top-always $(TOP_RESULTS)/5_3_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_3_route.odb flow/scripts/top_eco.tcl flow/scripts/top_swap_apply.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/reroute: top-always $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/reports/5_3_route_drc.rpt flow/scripts/top_reroute.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
@@ -41,7 +41,7 @@ $(TOP_STAMPS)/eco_route2: top-always $(TOP_RESULTS)/5_6_eco_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS) full trim inner 0.3 slew 10 registers)
 
 $(TOP_STAMPS)/vt_eco: top-always $(TOP_RESULTS)/5_7_eco_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_vt_eco.tcl flow/scripts/top_vt_eco_apply.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_VT_SETUP_MARGIN))
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_vt_eco.tcl flow/scripts/top_swap_apply.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_VT_SETUP_MARGIN))
 
 $(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_8_vt_eco.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_8_vt_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
@@ -62,7 +62,7 @@ $(TOP_RESULTS)/5_3_route.odb: $(TOP_STAMPS)/route
 # The ECO judges the routed top on its extracted wires and swaps cells for their other VT, which keeps every wire.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_backend_run,top_eco.tcl,5_4_eco)
-	$(call top_backend_run,top_eco_apply.tcl,5_4_eco_apply)
+	$(call top_backend_run,top_swap_apply.tcl,5_4_eco_apply,,TOP_VT_INPUT=5_3_route TOP_VT_STAGE=5_4_eco)
 
 # The nets of the detailed route's last markers are routed again on the swapped top, every other wire kept.
 $(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
@@ -95,7 +95,7 @@ $(TOP_RESULTS)/5_7_eco_route.odb: $(TOP_STAMPS)/eco_route2
 TOP_VT_ECO_ENV = TOP_VT_INPUT=5_7_eco_route TOP_VT_STAGE=5_8_vt_eco TOP_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN)
 $(TOP_RESULTS)/5_8_vt_eco.odb: $(TOP_STAMPS)/vt_eco
 	$(call top_backend_run,top_vt_eco.tcl,5_8_vt_eco,,$(TOP_VT_ECO_ENV))
-	$(call top_backend_run,top_vt_eco_apply.tcl,5_8_vt_eco_apply,,$(TOP_VT_ECO_ENV))
+	$(call top_backend_run,top_swap_apply.tcl,5_8_vt_eco_apply,,$(TOP_VT_ECO_ENV))
 
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish

@@ -47,7 +47,7 @@ proc eco_swap {inst from to} {
 }
 
 # Incremental global routing is started because a swap marks its nets for the global router. Nothing is routed
-# again, since top_eco_apply.tcl applies the swaps to the routed database. Timing after a swap is read only on a
+# again, since top_swap_apply.tcl applies the swaps to the routed database. Timing after a swap is read only on a
 # new extraction, and only for the tile clock swaps, because the timer's figures after swaps are far off.
 global_route -start_incremental
 
@@ -159,7 +159,7 @@ foreach cells $candidates {
 puts "ECO: [llength $candidates] paths miss hold, $hold_swaps cells swapped to RVT for them"
 
 # SWAP LIST
-# The swaps go to a list for top_eco_apply.tcl, because extraction has dropped the router's patches from the
+# The swaps go to a list for top_swap_apply.tcl, because extraction has dropped the router's patches from the
 # database in memory. No timing summary follows, since the finish stage extracts the swapped layout anew.
 set file [open $::env(TOP_RESULTS)/5_4_eco_swaps.txt w]
 set changed 0

@@ -6,7 +6,7 @@ source [file dirname [info script]]/top_drt.tcl
 # pass the second round's input read setup -6.5 ps at SS from tile 15's drain_out_valid into the force
 # accumulator's slots, through RVT cells (u_force_accumulate.g_bank[3].g_slot[0].stored[87]). This stage reads
 # the routed top, swaps cells on the paths that miss setup at SS to LVT and writes the list of swaps, which
-# top_vt_eco_apply.tcl applies to the routed database: a swap between the two VTs keeps the footprint and the
+# top_swap_apply.tcl applies to the routed database: a swap between the two VTs keeps the footprint and the
 # pins, so every wire stays. A swap whose cell then carries a hold path below the margin at either corner is
 # taken back.
 set stage $::env(TOP_VT_STAGE)
@@ -145,7 +145,7 @@ while 1 {
 }
 
 # SWAP LIST
-# The swaps go to a list that top_vt_eco_apply.tcl applies to the routed database read anew: in this session the
+# The swaps go to a list that top_swap_apply.tcl applies to the routed database read anew: in this session the
 # swaps destroy the wires of every net on a swapped cell (on the third closure pass 11 nets, which the finish
 # stage then wrote unrouted and sign-off found without parasitics).
 set swaps [swapped_cells]

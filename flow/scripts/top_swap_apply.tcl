@@ -3,9 +3,8 @@ read_db $::env(TOP_RESULTS)/$::env(TOP_VT_INPUT).odb
 set block [ord::get_db_block]
 
 # VT SWAPS
-# The list of top_vt_eco.tcl, applied to the routed database as read: each cell takes the master of its other VT
-# with the same footprint and pins, so every wire stays as routed. The same as top_eco_apply.tcl for the VT-swap
-# ECO before the reroute, with the stage's names from the environment.
+# A VT-swap stage's list, applied to the routed database as read: each cell takes the master of its other VT
+# with the same footprint and pins, so every wire stays as routed.
 set file [open $::env(TOP_RESULTS)/$::env(TOP_VT_STAGE)_swaps.txt]
 set count 0
 foreach line [split [string trim [read $file]] "\n"] {
