@@ -38,7 +38,7 @@ $(TOP_STAMPS)/eco_route: top-always $(TOP_RESULTS)/5_5_reroute.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_5_reroute.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS) full trim)
 
 $(TOP_STAMPS)/eco_route2: top-always $(TOP_RESULTS)/5_6_eco_route.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS) full trim inner 0.3 slew 10 registers)
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_6_eco_route.odb flow/scripts/top_eco_route.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS) full trim)
 
 $(TOP_STAMPS)/vt_eco: top-always $(TOP_RESULTS)/5_7_eco_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_vt_eco.tcl flow/scripts/top_swap_apply.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_VT_SETUP_MARGIN))
@@ -76,17 +76,14 @@ $(TOP_RESULTS)/5_5_reroute.odb: $(TOP_STAMPS)/reroute
 # (runs/pia_top_pass3.rst); the second round repairs on the first round's routed and extracted nets and routes
 # the whole top again too, since its incremental route of 40 changed nets ended at 119 markers at the spine's
 # south end. Both rounds first take hold delay cells off paths that miss setup where hold keeps its margin
-# without them: the test of that step ran on the first round's own input. The second round also blocks the M7
-# tracks within 0.3 um inside the tiles' side edges while it routes, since both full routes that ended with
-# markers left a VIA67 on such a track, landing in a tile's M6 obstruction; the first round routed clean
-# without them. The second round's slew repair keeps a margin of 10% for the nets that it judges on the estimate,
-# and it measures the port registers about the mean of all the clock's registers, as sign-off does; the first
-# round, as it ran, measured them about their own mean.
+# without them: the test of that step ran on the first round's own input. Both rounds' slew repair keeps a margin
+# of 10% for the nets that it judges on the estimate, and both measure the port registers about the mean of all
+# the clock's registers, as sign-off does.
 $(TOP_RESULTS)/5_6_eco_route.odb: $(TOP_STAMPS)/eco_route
-	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_5_reroute TOP_ECO_STAGE=5_6_eco_route TOP_ECO_ROUTE=full TOP_ECO_TRIM=1 TOP_ECO_INNER_STRIPS=0 TOP_ECO_SLEW_MARGIN=0 TOP_ECO_PORT_REFERENCE=ports)
+	$(call top_backend_run,top_eco_route.tcl,5_6_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_5_reroute TOP_ECO_STAGE=5_6_eco_route TOP_ECO_ROUTE=full TOP_ECO_TRIM=1)
 
 $(TOP_RESULTS)/5_7_eco_route.odb: $(TOP_STAMPS)/eco_route2
-	$(call top_backend_run,top_eco_route.tcl,5_7_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_6_eco_route TOP_ECO_STAGE=5_7_eco_route TOP_ECO_ROUTE=full TOP_ECO_TRIM=1 TOP_ECO_INNER_STRIPS=0.3 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_PORT_REFERENCE=registers)
+	$(call top_backend_run,top_eco_route.tcl,5_7_eco_route,$(TOP_ROUTE_THREADS),TOP_ECO_INPUT=5_6_eco_route TOP_ECO_STAGE=5_7_eco_route TOP_ECO_ROUTE=full TOP_ECO_TRIM=1)
 
 # The last setup misses of the routed top are mended by VT swaps, which keep every wire (runs/pia_top_pass3.rst).
 # The margin covers the difference between the flow's extraction and sign-off's. The swaps are found in one

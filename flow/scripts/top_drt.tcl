@@ -91,6 +91,29 @@ proc top_tile_edge_obstructions {} {
     }
   }
 
+  # M7 tracks inside the side edges
+  # A VIA67 on an M7 track just inside a tile's side edge lands in the tile's M6 obstruction, and the router
+  # leaves that marker unfixed (third closure pass: drain_force[46] at tile 15, 0.16 um inside its east edge).
+  # Every M7 track within 0.3 um inside a tile's west and east edges is blocked too.
+  set layer [$tech findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || [$layer getDirection] ne "VERTICAL"} { utl::error FLW 1015 "no vertical M7 track grid" }
+  set depth [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set half [expr {[$layer getWidth] / 2}]
+  foreach inst $tiles {
+    set box [$inst getBBox]
+    foreach {low high} [list [$box xMin] [expr {[$box xMin] + $depth}] [expr {[$box xMax] - $depth}] [$box xMax]] {
+      for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+        lassign [$grid getGridPatternX $index] origin count step
+        for {set k [expr {max(0, ($low - $origin + $step - 1) / $step)}]} {$k < $count} {incr k} {
+          set track [expr {$origin + $k * $step}]
+          if {$track > $high} break
+          lappend strips [list $layer [expr {$track - $half}] [$box yMin] [expr {$track + $half}] [$box yMax]]
+        }
+      }
+    }
+  }
+
   set obstructions [lmap strip $strips { odb::dbObstruction_create $block {*}$strip }]
   set counts {}
   foreach strip $strips { dict incr counts [[lindex $strip 0] getName] }

@@ -105,13 +105,10 @@ foreach net [$block getNets] {
 
 # PORT REGISTERS
 # Sign-off holds the registers behind the top's data ports within 50 ps of the clock's mean arrival over all its
-# registers outside the tiles and SRAMs, the mean from which the port budgets count. The first round, as it ran
-# on the third closure pass, measured them about their own mean instead (TOP_ECO_PORT_REFERENCE ports): it read
-# a spread of 23.5 ps about 761.7 ps where sign-off, on a trial of the second round's full route, read the
-# import's write_position[47] 65.0 ps from a mean of 697.7 ps (the 48 write_position registers 22.5 to 66.2 ps
-# after the late mean of all 3,901 registers, every other port register within 22 ps of it). The second round
-# measures about the mean of all the clock's registers (TOP_ECO_PORT_REFERENCE registers), with late arrivals
-# throughout, which sit about 6% above sign-off's mid-point figures. The import's
+# registers outside the tiles and SRAMs, the mean from which the port budgets count, so both rounds measure
+# about that mean, with late arrivals throughout, which sit about 6% above sign-off's mid-point figures. A spread
+# taken about the port registers' own mean (23.5 ps) hid the import's write_position registers 22.5 to 66.2 ps
+# after the mean of all 3,901 registers on the third closure pass. The import's
 # registers hang behind a clock gate whose size sets their arrival against the rest, and the router's repairs
 # change the gate's output net, so every clock gate takes the integer drive that gives the port registers the
 # smallest spread about their mean at SS. The registers are the core_clk registers that a data input reaches or
@@ -122,7 +119,13 @@ set inputs [lmap port [all_inputs] {
 }]
 set outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port} }]
 set core_clock_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] { dict set core_clock_pins [get_full_name $pin] 1 }
+set register_clock_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  dict set core_clock_pins [get_full_name $pin] 1
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+  if {$inst eq "NULL"} { utl::error FLW 1204 "no instance for [get_full_name $pin]" }
+  if {![[$inst getMaster] isBlock]} { dict set register_clock_pins [get_full_name $pin] $pin }
+}
 set port_clock_pins {}
 foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
   set cell [get_cells -quiet -of_objects $pin]
@@ -134,13 +137,6 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin 
 }
 if {![dict size $port_clock_pins]} { utl::error FLW 1201 "no port register found" }
 
-set register_clock_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
-  if {$inst eq "NULL"} { utl::error FLW 1204 "no instance for [get_full_name $pin]" }
-  if {![[$inst getMaster] isBlock]} { dict set register_clock_pins [get_full_name $pin] $pin }
-}
-
 # {spread mean earliest latest}: the port registers' clock arrival at SS about the reference mean, in ps.
 proc port_spread {} {
   set arrivals {}
@@ -149,13 +145,7 @@ proc port_spread {} {
     if {![string is double -strict $arrival]} { utl::error FLW 1202 "$name has no clock arrival" }
     lappend arrivals $arrival
   }
-  switch -- $::env(TOP_ECO_PORT_REFERENCE) {
-    ports { set reference $arrivals }
-    registers {
-      set reference [lmap pin [dict values $::register_clock_pins] { get_property $pin arrival_max_rise }]
-    }
-    default { utl::error FLW 1205 "TOP_ECO_PORT_REFERENCE is $::env(TOP_ECO_PORT_REFERENCE), not ports or registers" }
-  }
+  set reference [lmap pin [dict values $::register_clock_pins] { get_property $pin arrival_max_rise }]
   set mean [expr {[tcl::mathop::+ {*}$reference] / [llength $reference]}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
@@ -245,18 +235,11 @@ foreach net [$block getNets] {
 }
 puts "nets into the tiles left alone: [llength $tile_nets]"
 
-# The routed nets' slews equal sign-off's (the 15 pins over 320 ps at SS in the fifth pass's run to within
-# 0.01 ps), so the first round's repair takes the limit itself. With a margin of 10% it also split the net into
-# wire5090/A, which meets the limit, with a new net of 156 um that ran along the same channel, and the router
-# left 5 shorts on it in an incremental route. The nets that the repair makes are judged on the placement
-# estimate, though: on the third closure pass the second round's wire10518 drove a net of 108 um across a tile
-# to wire7304/A at 334.2 ps once routed. Since both rounds now route the whole top again, the second round takes
-# a margin (TOP_ECO_SLEW_MARGIN, percent of the limit).
-if {$::env(TOP_ECO_SLEW_MARGIN) > 0} {
-  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
-} else {
-  repair_design -verbose
-}
+# The routed nets' slews equal sign-off's to within 0.01 ps, but the nets that the repair makes are judged on the
+# placement estimate: on the third closure pass wire10518 drove a net of 108 um across a tile to wire7304/A at
+# 334.2 ps once routed. Both rounds therefore keep a margin of 10%, which the full route takes without the shorts
+# that an incremental route once left on a net split so.
+repair_design -slew_margin 10 -verbose
 
 # repair_design judges a net by its driver's pin and its length, and leaves clock nets alone. A pin that it leaves
 # over the limit at SS gets a buffer halfway along its net: a data pin a BUFx6f, a pin on a clock net the clock
@@ -620,48 +603,9 @@ if {$added + $resized + $swapped_vt == 0} {
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 set estimate_figures [eco_figures "repaired, placement estimate on the changed nets"]
 
-# M7 STRIPS INSIDE THE TILES' SIDE EDGES
-# The top routes M7 over the tiles, which block M1 to M6. Both full routes of the third closure pass that ended
-# with markers ended with the same kind: an M7 wire on the track 0.16 um inside a tile's east edge (x = 228.11 um
-# in tile column 1) dropped a VIA67 there, whose M6 landing and stub lie in the tile's M6 obstruction (in the
-# second round u_force_accumulate.drain_force[46] at tile 15, y = 20.5 and 33.7 um; in the first round's first
-# run in_drain_force[1178] at tile 11). The tile-edge strips cover the tracks outside the edges only. With
-# TOP_ECO_INNER_STRIPS (um) above 0, the M7 tracks within that depth inside each tile's west and east edges are
-# blocked as well while the stage routes.
-proc tile_inner_strips {depth_um} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer M7]
-  if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
-    utl::error FLW 1015 "no vertical M7 for the inner strips"
-  }
-  set grid [$block findTrackGrid $layer]
-  if {$grid eq "NULL"} { utl::error FLW 1016 "no M7 track grid" }
-  set depth [expr {round($depth_um * [$block getDbUnitsPerMicron])}]
-  set half [expr {[$layer getWidth] / 2}]
-  set strips {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pia_tile"} continue
-    set box [$inst getBBox]
-    foreach {low high} [list [$box xMin] [expr {[$box xMin] + $depth}] [expr {[$box xMax] - $depth}] [$box xMax]] {
-      for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
-        lassign [$grid getGridPatternX $index] origin count step
-        set first [expr {max(0, ($low - $origin + $step - 1) / $step)}]
-        for {set k $first} {$k < $count} {incr k} {
-          set track [expr {$origin + $k * $step}]
-          if {$track > $high} break
-          lappend strips [odb::dbObstruction_create $block $layer [expr {$track - $half}] [$box yMin] \
-            [expr {$track + $half}] [$box yMax]]
-        }
-      }
-    }
-  }
-  puts "tile edges: [llength $strips] M7 strips inside the tiles' side edges, [format %.2f $depth_um] um deep"
-  return $strips
-}
-
 # DETAILED ROUTE
-# The first round routes the whole top again from its guides (TOP_ECO_ROUTE full), with the non-default rules
-# kept, as the route stage does; the second round routes only the nets it changed. While some nets keep their
+# Each round routes the whole top again from its guides (TOP_ECO_ROUTE full), with the non-default rules kept,
+# as the route stage does; TOP_ECO_ROUTE incremental routes only the nets it changed. While some nets keep their
 # wires the router works incrementally: its first three passes route only the open nets, and it laid them over
 # kept wires in the spine. The third closure pass's first round held 297 such markers from its fourth pass to its
 # 64th, every one between an opened or new net and a kept one; reopening the kept nets of those markers as well
@@ -674,15 +618,13 @@ if {$::env(TOP_ECO_ROUTE) eq "full"} {
   }
   puts "ECO: full route, every routed net opened ($rerouted)"
   set strips [top_tile_edge_obstructions]
-  set inner {}
-  if {$::env(TOP_ECO_INNER_STRIPS) > 0} { set inner [tile_inner_strips $::env(TOP_ECO_INNER_STRIPS)] }
   tee -file $reports/${stage}_drt.log [list detailed_route \
     -output_drc $reports/${stage}_drc.rpt \
     -output_maze $::env(TOP_RESULTS)/${stage}_maze.log \
     -droute_end_iter 64 \
     -drc_report_iter_step 1 \
     -verbose 1]
-  foreach strip [concat $strips $inner] { odb::dbObstruction_destroy $strip }
+  foreach strip $strips { odb::dbObstruction_destroy $strip }
   set stream [open $reports/${stage}_drt.log]
   set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $stream]]
   close $stream
@@ -714,9 +656,7 @@ if {$::env(TOP_ECO_ROUTE) eq "full"} {
     }
     if {!$reopened} { utl::error FLW 1013 "the full route's last markers name no routed signal net" }
     puts "$stage: [lindex $history end] markers left by the full route, $reopened signal nets opened: [dict keys $marker_nets]"
-    if {$::env(TOP_ECO_INNER_STRIPS) > 0} { set inner [tile_inner_strips $::env(TOP_ECO_INNER_STRIPS)] }
     lassign [top_detailed_route_again $stage] again more
-    foreach strip $inner { odb::dbObstruction_destroy $strip }
     puts "$stage: router markers by iteration: $history, then after the marker nets' route $again"
     incr reopened $more
   }
