@@ -195,11 +195,13 @@ foreach inst [$block getInsts] {
 puts "ECO: $gates_resized clock gates resized, [spread_text [port_spread]]"
 
 # LEVELS
-# The buffers that a whole side of a clock shares take the other VT until the top's registers are within 20 ps of
-# every tile. The ECO's clock buffers move the top's registers (ring_clk from 21.9 to 27.9 ps on the second
-# closure pass), so the second round corrects the first one's.
+# The buffers that a whole side of a clock shares take the other VT until the top's registers are within 14 ps of
+# every tile at SS. The clock report's bound is 25 ps at SS and FF, and on the third closure pass's trial it read
+# ring_clk 5.0 ps above this figure at SS (18.1 against 23.1 ps) and 4.9 ps more at FF (28.0 ps). The ECO's clock
+# buffers move the top's registers (ring_clk from 21.9 to 27.9 ps on the second closure pass), so the second
+# round corrects the first one's.
 foreach clock {core_clk ring_clk} {
-  balance_levels $clock 20.0
+  balance_levels $clock 14.0
 }
 
 # The swaps above are judged on the routed parasitics alone. Once the resizer has estimated the placement, a
