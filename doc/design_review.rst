@@ -27,7 +27,8 @@ Architecture review
        files atom 0's total under index 96.
      - serious
      - Each accumulator carries a tag ``{valid, index}`` written by W0 from bits carried down the lane.
-       The drain reads tag and total (R2) right after the write-back of the ``last`` slot's pair.
+       The drain reads tag and total (R2) in the cycle of the write-back of the ``last`` slot's pair,
+       through the W0-to-R2 bypass.
      - tile bench ``blocks``, top bench ``frames`` (``n256``) and ``workload``
    * - 2
      - Two frames of ``N = 256``: the old end-of-frame drain and the next frame's first boundary both drain

@@ -254,12 +254,10 @@ The top keeps these rules:
 
 * Slots follow each other at least ``E`` cycles apart, and exactly ``E`` within a frame. A slot that comes
   sooner replaces the resident one. Pairs of the earlier slot that were already read still reach the
-  stationary accumulators, through the W0-to-R1 bypass when the slots are two cycles apart. Its other pairs
+  stationary accumulators, from the add stage when the slots are one cycle apart and through the W0-to-R1
+  bypass when they are two cycles apart. Its other pairs
   are not evaluated, and neither it nor its partial reaches ``chain_out``. A replaced ``last`` slot drains
   only the entries whose pairs it read.
-* Slots one cycle apart are the exception. The newer slot's pair on entry 0 reads the accumulator (R1) one
-  cycle before the older pair's write-back, so its own write-back replaces the older pair's and that update
-  is lost. Where the newer slot is ``first`` the entry restarts from zero either way.
 * A load earlier than its window overwrites a position that the previous block still reads, and a later
   one is missed. The tile writes W1 one cycle after the load port, and the W1-to-R0 bypass serves a write
   in the cycle of the read. For the first block after reset or after an idle period, the window opens once
@@ -390,7 +388,9 @@ Any other write enters the core domain. The node captures address and data in a 
 four-phase handshake. The node raises a request, the core side answers on one of two acknowledge lines
 (accept or refuse), the request falls, and then the acknowledge falls. Each line passes a two-flop
 synchronizer, and the hold register stays stable while the request is up. A write that the core side
-accepts is performed in the core in full, one ``core_clk`` cycle after the core side takes the request.
+accepts is performed in the core in full, one ``core_clk`` cycle after the core side takes the request. A
+write whose landing cycle meets the internal core reset is not performed, and the request, still up after
+the reset, is refused.
 Writes to addresses that the node does not decode pass the handshake like others and are then ignored.
 
 A write is refused, not performed, and sets the node's sticky ``refused`` bit when:
@@ -518,17 +518,19 @@ timing and Tile registers. At the top's ports and registers:
        before the frame's first pair, because import and the first loads take longer than the load bus. The
        host finishes configuration, and reads ``STATUS``, before it writes ``START``.
    * - a core reset during a write's handshake
-     - the write is performed in full or not at all
+     - the write is performed in full or not at all, and ``refused`` is set exactly when it is not performed.
+       A write that the core side takes lands at the next ``core_clk`` edge unless the internal core reset is
+       asserted there, and then it is refused
    * - a ring reset during a write's handshake
      - the pending request is dropped. If the core side had seen it, the write completes in full. Otherwise
        it does not happen
    * - ``atom_in`` during a core reset
-     - ``atom_in_ready`` falls after the fifth ``core_clk`` edge that samples ``core_rst_n`` low, at which the
-       internal reset takes hold. A beat can still be taken at that edge and is lost. From the sixth edge on
-       nothing is accepted. A frame in progress is abandoned, and a new ``START`` is needed
+     - ``atom_in_ready`` falls after the fourth ``core_clk`` edge that samples ``core_rst_n`` low, one cycle
+       before the internal reset takes hold. A beat can be taken at the fourth edge and none from the fifth on.
+       A frame in progress is abandoned, and a new ``START`` is needed
    * - ``force_out`` during a core reset
-     - ``force_out_valid`` falls after the same fifth edge, so a record can still be taken at it. The
-       records not yet taken are lost
+     - ``force_out_valid`` falls after the same fourth edge, so no record is handed over from the fifth edge
+       on. The records not yet taken are lost
    * - ``atom_in_valid`` outside ``IMPORT``
      - not accepted, ``atom_in_ready`` is low
    * - chain, load or drain inputs of a tile during its core reset
@@ -546,32 +548,20 @@ Not covered by the testbenches
 The tile and top testbenches check the rules above at the ports, with these exceptions, which no run is
 built to reach:
 
-* The W0-to-R2 bypass. Neither W0 bypass is exercised by the schedule (specification, section Latencies).
-  The tile bench reaches the W0-to-R1 bypass with slots two cycles apart in its window run, and every other
-  run fails if its slots make W0 and R1 meet on one entry, as worked out from the slots at the ports and the
-  specification's latencies. W0 and R2 meet only when a ``last`` slot is replaced one cycle after it arrives.
-* Outcomes that the top does not cause at a tile: slots one cycle apart, an upstream and a local drain record
-  in one cycle, and a configuration write while pairs are in the lane. The tile bench covers slots two to
-  five cycles apart and loads of entries ``E`` to 15.
+* Outcomes that the top does not cause at a tile: an upstream and a local drain record in one cycle, and a
+  configuration write while pairs are in the lane. The schedule never brings two pairs on one entry closer
+  than ``E`` cycles (specification, section Latencies). The tile bench's window run covers slots one to five
+  cycles apart, which reach the add stage's forward and the W0-to-R1 bypass, a ``first`` slot one cycle after
+  a ``last`` slot, and loads of entries ``E`` to 15. Every other run fails if its slots make two pairs on one
+  entry meet.
 * At the top, bit 3 of a tile's load entry. The sequencer numbers the entries of a block from 0 to ``E - 1``
   and the load bus passes them unchanged, so no top run sets that bit, and no port of the top shows it.
-* At the top, a beat that ``atom_in`` takes at the edge at which the internal core reset takes hold.
-  ``atom_in_ready`` is a register and is still high at that edge, and the same edge clears the import's
-  bank write, so the beat is lost with the abandoned frame. A write of it would land in a word that the next
-  frame's import writes before any read, so no port shows whether it happens. Taking the beat breaks the rule
-  that no port accepts a transfer while the logic behind it is in reset, and it is open. ``force_out_valid``
-  is a register in the same way, and a record can leave at that edge.
+* At the top, a ``START`` accepted in the two cycles before the internal core reset takes hold. It starts a
+  frame that the reset abandons before ``atom_in_ready`` can rise, so no port shows that it was performed.
+  The top bench's refused run tells it from a refusal by the outcomes at the offsets around it.
 * A tile write whose handshake completes in the cycle in which ``load_busy`` rises, and an overflow within a
   cycle of that rise.
 * A refusal and a ``STATUS`` clear in one cycle.
-* A write that a tile's core side performs shortly before a core reset takes hold there. When the reset
-  clears the acknowledge before a ``ring_clk`` edge samples it, the core side refuses the request that is
-  still up after the reset, and the node reports ``refused`` for a write that was performed. At the nominal
-  clocks this happens when the reset takes hold at one of the first five or six ``core_clk`` edges after
-  the write, depending on the phase of the two clocks. Only a ``TABLE`` word keeps such a write, because the
-  reset clears ``RC2`` and ``SEG_SHIFT``. This breaks the rule above that a refused write is not performed,
-  and it is open. The top bench's refused run covers the case in which the reset reaches the tile in the
-  cycle of the take.
 * A broadcast read through the whole array. The tile bench checks broadcast reads at one node.
 * Clock ratios other than the nominal 10 to 1. Both benches run ``core_clk`` at 1.0 GHz and ``ring_clk`` at
   100 MHz with a fixed offset between their edges.

@@ -318,9 +318,9 @@ injection that need one bank in one cycle then cost no bubble.
 Drain chain
 -----------
 
-When the ``last`` slot of a block meets entry ``e``, the tile drains that entry. Once that pair's write-back
-has landed, it reads the entry's tag and total (R2) and, if the tag is valid, sends ``{index, total}`` down
-the drain chain. The tag names the atom whose total the accumulator holds, even after the next block's load
+When the ``last`` slot of a block meets entry ``e``, the tile drains that entry. In the cycle of that pair's
+write-back, it reads the entry's tag and total (R2) through the W0-to-R2 bypass and, if the tag is valid,
+sends ``{index, total}`` into the first register of the drain chain. The tag names the atom whose total the accumulator holds, even after the next block's load
 has replaced the entry's position. The drain chain is registered through the tiles in chain order and ends
 beside the force banks. A record takes 2 cycles a hop.
 
@@ -387,12 +387,12 @@ A pair from a ``first`` slot starts each stationary accumulator from zero and wr
 ``{stationary valid, index}``. Each write-back writes the tag carried down the lane.
 
 For a pair read (R0) in cycle ``t``, R1 reads the accumulator in ``t + 15``, the add takes ``t + 16`` and W0
-writes in ``t + 17``. For the pair of a ``last`` slot, R2 reads the tag and total in ``t + 18``. The next
-pair on the same entry reads it in ``t + E + 15``, which is ``t + 21`` at ``E = 6``, four cycles after the
-write-back and three after the drain read. The W0-to-R1 and W0-to-R2 bypasses are built as the interface
-specifies, but the schedule does not exercise them. On each entry, the R1 read of a pair comes two cycles
-before the W0 write of the same pair, and its R2 read one cycle after it. Only slots closer than ``E`` cycles
-make W0 and R1 meet. The top never sends such slots, and the tile bench reaches the bypass with them.
+writes in ``t + 17``. For the pair of a ``last`` slot, R2 reads the tag and total in ``t + 17`` through the
+W0-to-R2 bypass. The next pair on the same entry reads it in ``t + E + 15``, which is ``t + 21`` at ``E = 6``,
+four cycles after the write-back. A read one cycle after a pair on the same entry takes that pair's sum from
+the add stage, and a read two cycles after it meets the W0 write through the W0-to-R1 bypass. Only slots
+closer than ``E`` cycles cause either. The top never sends such slots, and the tile bench reaches both with
+them.
 
 The register file keeps each entry's position and accumulator part and has three read ports (R0 lane
 position, R1 accumulator, R2 drain) and two write ports (W0 write-back with tag, W1 load). W1 bypasses to R0
@@ -448,7 +448,8 @@ A core reset alone clears:
 * all register-file position valids and tag valids, the lane's valid bits, and the moving and drain valid
   bits,
 * ``RC2`` (to 0, so no pair is active), ``SEG_SHIFT`` (0) and ``ATOM_COUNT`` (0, meaning ``N = 1``),
-* the overflow bits and the core side of each handshake.
+* the overflow bits and the core side of each handshake, except that an acknowledge stays up through the
+  reset while its request is up, so that a write performed before the reset is not reported as refused.
 
 The kernel table has no reset and keeps its contents. After power-up the host writes all 64 words before
 the first frame. While a core reset is held, the ring keeps running: packets pass, reads work and writes

@@ -2,6 +2,7 @@
 module pia_export (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              early_rst_n,
   input  logic              scan_en,
   input  logic              exporting,
   input  logic [9:0]        last_index,
@@ -90,7 +91,8 @@ module pia_export (
   // A returned word is written at the write pointer, and a one-hot read select picks force_out_data with
   // one AND-OR level. force_out_ready moves only the select and the counts, never the stored words, because
   // the port leaves too little of the cycle to steer 120 bits. force_out_valid equals count != 0 and is
-  // written from its own value, so the ready passes a single gate.
+  // written from its own value, so the ready passes a single gate. It also falls with the early copy of the
+  // reset, so that no record leaves at the edge at which rst_n takes hold.
   logic [2:0]               count;
   logic [2:0]               count_unpopped;
   logic [1:0]               write_pointer;
@@ -113,7 +115,7 @@ module pia_export (
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      force_out_valid <= return_valid || (count > 3'd1) || (force_out_valid && !force_out_ready);
+      force_out_valid <= early_rst_n && (return_valid || (count > 3'd1) || (force_out_valid && !force_out_ready));
     end
   end
 

@@ -2,6 +2,7 @@
 module pia_import (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        scan_en,
   input  logic        importing,
   input  logic [9:0]  last_index,
@@ -23,6 +24,7 @@ module pia_import (
   // The bank write never stalls, so the input register is the whole buffer and ready depends on the count alone.
   // The count advances from the registered accept, and both matches of the last index are registered from it,
   // so atom_in_valid meets only a few flop outputs on its way into the capture enable and the control flops.
+  // ready also falls with the early copy of the reset, so that it is low at the edge at which rst_n takes hold.
   logic       ready;
   logic       accept;
   logic       accept_last;
@@ -49,7 +51,7 @@ module pia_import (
       complete <= 1'b0;
       written  <= 10'd0;
     end else begin
-      ready    <= !complete && !accept_last;
+      ready    <= early_rst_n && !complete && !accept_last;
       complete <= complete || accept_last;
       written  <= count;
     end

@@ -209,6 +209,8 @@ module pia_moving #(
   end
 
   // DRAIN CHAIN STAGE
+  // The tile's own record enters at the first stage, in the cycle of its drain read. An upstream record in the
+  // same cycle wins.
   logic        drain_valid;
   logic [9:0]  drain_index;
   logic [95:0] drain_force;
@@ -219,47 +221,47 @@ module pia_moving #(
     if (!rst_n) begin
       drain_valid <= 1'b0;
     end else begin
-      drain_valid <= drain_in_valid;
-    end
-  end
-
-  pia_clock_gate u_drain_in_gate (
-    .clk       (clk),
-    .enable    (drain_in_valid),
-    .scan_en   (scan_en),
-    .gated_clk (drain_in_clk)
-  );
-
-  always_ff @(posedge drain_in_clk) begin
-    drain_index <= drain_in_index;
-    drain_force <= drain_in_force;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_out_valid <= 1'b0;
-    end else begin
-      drain_out_valid <= drain_valid || own_valid;
+      drain_valid <= drain_in_valid || own_valid;
     end
   end
 
   // The schedule keeps upstream and own records apart; a collision is a design error.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(drain_valid && own_valid)) else $error("drain record collision");
+      assert (!(drain_in_valid && own_valid)) else $error("drain record collision");
+    end
+  end
+
+  pia_clock_gate u_drain_in_gate (
+    .clk       (clk),
+    .enable    (drain_in_valid || own_valid),
+    .scan_en   (scan_en),
+    .gated_clk (drain_in_clk)
+  );
+
+  always_ff @(posedge drain_in_clk) begin
+    drain_index <= drain_in_valid ? drain_in_index : own_index;
+    drain_force <= drain_in_valid ? drain_in_force : own_force;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_out_valid <= 1'b0;
+    end else begin
+      drain_out_valid <= drain_valid;
     end
   end
 
   pia_clock_gate u_drain_out_gate (
     .clk       (clk),
-    .enable    (drain_valid || own_valid),
+    .enable    (drain_valid),
     .scan_en   (scan_en),
     .gated_clk (drain_out_clk)
   );
 
   always_ff @(posedge drain_out_clk) begin
-    drain_out_index <= drain_valid ? drain_index : own_index;
-    drain_out_force <= drain_valid ? drain_force : own_force;
+    drain_out_index <= drain_index;
+    drain_out_force <= drain_force;
   end
 
 endmodule

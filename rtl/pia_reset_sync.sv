@@ -5,6 +5,7 @@ module pia_reset_sync (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   output logic        core_reset_n,
+  output logic        core_early_reset_n,   // core_reset_n one cycle ahead
   output logic [15:0] tile_core_reset_n,
   output logic        ring_reset_n,
   output logic [15:0] tile_ring_reset_n
@@ -49,8 +50,9 @@ module pia_reset_sync (
     core_top_n       <= core_top_stage_n;
   end
 
-  assign tile_core_reset_n = core_tile_n;
-  assign core_reset_n      = core_top_n;
+  assign tile_core_reset_n  = core_tile_n;
+  assign core_reset_n       = core_top_n;
+  assign core_early_reset_n = core_top_stage_n;
 
   // RING RESET
   logic ring_synced_n;

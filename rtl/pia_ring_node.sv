@@ -211,6 +211,7 @@ module pia_ring_node #(
   logic acknowledged;
   logic take;
   logic accept;
+  logic write_taken;
   logic capture_clk;
 
   pia_sync #(
@@ -234,28 +235,31 @@ module pia_ring_node #(
     end
   end
 
-  assign acknowledged = accept_ack || refuse_ack;
-  assign take         = request_sync && !acknowledged;
+  assign acknowledged = accept_ack || refuse_ack || write_taken;
+  assign take         = core_rst_n && request_sync && !acknowledged;
   assign accept       = armed && !core_busy;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      accept_ack <= 1'b0;
-      refuse_ack <= 1'b0;
-    end else if (take) begin
-      accept_ack <= accept;
-      refuse_ack <= !accept;
-    end else if (!request_sync) begin
-      accept_ack <= 1'b0;
-      refuse_ack <= 1'b0;
+      write_taken <= 1'b0;
+    end else begin
+      write_taken <= take && accept;
     end
   end
 
+  // The write is performed at the edge after the take, and a core reset asserted at that edge drops it. Both
+  // acknowledges therefore answer what the core did, and a core reset keeps them while the request is up,
+  // because the ring side may not have sampled them yet.
+  assign config_write = write_taken && core_rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      config_write <= 1'b0;
-    end else begin
-      config_write <= take && accept;
+    if (!request_sync) begin
+      accept_ack <= 1'b0;
+      refuse_ack <= 1'b0;
+    end else if (config_write) begin
+      accept_ack <= 1'b1;
+    end else if (take && !accept) begin
+      refuse_ack <= 1'b1;
     end
   end
 

@@ -68,11 +68,15 @@ module pia_stationary_control #(
   assign resident_done = issue_valid && (issue_entry == 4'(ENTRIES - 1));
 
   // ACCUMULATOR READ
-  // The first slot of a block starts every accumulator from zero.
+  // The first slot of a block starts every accumulator from zero. A read one cycle after a pair on the same
+  // entry comes before that pair's write-back, so it takes the pair's sum from the add stage instead.
   logic [95:0] accumulator;
+  logic [95:0] sum;
+  logic        forward;
   logic        read_clk;
 
   assign r1_entry = read_entry;
+  assign forward  = force_valid && (force_entry == read_entry);
 
   pia_clock_gate u_read_gate (
     .clk       (clk),
@@ -82,11 +86,16 @@ module pia_stationary_control #(
   );
 
   always_ff @(posedge read_clk) begin
-    accumulator <= read_first ? 96'd0 : r1_forces;
+    if (read_first) begin
+      accumulator <= 96'd0;
+    end else if (forward) begin
+      accumulator <= sum;
+    end else begin
+      accumulator <= r1_forces;
+    end
   end
 
   // ADD
-  logic [95:0] sum;
   logic [2:0]  axis_overflow;
   logic        stationary_overflow;
 
@@ -103,7 +112,6 @@ module pia_stationary_control #(
   assign stationary_overflow = force_valid && (axis_overflow != 3'b000);
 
   // WRITE-BACK REGISTER
-  logic w0_last;
   logic write_clk;
 
   always_ff @(posedge clk) begin
@@ -123,26 +131,28 @@ module pia_stationary_control #(
 
   always_ff @(posedge write_clk) begin
     w0_entry     <= force_entry;
-    w0_last      <= force_last;
     w0_tag_valid <= force_tag_valid;
     w0_tag_index <= force_tag_index;
     w0_forces    <= sum;
   end
 
   // DRAIN READ
-  // The pair of a last slot reads its entry back one cycle after the write-back.
+  // The pair of a last slot reads its entry in the cycle of its write-back, through the W0-to-R2 bypass,
+  // because a newer pair may write the entry one cycle later. The drain chain's first stage holds the record.
   logic drain_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_read <= 1'b0;
     end else begin
-      drain_read <= w0_enable && w0_last;
+      drain_read <= force_valid && force_last;
     end
   end
 
+  // The drain entry is a second copy of the write-back entry, on the free-running clock so that synthesis
+  // keeps it apart from w0_entry. The read select then adds no load to the write decode.
   always_ff @(posedge clk) begin
-    r2_entry <= w0_entry;
+    r2_entry <= force_entry;
   end
 
   assign own_valid = drain_read && r2_tag_valid;

@@ -33,19 +33,21 @@ module pia_top (
 
   // RESETS
   logic        core_reset_n;
+  logic        core_early_reset_n;
   logic        ring_reset_n;
   logic [15:0] tile_core_reset_n;
   logic [15:0] tile_ring_reset_n;
 
   pia_reset_sync u_reset_sync (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_n),
-    .core_reset_n      (core_reset_n),
-    .tile_core_reset_n (tile_core_reset_n),
-    .ring_reset_n      (ring_reset_n),
-    .tile_ring_reset_n (tile_ring_reset_n)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .core_reset_n       (core_reset_n),
+    .core_early_reset_n (core_early_reset_n),
+    .tile_core_reset_n  (tile_core_reset_n),
+    .ring_reset_n       (ring_reset_n),
+    .tile_ring_reset_n  (tile_ring_reset_n)
   );
 
   // RING INPUT ALIGNMENT
@@ -158,6 +160,7 @@ module pia_top (
   pia_import u_import (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .early_rst_n    (core_early_reset_n),
     .scan_en        (scan_en),
     .importing      (importing),
     .last_index     (last_index),
@@ -381,6 +384,7 @@ module pia_top (
   pia_export u_export (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .early_rst_n     (core_early_reset_n),
     .scan_en         (scan_en),
     .exporting       (exporting),
     .last_index      (last_index),

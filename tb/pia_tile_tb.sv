@@ -83,7 +83,7 @@ module pia_tile_tb;
     atom_t stationary[STATIONARY_ENTRIES];
     bit    reload[STATIONARY_ENTRIES];
     int    load_policy;
-    int    gap;
+    int    gap;                            // cycles beyond E after the previous block's last slot, down to 1 - E
     int    upstream_tiles;
     slot_t slots[$];
     int    spacing[int];                   // cycles after the slot before, where not E
@@ -303,10 +303,11 @@ module pia_tile_tb;
   bit          model_overflow = 1'b0;
   bit          model_refused = 1'b0;
 
-  // W0-to-R1 bypass
+  // W0-to-R1 bypass and add-stage forward
   longint      last_read[STATIONARY_ENTRIES];
   bit          close_slots = 1'b0;
   int          bypass_meetings = 0;
+  int          forward_meetings = 0;
 
   function automatic void mismatch(string message);
     errors++;
@@ -615,16 +616,17 @@ module pia_tile_tb;
       if (offset >= 0 && offset < flights[i].reads) begin
         entry = int'(offset);
 
-        // R1 reads in t + 15 and W0 writes in t + 17 for a pair read (R0) in t, so the two meet on an entry
-        // read two cycles apart. Only slots closer than E cycles do that.
-        if (core_cycle - last_read[entry] == 2) begin
-          if (close_slots)
+        // R1 reads in t + 15 and W0 writes in t + 17 for a pair read (R0) in t. An entry read two cycles apart
+        // meets the W0-to-R1 bypass, and one read in consecutive cycles takes the sum from the add stage. Only
+        // slots closer than E cycles do that.
+        if (core_cycle - last_read[entry] <= 2) begin
+          if (!close_slots)
+            mismatch($sformatf("cycle %0d: entry %0d read %0d cycles after its last read", core_cycle, entry,
+                               core_cycle - last_read[entry]));
+          else if (core_cycle - last_read[entry] == 2)
             bypass_meetings++;
           else
-            mismatch($sformatf("cycle %0d: entry %0d read two cycles apart, so W0 and R1 meet on it", core_cycle,
-                               entry));
-        end else if (core_cycle - last_read[entry] < 2) begin
-          mismatch($sformatf("bench schedule: entry %0d read in consecutive cycles", entry));
+            forward_meetings++;
         end
         last_read[entry] = core_cycle;
 
@@ -969,8 +971,9 @@ module pia_tile_tb;
         first_slot = start + STATIONARY_ENTRIES + block.gap;
       else
         first_slot = previous_last + STATIONARY_ENTRIES + block.gap;
-      if (first_slot < previous_last + STATIONARY_ENTRIES)
-        first_slot = previous_last + STATIONARY_ENTRIES;
+      // a negative gap brings the first slot closer than E cycles to the previous block's last slot
+      if (first_slot < previous_last + STATIONARY_ENTRIES + ((block.gap < 0) ? block.gap : 0))
+        first_slot = previous_last + STATIONARY_ENTRIES + ((block.gap < 0) ? block.gap : 0);
       schedule_loads(block, first_slot, previous_last, start);
       foreach (block.stray_loads[offset])
         if (!load_plan.exists(first_slot + offset))
@@ -1312,9 +1315,75 @@ module pia_tile_tb;
     if (bypass_meetings == 0)
       mismatch("slots two cycles apart did not meet the W0-to-R1 bypass");
 
+    case_slots_one_cycle_apart(center);
+    case_last_slot_then_first_slot(center);
+
     load_busy_level = 1'b0;
     settle();
     check_status("after window frames");
+  endtask
+
+  // A block of every pair active, with stationary indices from `stationary_base` and moving ones above them.
+  function automatic Block active_block(logic [47:0] center, int stationary_base, int moving_base, int count);
+    Block block;
+    block = new();
+    for (int entry = 0; entry < STATIONARY_ENTRIES; entry++) begin
+      block.stationary[entry] = make_atom(1'b1, stationary_base + entry, offset_position(center, 40));
+      block.reload[entry] = 1'b1;
+    end
+    block.load_policy = LOAD_RANDOM;
+    block.gap = 0;
+    block.upstream_tiles = 1;
+    for (int i = 0; i < count; i++)
+      block.slots.push_back(make_slot(make_atom(1'b1, moving_base + i, offset_position(center, 40)),
+                                      random_partial(1 << 30)));
+    return block;
+  endfunction
+
+  // After a normal block, six slots one cycle apart. The first five read only entry 0, each in the cycle
+  // after the one before, so entry 0's drain record holds all six pairs only if every read takes the sum
+  // of the pair one stage ahead.
+  task automatic case_slots_one_cycle_apart(logic [47:0] center);
+    Block blocks[$];
+    Block block;
+    int errors_before;
+    int forward_before;
+
+    errors_before = errors;
+    forward_before = forward_meetings;
+    blocks.push_back(active_block(center, 80, 420, 16));
+    block = active_block(center, 86, 440, 6);
+    for (int i = 1; i < 6; i++)
+      block.spacing[i] = 1;
+    blocks.push_back(block);
+    close_slots = 1'b1;
+    run_blocks(blocks);
+    close_slots = 1'b0;
+    if (forward_meetings - forward_before != 5)
+      mismatch($sformatf("bench schedule: %0d reads a cycle apart, expected 5", forward_meetings - forward_before));
+    $display("case slots_one_cycle_apart: %0d mismatches", errors - errors_before);
+  endtask
+
+  // A block's last slot, then the next block's first slot one cycle later, with the new entry 0 loaded in
+  // the last cycle of its window. The last slot drains entry 0 alone, with its own tag and total.
+  task automatic case_last_slot_then_first_slot(logic [47:0] center);
+    Block blocks[$];
+    Block block;
+    int errors_before;
+    int forward_before;
+
+    errors_before = errors;
+    forward_before = forward_meetings;
+    blocks.push_back(active_block(center, 92, 460, 16));
+    block = active_block(center, 98, 480, 16);
+    block.gap = 1 - STATIONARY_ENTRIES;
+    blocks.push_back(block);
+    close_slots = 1'b1;
+    run_blocks(blocks);
+    close_slots = 1'b0;
+    if (forward_meetings - forward_before != 1)
+      mismatch($sformatf("bench schedule: %0d reads a cycle apart, expected 1", forward_meetings - forward_before));
+    $display("case last_slot_then_first_slot: %0d mismatches", errors - errors_before);
   endtask
 
   // A frame that reads every table segment, then a random one, to confirm the table contents.
@@ -1335,6 +1404,9 @@ module pia_tile_tb;
   endtask
 
   task automatic test_ring();
+    Block blocks[$];
+    Block block;
+    logic [47:0] center;
     logic [31:0] observed;
     logic [31:0] first_value;
     logic [31:0] second_value;
@@ -1422,7 +1494,10 @@ module pia_tile_tb;
     ring_write(STATUS_ADDRESS, 32'h1);
     check_status("core clock running");
 
-    // a request raised while the core clock is held, then still up when a core reset ends, is refused
+    // A request raised while the core clock is held, then still up when a core reset ends, is refused. The
+    // last write performed before it sets SEG_SHIFT, which the reset clears, so a refused write that repeats
+    // the last one shows in the forces of the block after it.
+    ring_write(SEG_SHIFT_ADDRESS, 32'd10);
     ring_wait();
     core_clock_hold = 1'b1;
     ring_write(8'd37, ~table_c1[18], 1'b0, 1'b0, 5'd0, OUTCOME_REFUSE);
@@ -1434,6 +1509,26 @@ module pia_tile_tb;
     settle();
     check_status("request up across a core reset");
     ring_write(STATUS_ADDRESS, 32'h1);
+
+    // with SEG_SHIFT at 0 and RC2 = 32 the segment is r2 itself
+    ring_write(RC2_ADDRESS, 32'd32);
+    ring_idle(6);
+    ring_wait();
+    center = 48'(next_random());
+    block = new();
+    for (int entry = 0; entry < STATIONARY_ENTRIES; entry++) begin
+      block.stationary[entry] = make_atom(1'b1, entry, offset_position(center, 1));
+      block.reload[entry] = 1'b1;
+    end
+    block.load_policy = LOAD_RANDOM;
+    block.gap = 0;
+    block.upstream_tiles = 0;
+    for (int i = 0; i < 8; i++)
+      block.slots.push_back(make_slot(make_atom(1'b1, 20 + i, offset_position(center, 3)),
+                                      random_partial(1 << 30)));
+    blocks.push_back(block);
+    run_blocks(blocks);
+
     ring_write(RC2_ADDRESS, 32 << 10);
     ring_write(SEG_SHIFT_ADDRESS, 32'd10);
     check_status("reconfigured after the second reset");
@@ -1896,6 +1991,7 @@ module pia_tile_tb;
     end
     close_slots = 1'b0;
     bypass_meetings = 0;
+    forward_meetings = 0;
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       table_c0[segment] = '0;
       table_c1[segment] = '0;
@@ -1962,7 +2058,8 @@ module pia_tile_tb;
                          expect_force.num(), expect_drain.num()));
     $display("checked %0d slots, %0d partials, %0d drain records, %0d ring bytes, %0d idle cycles, %0d held outputs; %0d active pairs",
              slot_checks, force_checks, drain_checks, ring_checks, idle_checks, hold_checks, active_pairs);
-    $display("W0 and R1 met on one entry in %0d cycles", bypass_meetings);
+    $display("W0 and R1 met on one entry in %0d cycles, and R1 took the add stage's sum in %0d", bypass_meetings,
+             forward_meetings);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -603,10 +603,23 @@ module pia_top_tb;
     $asserton;
   end
 
-  // A beat may still be taken at the edge at which the synchronized reset takes hold, the fifth edge that samples
-  // core_rst_n low, and is lost with the frame. Transfers up to that edge are neither counted nor judged.
+  // Bit i is set when core_rst_n was sampled low i + 1 edges before the current one. The internal reset is asserted
+  // in the cycle before an edge when core_rst_n was low RESET_LATENCY edges earlier, and no transfer may take place
+  // at such an edge. Transfers at the edges before it belong to the frame that the reset abandons and are not judged.
+  logic [RESET_LATENCY-1:0] reset_sampled = '0;
+  bit ports_closed = 1'b0;                       // from the internal reset to the next START
+  int held_offers = 0;                           // atom_in offered at an edge of the internal reset
+  int held_records = 0;                          // force_out_ready high at an edge of the internal reset in export
+
+  always @(posedge core_clk)
+    reset_sampled <= {reset_sampled[RESET_LATENCY-2:0], !core_rst_n};
+
+  function automatic bit core_reset_held();
+    return reset_sampled[RESET_LATENCY-1];
+  endfunction
+
   function automatic bit core_reset_pending();
-    return !core_rst_n && core_reset_age <= RESET_LATENCY + 1;
+    return !core_reset_held() && (!core_rst_n || reset_sampled[RESET_LATENCY-2:0] != '0);
   endfunction
 
   always @(posedge core_clk) begin
@@ -619,27 +632,31 @@ module pia_top_tb;
       core_reset_age = 0;
     end
 
-    // ports stay closed while the core is in reset
-    if (!core_rst_n && core_reset_age > RESET_LATENCY + 1) begin
+    // ports stay closed from the edge at which the internal reset takes hold until the next START
+    if (core_reset_held()) begin
       if (atom_in_ready !== 1'b0)
-        fail("atom_in_ready is high while the core is in reset");
+        fail("atom_in_ready is high at an edge of the internal core reset");
       if (force_out_valid !== 1'b0)
-        fail("force_out_valid is high while the core is in reset");
-      if (atom_in_valid)
+        fail("force_out_valid is high at an edge of the internal core reset");
+    end else if (ports_closed) begin
+      if (atom_in_ready !== 1'b0)
+        fail("atom_in_ready is high after a core reset and before START");
+      if (force_out_valid !== 1'b0)
+        fail("force_out_valid is high after a core reset and before START");
+    end
+    ports_closed = core_reset_held() || (ports_closed && !start_issued);
+
+    if (core_reset_held() && atom_in_valid) begin
+      held_offers++;
+      if (!core_rst_n)
         reset_offers++;
     end
-
-    // and in the cycles after it, which no START can reach yet
-    if (core_rst_n && core_release_age >= 1 && core_release_age <= RESET_LATENCY + 2) begin
-      if (atom_in_ready !== 1'b0)
-        fail($sformatf("atom_in_ready is high %0d cycles after core_rst_n rose", core_release_age));
-      if (atom_in_valid)
-        release_offers++;
-    end
+    if (core_rst_n && core_release_age >= 1 && core_release_age <= RESET_LATENCY + 2 && atom_in_valid)
+      release_offers++;
 
     if (atom_in_valid && atom_in_ready && !core_reset_pending()) begin
-      if (!core_rst_n)
-        fail("atom_in accepted a beat while the core is in reset");
+      if (core_reset_held())
+        fail("atom_in accepted a beat at an edge of the internal core reset");
       else if (!start_issued)
         fail("atom_in accepted a beat before START");
       else if (atoms_accepted >= frame_size)
@@ -692,6 +709,8 @@ module pia_top_tb;
   int stray_valid_reports = 0;
   bit stalled = 1'b0;
   logic [127:0] stalled_data = '0;
+  bit force_capture = 1'b0;                      // keep the records of a frame instead of judging them
+  logic [127:0] captured_forces [MAX_ATOMS];
 
   function automatic string force_text(logic [127:0] word);
     return $sformatf("{%08b fz %0d fy %0d fx %0d}", word[127:120], $signed(word[119:80]), $signed(word[79:40]),
@@ -720,17 +739,20 @@ module pia_top_tb;
     endcase
   endfunction
 
-  // valid stays high with its data while the consumer stalls
+  // valid stays high with its data while the consumer stalls, unless a core reset abandons the frame
   always @(posedge core_clk) begin
-    if (stalled && core_rst_n) begin
+    if (stalled && !core_reset_pending() && !core_reset_held()) begin
       if (force_out_valid !== 1'b1)
         fail($sformatf("force_out_valid fell while force_out_ready was low (record %0d)", forces_received));
       else if (force_out_data !== stalled_data)
         fail($sformatf("force_out_data changed while stalled (record %0d)", forces_received));
     end
 
-    if (force_out_valid === 1'b1 && !core_reset_pending()) begin
-      if (atoms_accepted < frame_size || frame_done || !start_issued || !core_rst_n) begin
+    if (core_reset_held() && force_out_ready && first_force_seen && !frame_done)
+      held_records++;
+
+    if (force_out_valid === 1'b1 && !core_reset_pending() && !core_reset_held()) begin
+      if (atoms_accepted < frame_size || frame_done || !start_issued) begin
         stray_valid_reports++;
         if (stray_valid_reports <= 4)
           fail($sformatf("force_out_valid outside export (%0d of %0d atoms taken, %0d forces received)",
@@ -742,7 +764,9 @@ module pia_top_tb;
           first_force_ns = $realtime;
         end
         if (force_out_ready) begin
-          if (force_out_data !== frame_forces[forces_received]) begin
+          if (force_capture)
+            captured_forces[forces_received] = force_out_data;
+          else if (force_out_data !== frame_forces[forces_received]) begin
             frame_mismatches++;
             if (frame_mismatches <= 6)
               fail($sformatf("%s atom %0d: force %s, expected %s", case_name, forces_received,
@@ -755,7 +779,7 @@ module pia_top_tb;
       end
     end
 
-    stalled = force_out_valid === 1'b1 && !force_out_ready && core_rst_n;
+    stalled = force_out_valid === 1'b1 && !force_out_ready;
     stalled_data = force_out_data;
     force_out_ready <= next_ready();
   end
@@ -964,12 +988,13 @@ module pia_top_tb;
       check_status("after core reset", NO_NODES, ALL_NODES, 0, 0, 0);
   endtask
 
-  // Core reset that reaches a tile at the core_clk edge at which its node's core side takes a write. Byte 5 is held
-  // three ring cycles at the top, passes the top's node and the tiles before this one in two cycles each, and the
-  // tile's node raises its request two cycles later. The core side takes the request at the third core edge after
-  // that, through its two-flop synchronizer, and the reset acts at the fifth edge that samples core_rst_n low.
-  // A held core clock moves the core edges against the ring's, so the take is counted from a core edge.
-  task automatic core_reset_at_take(int ticket, int tile, int cycles);
+  // Core reset that reaches a tile the given number of core_clk edges after the edge at which its node's core side
+  // takes a write. Byte 5 is held three ring cycles at the top, passes the top's node and the tiles before this one
+  // in two cycles each, and the tile's node raises its request two cycles later. The core side takes the request at
+  // the third core edge after that, through its two-flop synchronizer, and the reset acts at the fifth edge that
+  // samples core_rst_n low. A held core clock moves the core edges against the ring's, so the take is counted from
+  // a core edge.
+  task automatic core_reset_at_take(int ticket, int tile, int cycles, int later);
     real request_ns;
     real edge_ns;
     real take_ns;
@@ -979,8 +1004,21 @@ module pia_top_tb;
     @(posedge core_clk);
     edge_ns = $realtime;
     take_ns = edge_ns + ($floor((request_ns - edge_ns) / core_period) + 3.0) * core_period;
-    #(take_ns - (real'(RESET_LATENCY) + 0.75) * core_period - $realtime);
+    #(take_ns + (real'(later - RESET_LATENCY) - 0.75) * core_period - $realtime);
     core_reset_pulse(cycles);
+  endtask
+
+  // Core reset whose core_rst_n falls at the given time and stays low for the given number of core cycles. A START
+  // sent before the fall may still be taken after the reset, and keep_start leaves it issued.
+  task automatic core_reset_at(real fall_ns, int cycles, offer_t offer_during, bit keep_start, bit keep_ready);
+    #(fall_ns - $realtime);
+    core_rst_n = 1'b0;
+    start_issued = start_issued && keep_start;
+    offer = offer_during;
+    ready_mode = keep_ready ? READY_ALWAYS : READY_RANDOM;
+    core_reset_registers();
+    #(real'(cycles) * core_period);
+    core_rst_n = 1'b1;
   endtask
 
   // RING RESET
@@ -1237,17 +1275,19 @@ module pia_top_tb;
     run_case_frame("n143 after refused writes in reset");
 
     // A read of a table address returns 0 and writes nothing. Then a write to tile 11's word 44 (c0 of segment 22,
-    // which four active pairs of tile 11 read in n143) meets a core reset at the edge at which the tile's core side
-    // takes it. The write is not performed, and the request, still up when the core leaves reset, is refused.
+    // which four active pairs of tile 11 read in n143) meets a core reset at the edge after the take, at which the
+    // word would be written. The write is not performed, and the request, still up when the core leaves reset, is
+    // refused. The sweep below covers the other offsets at tile 0.
     ring_read(12, 8'd44, value, returned);
     if (returned && value !== '0)
       fail($sformatf("tile 11 read of table address 2c returned %08h", value));
     ticket = ring_push(1'b1, 12, 8'd44, case_config[44] ^ 32'h0001_0000, 1'b1);
-    core_reset_at_take(ticket, 11, 200);
+    core_reset_at_take(ticket, 11, 200, 1);
     wait_core_ready();
-    check_status("after a core reset met a write to tile 11 as it was taken", NODES'(1) << 12, ALL_NODES, 0, 0, 0);
+    check_status("after a core reset met a write to tile 11 as it landed", NODES'(1) << 12, ALL_NODES, 0, 0, 0);
     clear_refused();
     run_case_frame("n143 after a core reset in a tile write's handshake");
+    test_write_reset_part();
   endtask
 
   // Overflow bits of the rule-breaking cases. In wrapmove every tile wraps a moving partial and no stationary total, in
@@ -1278,12 +1318,231 @@ module pia_top_tb;
     offer_paused = 1'b0;
   endtask
 
+  // Core reset in import with atom_in_valid and atom_in_ready high, and in export with force_out_valid and
+  // force_out_ready high. core_rst_n stays low for 2 to 6 cycles, falls at one of four points of the core_clk
+  // period, and follows 1 to 20 transfers. The port checks fail on a transfer at an edge of the internal reset.
+  localparam int PORT_RESET_CASES = 20;
+  localparam int PORT_RESET_ATOMS = 32;
+
+  task automatic test_port_reset_part();
+    int failed [2] = '{0, 0};
+    load_case("n143");
+    gap_percent = 0;
+    offer_beyond = 1'b0;
+    for (int c = 0; c < 2 * PORT_RESET_CASES; c++) begin
+      bit in_export = c >= PORT_RESET_CASES;
+      int transfers = c % PORT_RESET_CASES + 1;
+      int hold = 2 + c % 5;
+      real phase = 0.15 + 0.25 * real'(c % 4);
+      int offers = held_offers;
+      int records = held_records;
+      int errors = error_count;
+      longint limit;
+
+      // RC2 is 0 after every reset, so all forces are zero
+      prepare_frame(PORT_RESET_ATOMS, 1'b1);
+      ready_mode = READY_ALWAYS;
+      start_frame();
+      while (!start_issued)
+        @(negedge ring_clk);
+      limit = core_cycle + frame_budget(PORT_RESET_ATOMS);
+      while ((in_export ? forces_received : atoms_accepted) < transfers && core_cycle < limit)
+        @(negedge core_clk);
+
+      @(posedge core_clk);
+      #(phase * core_period);
+      if (in_export ? !(force_out_valid === 1'b1 && force_out_ready) : !(atom_in_valid && atom_in_ready === 1'b1))
+        fail($sformatf("port reset case %0d: no transfer under way when core_rst_n falls", c));
+      core_reset_at($realtime, hold, in_export ? OFFER_NONE : OFFER_SPARE, 1'b0, 1'b1);
+      core_wait(RESET_LATENCY + 2);
+      if (in_export ? held_records == records : held_offers == offers)
+        fail($sformatf("port reset case %0d: the internal reset met no ready transfer partner", c));
+      if (error_count != errors)
+        failed[in_export]++;
+      ring_wait(4);
+    end
+    offer = OFFER_NONE;
+    $display("core reset in import: %0d of %0d cases failed", failed[0], PORT_RESET_CASES);
+    $display("core reset in export: %0d of %0d cases failed", failed[1], PORT_RESET_CASES);
+    wait_core_ready();
+    check_status("after the port reset cases", NO_NODES, ALL_NODES, 0, 0, 0);
+  endtask
+
+  // CORE RESET AGAINST A WRITE
+  // A TABLE write to tile 0 and a START to the top each meet a core reset whose core_rst_n falls k core cycles after
+  // byte 5 reaches the node's input register, for k = 0 to 65, held 2 to 4 cycles. At the nominal clocks the
+  // handshake ends 6 ring cycles after byte 5 there, so the offsets run beyond it. Points alternate between the two
+  // nodes, and every 6 TABLE points a frame of 12 atoms shows which table words were written: atom j of tile 0 and
+  // atom 6 + j form the only active pair, at r2 = 2^16 * |u_j|^2 with SEG_SHIFT 16, so frac is 0 and f is c0 of
+  // segment |u_j|^2. With c0 a multiple of 256, F = -c0 * u_j / 256 exactly.
+  localparam int SWEEP_OFFSETS = 66;
+  localparam int SWEEP_SLOTS = 6;
+  localparam logic [31:0] SWEEP_RC2 = 32'h0020_0000;
+  localparam logic [31:0] SWEEP_SHIFT = 32'd16;
+  localparam logic [31:0] SWEEP_TOGGLE = 32'h0000_4000;
+  localparam logic [SWEEP_SLOTS-1:0][2:0][1:0] SWEEP_UNITS = {
+    {2'd1, 2'd1, 2'd2}, {2'd0, 2'd1, 2'd2}, {2'd0, 2'd0, 2'd2}, {2'd1, 2'd1, 2'd1}, {2'd0, 2'd1, 2'd1},
+    {2'd0, 2'd0, 2'd1}};                         // {z, y, x} of the pair's offset in units of 256
+
+  logic [31:0] sweep_word [SWEEP_SLOTS];         // c0 of each probe segment in tile 0, as last seen in a frame
+  int sweep_status [2][SWEEP_OFFSETS];           // ticket of the STATUS read after each point
+  bit sweep_started [SWEEP_OFFSETS];             // atom_in_ready seen high after a START point
+
+  function automatic int sweep_segment(int slot);
+    int segment = 0;
+    for (int axis = 0; axis < 3; axis++)
+      segment += int'(SWEEP_UNITS[slot][axis]) * int'(SWEEP_UNITS[slot][axis]);
+    return segment;
+  endfunction
+
+  function automatic logic [127:0] sweep_force(int slot, logic [31:0] c0, bit moving);
+    logic [127:0] word = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      longint total = longint'($signed(c0)) / 256 * longint'(SWEEP_UNITS[slot][axis]);
+      word[40*axis +: 40] = 40'(moving ? total : -total);
+    end
+    return word;
+  endfunction
+
+  // One write, the core reset against it, and the STATUS read and clear that follow it on the ring.
+  task automatic sweep_point(bit table_write, int k);
+    int slot = k % SWEEP_SLOTS;
+    int node = table_write ? 1 : 0;
+    int ticket;
+    real node_ns;
+    bit started = 1'b0;
+    if (table_write)
+      ticket = ring_push(1'b1, 1, 8'(2 * sweep_segment(slot)), sweep_word[slot] ^ SWEEP_TOGGLE);
+    else
+      ticket = ring_push(1'b1, 0, ADDR_START, '0);
+    // the STATUS read passes the node after the latest outcome, a refusal 10 ring cycles after the reset
+    ring_push_control(ITEM_IDLE, 8);
+    sweep_status[node][k] = ring_push(1'b0, node, ADDR_STATUS, '0);
+    void'(ring_push(1'b1, node, ADDR_STATUS, 32'h1));
+    while (last_byte5_ticket != ticket)
+      @(negedge ring_clk);
+
+    // three alignment flip-flops and two cycles for each node ahead
+    node_ns = last_byte5_ns + real'(4 + 2 * node) * RING_PERIOD;
+    fork
+      core_reset_at(node_ns + real'(k) * core_period, 2 + k % 3, OFFER_NONE, 1'b1, 1'b0);
+      while ($realtime < node_ns + 12.0 * RING_PERIOD) begin
+        @(posedge core_clk);
+        started |= atom_in_ready === 1'b1;
+      end
+    join
+
+    // a START taken after the reset leaves a frame waiting for its atom
+    if (!table_write) begin
+      sweep_started[k] = started;
+      core_reset_at($realtime, 2, OFFER_NONE, 1'b0, 1'b0);
+    end else if (started)
+      fail($sformatf("atom_in_ready rose after a TABLE write met a core reset at offset %0d", k));
+  endtask
+
+  task automatic sweep_configure();
+    ring_write(BROADCAST, ADDR_RC2, SWEEP_RC2);
+    ring_write(BROADCAST, ADDR_SEG_SHIFT, SWEEP_SHIFT);
+    ring_settle();
+  endtask
+
+  // Frame of 12 atoms whose forces show the probe words of tile 0. The points of the batch wrote slots 0 to
+  // points - 1, from offset first on.
+  task automatic sweep_frame(int first, int points, inout string outcome);
+    bit returned;
+    for (int j = 0; j < SWEEP_SLOTS; j++) begin
+      logic [47:0] stationary = {16'd8192, 16'd8192, 16'(4096 + 8192 * j)};
+      logic [47:0] moving = stationary;
+      for (int axis = 0; axis < 3; axis++)
+        moving[16*axis +: 16] += 16'(256 * int'(SWEEP_UNITS[j][axis]));
+      case_atoms[j] = {16'd0, stationary};
+      case_atoms[SWEEP_SLOTS + j] = {16'd0, moving};
+    end
+    sweep_configure();
+    prepare_frame(2 * SWEEP_SLOTS, 1'b1);
+    force_capture = 1'b1;
+    start_frame();
+    finish_frame("probe words of tile 0");
+    force_capture = 1'b0;
+
+    for (int j = 0; j < SWEEP_SLOTS; j++) begin
+      logic [31:0] written = sweep_word[j] ^ SWEEP_TOGGLE;
+      bit performed;
+      bit refused = 1'b0;
+      if (captured_forces[SWEEP_SLOTS + j] === sweep_force(j, written, 1'b1) && j < points)
+        performed = 1'b1;
+      else if (captured_forces[SWEEP_SLOTS + j] === sweep_force(j, sweep_word[j], 1'b1))
+        performed = 1'b0;
+      else begin
+        fail($sformatf("probe frame: atom %0d has force %s, expected %s or %s", SWEEP_SLOTS + j,
+                       force_text(captured_forces[SWEEP_SLOTS + j]), force_text(sweep_force(j, sweep_word[j], 1'b1)),
+                       force_text(sweep_force(j, written, 1'b1))));
+        continue;
+      end
+      if (captured_forces[j] !== sweep_force(j, performed ? written : sweep_word[j], 1'b0))
+        fail($sformatf("probe frame: atom %0d has force %s", j, force_text(captured_forces[j])));
+      if (performed)
+        sweep_word[j] = written;
+      if (j >= points)
+        continue;
+
+      wait_packet(sweep_status[1][first + j], returned);
+      refused = read_value[sweep_status[1][first + j]][0];
+      outcome = {outcome, performed ? (refused ? "!" : "w") : (refused ? "r" : "?")};
+      if (refused && performed)
+        fail($sformatf("TABLE write to tile 0, core_rst_n falling %0d cycles after byte 5: performed, refused reads 1",
+                       first + j));
+      else if (!refused && !performed)
+        fail($sformatf("TABLE write to tile 0, core_rst_n falling %0d cycles after byte 5: lost, refused reads 0",
+                       first + j));
+    end
+  endtask
+
+  task automatic test_write_reset_part();
+    string table_outcome = "";
+    string start_outcome = "";
+    bit returned;
+
+    // probe words, then a frame that checks the force model before any reset
+    for (int j = 0; j < SWEEP_SLOTS; j++) begin
+      sweep_word[j] = 32'(256 * (32 + 8 * j));
+      ring_write(1, 8'(2 * sweep_segment(j)), sweep_word[j]);
+      table_known[2 * sweep_segment(j)] = 1'b0;
+    end
+    sweep_frame(0, 0, table_outcome);
+
+    for (int first = 0; first < SWEEP_OFFSETS; first += SWEEP_SLOTS) begin
+      for (int k = first; k < first + SWEEP_SLOTS; k++) begin
+        sweep_point(1'b1, k);
+        sweep_point(1'b0, k);
+      end
+      sweep_frame(first, SWEEP_SLOTS, table_outcome);
+    end
+
+    // A START is taken if its frame started, except that one accepted in the two cycles before the internal reset
+    // takes hold starts a frame that never raises atom_in_ready. The frame then starts at offset k + 2.
+    for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+      bit refused;
+      wait_packet(sweep_status[0][k], returned);
+      refused = read_value[sweep_status[0][k]][0];
+      start_outcome = {start_outcome, sweep_started[k] ? (refused ? "!" : "s") : (refused ? "r" : "w")};
+      if (sweep_started[k] && refused)
+        fail($sformatf("START with core_rst_n falling %0d cycles after byte 5: the frame started, refused reads 1", k));
+      else if (!sweep_started[k] && !refused && (k + 2 >= SWEEP_OFFSETS || !sweep_started[k + 2]))
+        fail($sformatf("START with core_rst_n falling %0d cycles after byte 5: no frame started, refused reads 0", k));
+    end
+    $display("TABLE to tile 0 against a core reset, offsets 0 to %0d: %s", SWEEP_OFFSETS - 1, table_outcome);
+    $display("START to the top against a core reset, offsets 0 to %0d: %s", SWEEP_OFFSETS - 1, start_outcome);
+    $display("(w written, s frame started, r refused and not performed, ! refused and performed, ? neither)");
+  endtask
+
   task automatic test_frames();
     test_sizes_part();
     test_wrap_part();
   endtask
 
   task automatic test_resets();
+    test_port_reset_part();
     test_core_reset_part();
     test_ring_reset_part();
     $display("atom_in offered in %0d cycles of core reset and %0d cycles after its release", reset_offers,
@@ -1307,6 +1566,8 @@ module pia_top_tb;
     case (test_name)
       "workload": watchdog_us = 130.0;
       "widef": watchdog_us = 40.0;
+      "resets": watchdog_us = 130.0;
+      "refused": watchdog_us = 190.0;
       default: watchdog_us = 100.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
