@@ -21,6 +21,10 @@ export SYNTH_REPEATABLE_BUILD  = 1
 
 # FLOORPLAN
 export CORE_UTILIZATION  = 56
+# The core keeps the outline that RTL freeze gave at 56%, because the top's grid and die goal are built around
+# it. A netlist that moves utilization out of 56% +- 1 in this outline stops the floorplan.
+export TILE_CORE_ROWS    = 378
+export TILE_CORE_WIDTH   = 102.006
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export SUPPLY_PIN_LAYER  = M6

@@ -53,6 +53,16 @@ set side [expr {sqrt($cell_area / $target)}]
 set rows [expr {int(round($side / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($cell_area / $target / $core_height / $site_width) * $site_width}]
+puts [format "Core by area %.3f x %.3f um (%d rows)" $core_width $core_height $rows]
+if {[info exists ::env(TILE_CORE_ROWS)]} {
+  set rows $::env(TILE_CORE_ROWS)
+  set core_height [expr {$rows * $row_height}]
+  set core_width $::env(TILE_CORE_WIDTH)
+  set held [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+  if {abs($held - 100.0 * $target) > 1.0} {
+    utl::error FLW 106 [format "the held outline gives %.1f%% utilization, outside %.0f%% +- 1" $held [expr {100.0 * $target}]]
+  }
+}
 
 # The margin is a whole number of rows and sites, so the platform's tracks stay on the rows.
 set margin_x [expr {20 * $site_width}]
