@@ -389,8 +389,9 @@ four-phase handshake. The node raises a request, the core side answers on one of
 (accept or refuse), the request falls, and then the acknowledge falls. Each line passes a two-flop
 synchronizer, and the hold register stays stable while the request is up. A write that the core side
 accepts is performed in the core in full, one ``core_clk`` cycle after the core side takes the request. A
-write whose landing cycle meets the internal core reset is not performed, and the request, still up after
-the reset, is refused.
+write that lands at the edge at which the internal core reset is asserted is performed and accepted only for
+a ``TABLE`` word, which has no reset. Any other such write is cleared by the reset, and the request, still up
+after the reset, is refused.
 Writes to addresses that the node does not decode pass the handshake like others and are then ignored.
 
 A write is refused, not performed, and sets the node's sticky ``refused`` bit when:
@@ -519,8 +520,9 @@ timing and Tile registers. At the top's ports and registers:
        host finishes configuration, and reads ``STATUS``, before it writes ``START``.
    * - a core reset during a write's handshake
      - the write is performed in full or not at all, and ``refused`` is set exactly when it is not performed.
-       A write that the core side takes lands at the next ``core_clk`` edge unless the internal core reset is
-       asserted there, and then it is refused
+       A write that the core side takes lands at the next ``core_clk`` edge. If the internal core reset is
+       asserted there, a ``TABLE`` word takes the write and it is accepted, and any other register is
+       cleared and the write is refused
    * - a ring reset during a write's handshake
      - the pending request is dropped. If the core side had seen it, the write completes in full. Otherwise
        it does not happen
@@ -536,7 +538,10 @@ timing and Tile registers. At the top's ports and registers:
    * - chain, load or drain inputs of a tile during its core reset
      - ignored
    * - ring bytes during a ring reset
-     - dropped, nothing passes or is handled
+     - ``ring_out_valid`` falls after the third ``ring_clk`` edge that samples ``ring_rst_n`` low, when the
+       internal ring reset is asserted, so no byte leaves ``ring_out`` from the fourth edge on. A byte can
+       still leave at the first three edges, and a packet cut there is lost. Bytes at ``ring_in`` sampled
+       while ``ring_rst_n`` is low are dropped, and nothing is handled
    * - a transfer in the first cycle after either reset ends
      - taken as normal. A ring packet whose byte 0 is sampled at the first ``ring_clk`` edge that samples
        ``ring_rst_n`` high is handled.
@@ -554,6 +559,10 @@ built to reach:
   cycles apart, which reach the add stage's forward and the W0-to-R1 bypass, a ``first`` slot one cycle after
   a ``last`` slot, and loads of entries ``E`` to 15. Every other run fails if its slots make two pairs on one
   entry meet.
+* At the top, a table word's gate that writes whenever the node's captured address names the word, without
+  ``config_write``. The node captures address and data together, only at a take that it accepts, and each
+  such take lands its write at the next edge, also when a core reset is asserted there. Such a gate
+  therefore only rewrites the word's own value, and no port shows it.
 * At the top, bit 3 of a tile's load entry. The sequencer numbers the entries of a block from 0 to ``E - 1``
   and the load bus passes them unchanged, so no top run sets that bit, and no port of the top shows it.
 * At the top, a ``START`` accepted in the two cycles before the internal core reset takes hold. It starts a

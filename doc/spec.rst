@@ -465,6 +465,8 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``atom_in_ready`` and ``force_out_valid`` are low while the internal core reset is asserted.
 * A tile ignores its chain, load and drain inputs while its internal core reset is asserted.
 * A ring node ignores ring bytes while its ring reset is asserted.
+* ``ring_out_valid`` is low while the internal ring reset is asserted. The top gates it with its own copy of
+  the ring reset, because tile 15's output register clears one edge later.
 
 After either reset ends, a transfer in the first cycle is taken as normal. For the ring this holds at the
 pins, as above. After a core reset no frame runs. The first transfer that the top can take is then a ring

@@ -247,16 +247,21 @@ module pia_ring_node #(
     end
   end
 
-  // The write is performed at the edge after the take, and a core reset asserted at that edge drops it. Both
-  // acknowledges therefore answer what the core did, and a core reset keeps them while the request is up,
-  // because the ring side may not have sampled them yet.
-  assign config_write = write_taken && core_rst_n;
+  // The write lands at the edge after the take. A core reset asserted at that edge clears every register but
+  // the tile's table words, which take the write. The acknowledge answers what the core did, so such a write is
+  // accepted only for a table word, and otherwise the request, still up after the reset, is refused. A core
+  // reset keeps both acknowledges while the request is up, because the ring side may not have sampled them.
+  // The reset stays out of the table words' gate enables, whose clock arrives early.
+  logic kept_through_reset;
+
+  assign config_write       = write_taken;
+  assign kept_through_reset = IS_TILE && (config_address <= pia_pkg::ADDRESS_TABLE_LAST);
 
   always_ff @(posedge core_clk) begin
     if (!request_sync) begin
       accept_ack <= 1'b0;
       refuse_ack <= 1'b0;
-    end else if (config_write) begin
+    end else if (write_taken && (core_rst_n || kept_through_reset)) begin
       accept_ack <= 1'b1;
     end else if (take && !accept) begin
       refuse_ack <= 1'b1;

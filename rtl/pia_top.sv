@@ -94,7 +94,9 @@ module pia_top (
     .scan_en        (scan_en)
   );
 
-  assign ring_out_valid = ring_valid[16];
+  // Tile 15's output register clears one edge after the internal ring reset is asserted. Gating with the top's copy
+  // of that reset closes the port from the cycle of assertion, so no byte in flight leaves at that edge.
+  assign ring_out_valid = ring_valid[16] && ring_reset_n;
   assign ring_out_start = ring_start[16];
   assign ring_out_data  = ring_data[16];
 

@@ -180,3 +180,25 @@ average about 12 on 15 cores after them), so the wall times differ by more than 
 Not run: coverage, the gate-level runs, other mutant draws (``--seed``), slots one cycle apart at the tile
 (by our reading of the RTL the older pair's update would be lost there, which the interface specification's
 wording does not state), and the reset shifts of 6 and 7 cycles in the tile write case.
+
+
+Top survivor 101 after the ring node's repair
+=============================================
+
+The ring node's repair (``repair_reset_ports.rst``) lands every accepted take's write at the next edge, also
+when a core reset is asserted there, and the tile's table words keep such a write. The case that caught
+mutant 101 above, a reset that clears ``config_write`` after the capture, therefore no longer exists: the
+refused run's tile 11 write now lands and is accepted. Every capture of ``config_address`` and
+``config_data`` is followed by its write, so while the address is 44 the data is word 44's own value, and a
+gate that ignores ``config_write`` rewrites the same word. Only the power-up value of the capture register,
+before the first accepted write, differs, and the host writes every word before the first frame. The mutant
+survives ``signoff run signoff/pia_top.toml --only lock,design,bench,coverage,mutants`` on the repaired RTL
+and is listed in the interface specification's list of what the testbenches do not cover:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 9 (all): rtl/pia_tile.sv:87: g_tile[12].u_tile.load_pending_entry[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 4)
+            note: survivor 101 (control): rtl/pia_kernel_table.sv:32: g_tile[11].u_tile.u_kernel_table.config_write stuck at 1 in 'config_write && (config_address == 8'(w))', in the logic of g_tile[11].u_tile.u_kernel_table.g_word[44].u_gate.enable
+
+The draw then reads 29 of 30 caught in all, with survivor 11 proved equivalent, and 19 of 20 in control.

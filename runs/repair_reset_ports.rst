@@ -26,10 +26,18 @@ reset that takes hold at the edge after the take, where the write lands, clears 
 acknowledges what the core did:
 
 * a request is taken only out of reset,
-* ``config_write`` is the taken flip-flop gated with the core reset, so no write lands at an edge of the
-  reset, whatever the consumer,
-* ``accept_ack`` is set at the edge at which the write lands, ``refuse_ack`` at a refused take, and both
-  are kept through a core reset while the synchronized request is high and cleared when it is low.
+* ``config_write`` is the taken flip-flop. A write that lands at the reset's first edge is cleared by the
+  reset in every register but a tile's ``TABLE`` words, which have no reset and keep it,
+* ``accept_ack`` is set at the edge at which the write lands, if the core is out of reset there or the
+  address is a ``TABLE`` word of a tile, and ``refuse_ack`` at a refused take. Both are kept through a core
+  reset while the synchronized request is high and cleared when it is low.
+
+The first form of this mend gated ``config_write`` with the core reset, so that no write landed at the
+reset's first edge. That put the tile's ``core_rst_n`` port, 600 ps outside the tile, through the kernel
+table's address decode into the 64 word gates' enables, whose clock arrives 140 ps before the flops' mean.
+The tile's clock tree stage read -15.2 ps on that path at SS and its global route -33.1 ps
+(``core_rst_n`` to ``u_kernel_table/g_word[33].u_gate/u_icg/ENA``), where release 1.0 read -8.7 ps at
+global route, so the reset moved to the acknowledge's data input.
 
 A request still up after a reset that dropped it is refused as before, because ``armed`` is low.
 
@@ -43,7 +51,7 @@ Tests
   fail on any transfer at an edge of the internal reset and on a raised ``atom_in_ready`` or
   ``force_out_valid`` until the next ``START``.
 * Refused run. A write to tile 11's word 44 now meets a core reset at the edge after its take, where the
-  word would be written, and the frame after it must show the old word. The same reset at the take itself,
+  word is written, and no node may report a refusal. The word is written back before the frame. The same reset at the take itself,
   which the run held before, no longer captures the address, so sign-off's mutant 102 (tile 11's gate of word
   44 with ``config_write`` stuck at 1) survived the first run below until this change.
 * Refused run. A ``TABLE`` write to tile 0 (hop 1) and a ``START`` to the top (hop 0) meet a core reset
@@ -80,8 +88,9 @@ and not performed, ``!`` refused and performed):
     resets: BENCH PASS
     refused: BENCH PASS
 
-The refusal window is the same five offsets at both nodes. Offset 9 moved from written to refused for
-``TABLE``, because the write no longer lands at the reset's first edge. The acknowledge change alone, built
+The refusal window is the same five offsets at both nodes. With the first form of the mend, offset 9 moved
+from written to refused for ``TABLE``, because the write no longer landed at the reset's first edge. With the
+form that landed, it is written and accepted (``wwwwwrrrrwww...``), and ``START`` is unchanged. The acknowledge change alone, built
 the same way, still fails the refused run once:
 
 .. code-block:: text
@@ -161,13 +170,90 @@ write, then a check that the first word was not written.
 Not checked
 ===========
 
-* Layout and timing of either level. ``config_write`` now carries the core reset into the kernel table's
-  clock-gate enables inside the tile, a path from the tile's ``core_rst_n`` port that the next tile run must
-  time. The port flip-flops at the top have one more input each.
-* The tile bench was not changed here, and survivor 106 stands at the tile level. The sweep reaches the
-  tile's node through tile 0 only, and the other fifteen tiles hold the same RTL.
+* Layout and timing at the top. The port flip-flops have one more input each.
+* The sweep reaches the tile's node through tile 0 only, and the other fifteen tiles hold the same RTL. The
+  tile bench's ring run gained a step for survivor 106 with the stationary repair (``repair_stationary.rst``).
 * Clock ratios other than 10 to 1 and other edge phases between the clocks. The offsets are whole core
   cycles from one fixed phase.
-* ``ring_out`` during a ring reset. Tile 15's output register still presents a byte in the cycle in which
-  the internal ring reset is first asserted, the pattern mended here at ``force_out``. The interface states
-  nothing for that port, and the register is inside the tile.
+
+
+Ring reset at ``ring_out``
+==========================
+
+The same fault at the ring's output. The ring reset is asserted at the nodes after the third ``ring_clk``
+edge that samples ``ring_rst_n`` low (two synchronizer flip-flops and one stage), and tile 15's node clears
+its output register at the fourth. That register drives ``ring_out_valid`` directly, so a byte in flight
+left the block at the edge at which the reset takes hold, against the rule that ring bytes are dropped
+during a ring reset. The register is inside the tile, which is being laid out, so the mend is at the top.
+``ring_out_valid`` is now tile 15's valid gated with the top's own copy of the ring reset, ``ring_reset_n``,
+which is asserted in the same cycle as the nodes' copies. The port is low from the cycle in which the
+internal ring reset is asserted until bytes sent after the reset arrive. ``ring_out_start`` and
+``ring_out_data`` are unchanged, because the host reads them only with ``ring_out_valid`` high.
+
+Tests
+-----
+
+* The top bench's ring receiver now follows the internal ring reset rather than the pin. It fails on
+  ``ring_out_valid`` high at any edge of the internal reset, and it keeps bytes that leave at the three edges
+  before it, so a packet cut there is seen as cut.
+* Resets run. Twenty-four ring resets against a ``STATUS`` read on its way to ``ring_out``, timed from the
+  ring's latency measured at the start of the part so that the reset takes hold at the edge of byte 0 to 5,
+  with ``ring_rst_n`` falling at four points of the ``ring_clk`` period and held low for 2 to 8 cycles. A
+  case aimed at byte 1 to 5 fails if the byte before it did not leave in the cycle before the reset took
+  hold, and the part ends with a ``STATUS`` read of every node.
+
+Runs of the top bench's own build on a copy of the RTL at the last commit and on the working tree with the
+mend:
+
+.. code-block:: text
+
+    before
+    BENCH ERROR at 67028.7 ns: ring_out_valid is high at an edge of the internal ring reset
+    BENCH ERROR at 67448.7 ns: ring_out_valid is high at an edge of the internal ring reset
+    ring reset at ring_out: 24 of 24 cases failed
+    BENCH FAIL (24 errors)
+
+    after
+    ring reset at ring_out: 0 of 24 cases failed
+    BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Check
+     - Before
+     - After
+   * - resets run, ``ring_out`` reset cases failed
+     - 24 of 24
+     - 0 of 24
+   * - top bench, five runs
+     - resets fails, 4 pass
+     - 5 pass
+   * - top mutants, survivors
+     - 9
+     - 9
+
+Sign-off, ``signoff run signoff/pia_top.toml --only lock,design,bench,coverage,mutants -j 4``, on the
+working tree with the mend. The five runs took 34.9 s together, the resets run 10.4 s of it.
+
+.. code-block:: text
+
+    PASS  bench        9 of 9 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 70 s
+    PASS  mutants      2 of 2 items passed, 648 s
+            note: survivor 9 (all): rtl/pia_tile.sv:87: g_tile[12].u_tile.load_pending_entry[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 4)
+
+No mutant was drawn in the gate. The RTL before the mend is the gate with ``ring_reset_n`` stuck at 1, and it
+fails the resets run as above.
+
+Not checked
+-----------
+
+* Layout and timing. ``ring_out_valid`` now has a gate after tile 15's register, and ``ring_reset_n`` one
+  more load, inside the port's 5 ns budget. The next top run must time it.
+* The tile's own ``ring_out_valid`` still shows the byte at that edge. Inside the top only the gate reads
+  it, so the rule holds at the top's port and not at the tile's.
+* Gate-level runs, which sign-off makes from random and all-ones starts, were not made. The receiver now
+  judges ``ring_out`` from the fourth ``ring_clk`` edge after power-up, at which the gate's reset copy already
+  holds the synchronized pin.

@@ -1231,3 +1231,26 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - ``pia_top_pass3.rst`` (Trials on the second round's full-route database)
+   * - repaired RTL, first forms: stationary hold register, ``config_write`` gated with the core reset
+     - d1525ff
+     - tile floorplan core 102.438 by 102.330 um (die 10,929.5 um2); top floorplan in CI stopped (die goal caps
+       the spine at 45.31 um, under 48.49 um); tile clock tree stage -15.2 ps and global route -33.1 ps on
+       ``core_rst_n`` into the table words' gate enables; run stopped at detailed route
+     - -33.1 (global route)
+     - -747.4
+     - +6.8 (FF)
+     - n/a
+     - n/a
+     - 5,868.8 (floorplan, scan flops)
+     - ``repair_stationary.rst``, ``repair_reset_ports.rst``
+   * - benches of the repaired RTL (``signoff run --only lock,design,bench,coverage,mutants``)
+     - this commit
+     - tile 5 passed (bench 16 of 16, mutants 30 of 30 and 20 of 20); top 5 passed (bench 9 of 9, mutants 29
+       of 30 and 19 of 20: survivors 9 and 101, both unreachable, 11 proved equivalent); make xprop 26 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_stationary.rst``, ``repair_reset_ports.rst``

@@ -12,6 +12,7 @@ module pia_top_tb;
   localparam int WRITE_SPACING = 16;             // ring cycles between write packets to one node
   localparam int RESET_SETTLE = 16;              // core cycles for the reset synchronizer and its pipeline
   localparam int RESET_LATENCY = 4;              // core cycles from the core_rst_n pin to the top's and tiles' logic
+  localparam int RING_RESET_LATENCY = 3;         // ring cycles from the ring_rst_n pin to every node
   localparam real RING_PERIOD = 10.0;
   localparam int MAX_PACKETS = 4096;
   localparam int BROADCAST = -1;
@@ -383,10 +384,35 @@ module pia_top_tb;
     next_return++;
   endfunction
 
+  // Bit i is set when ring_rst_n was sampled low i + 1 ring edges before the current one. The internal ring reset
+  // is asserted in the cycle before an edge when ring_rst_n was low RING_RESET_LATENCY edges earlier, and no byte
+  // may leave ring_out at such an edge.
+  logic [RING_RESET_LATENCY-1:0] ring_reset_sampled = '0;
+  bit ring_reset_was_held = 1'b0;
+  bit ring_out_was_valid = 1'b0;
+  int ring_holds_met = 0;                        // internal ring resets that took hold right after a byte at ring_out
+  bit ring_out_judged = 1'b0;                    // from the first internal ring reset on
+
+  always @(posedge ring_clk)
+    ring_reset_sampled <= {ring_reset_sampled[RING_RESET_LATENCY-2:0], !ring_rst_n};
+
+  function automatic bit ring_reset_held();
+    return ring_reset_sampled[RING_RESET_LATENCY-1];
+  endfunction
+
   always @(posedge ring_clk) begin
-    if (!ring_rst_n)
+    if (ring_reset_held() && !ring_reset_was_held && ring_out_was_valid)
+      ring_holds_met++;
+    ring_reset_was_held = ring_reset_held();
+    ring_out_was_valid = ring_out_valid === 1'b1;
+
+    // Bytes that leave before the internal reset takes hold still count, so a packet cut there is seen as cut.
+    if (ring_reset_held()) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid is high at an edge of the internal ring reset");
       rx_length = 0;
-    else if (ring_out_valid === 1'b1) begin
+      ring_out_judged = 1'b1;
+    end else if (ring_out_judged && ring_out_valid === 1'b1) begin
       if (ring_out_start === 1'b1) begin
         if (rx_length != 0)
           fail("ring_out packet cut short by a new start");
@@ -1276,16 +1302,18 @@ module pia_top_tb;
 
     // A read of a table address returns 0 and writes nothing. Then a write to tile 11's word 44 (c0 of segment 22,
     // which four active pairs of tile 11 read in n143) meets a core reset at the edge after the take, at which the
-    // word would be written. The write is not performed, and the request, still up when the core leaves reset, is
-    // refused. The sweep below covers the other offsets at tile 0.
+    // word is written. A table word has no reset, so the write is performed and accepted. The word is written back
+    // before the frame. The sweep below tells performed writes from refused ones at every offset at tile 0.
     ring_read(12, 8'd44, value, returned);
     if (returned && value !== '0)
       fail($sformatf("tile 11 read of table address 2c returned %08h", value));
     ticket = ring_push(1'b1, 12, 8'd44, case_config[44] ^ 32'h0001_0000, 1'b1);
     core_reset_at_take(ticket, 11, 200, 1);
     wait_core_ready();
-    check_status("after a core reset met a write to tile 11 as it landed", NODES'(1) << 12, ALL_NODES, 0, 0, 0);
-    clear_refused();
+    check_status("after a core reset met a write to tile 11 as it landed", '0, ALL_NODES, 0, 0, 0);
+    ring_write(12, 8'd44, case_config[44]);
+    ring_settle();
+    check_status("after tile 11's word was written back", '0, ALL_NODES, 0, 0, 0);
     run_case_frame("n143 after a core reset in a tile write's handshake");
     test_write_reset_part();
   endtask
@@ -1366,6 +1394,66 @@ module pia_top_tb;
     $display("core reset in export: %0d of %0d cases failed", failed[1], PORT_RESET_CASES);
     wait_core_ready();
     check_status("after the port reset cases", NO_NODES, ALL_NODES, 0, 0, 0);
+  endtask
+
+  // Ring reset while a STATUS read leaves ring_out. ring_rst_n falls so that the internal ring reset takes hold at the
+  // edge that would carry byte 0 to 5 of the packet, at four points of the ring_clk period, and stays low for 2 to 8
+  // cycles. The receiver fails on a byte at ring_out at an edge of the internal ring reset.
+  localparam int RING_OUT_RESET_CASES = 24;
+
+  task automatic test_ring_out_reset_part();
+    int ticket;
+    bit returned;
+    longint sent_cycle;
+    longint limit;
+    int latency;
+    int failed = 0;
+
+    // ring cycles from a packet's start at ring_in to its byte 0 at ring_out, both seen at a falling edge
+    ring_settle();
+    ticket = ring_push(1'b0, 0, ADDR_STATUS, '0);
+    while (packets_started <= ticket)
+      @(negedge ring_clk);
+    sent_cycle = ring_cycle;
+    limit = ring_cycle + 100;
+    while (!(ring_out_valid === 1'b1 && ring_out_start === 1'b1) && ring_cycle < limit)
+      @(negedge ring_clk);
+    latency = int'(ring_cycle - sent_cycle);
+    wait_packet(ticket, returned);
+    if (!returned || latency <= RING_RESET_LATENCY) begin
+      fail("ring_out reset cases: no packet returned to measure the ring's latency");
+      return;
+    end
+
+    for (int c = 0; c < RING_OUT_RESET_CASES; c++) begin
+      int cut = c % 6;
+      real phase = 0.1 + 0.25 * real'((c / 6) % 4);
+      int hold = 2 + c % 7;
+      int met = ring_holds_met;
+      int errors = error_count;
+
+      ticket = ring_push(1'b0, 0, ADDR_STATUS, '0);
+      while (packets_started <= ticket)
+        @(negedge ring_clk);
+      repeat (latency + cut - RING_RESET_LATENCY)
+        @(posedge ring_clk);
+      #(phase * RING_PERIOD);
+      ring_rst_n = 1'b0;
+      ring_reset_asserted = 1'b1;
+      for (int t = next_return; t < packets_started; t++)
+        packet_lost[t] = 1'b1;
+      #(real'(hold) * RING_PERIOD);
+      ring_rst_n = 1'b1;
+      ring_reset_asserted = 1'b0;
+      ring_wait(RING_RESET_LATENCY + 2);
+
+      if (cut > 0 && ring_holds_met == met)
+        fail($sformatf("ring_out reset case %0d: no byte at ring_out in the cycle before the internal reset", c));
+      if (error_count != errors)
+        failed++;
+    end
+    $display("ring reset at ring_out: %0d of %0d cases failed", failed, RING_OUT_RESET_CASES);
+    check_status("after the ring_out reset cases", NO_NODES, ALL_NODES, 0, 0, 0);
   endtask
 
   // CORE RESET AGAINST A WRITE
@@ -1545,6 +1633,7 @@ module pia_top_tb;
     test_port_reset_part();
     test_core_reset_part();
     test_ring_reset_part();
+    test_ring_out_reset_part();
     $display("atom_in offered in %0d cycles of core reset and %0d cycles after its release", reset_offers,
              release_offers);
     if (reset_offers == 0 || release_offers == 0)
