@@ -10,72 +10,60 @@ import, export and the configuration ring's top node.
 
 ![Top routed: the L of 16 tiles, the spine with the SRAM columns, the notch blocked](runs/pia_top_route.png)
 
-The picture is the routed top of the second closure pass as built at 98a8bb6 (`runs/pia_top_route.rst`, section
+The picture is the routed top of the second closure pass as built at 98a8bb6, from the RTL before the repair (`runs/pia_top_route.rst`, section
 Second closure pass completed): the force-column spine of 47.61 um between tile columns 1 and 2, with the four
 force banks in one column facing a logic bay. The third pass's newest routed database (route stage and VT-swap ECO, before
 the ECO rounds) is drawn in `runs/pia_top_route_pass3.png`.
 
 ## Status
 
-The last signed-off top is the second closure pass as built at 98a8bb6. Since then the locked die goal of the
-top has risen to 277,400 um2, and the flow at HEAD builds the third closure pass at the 52% outline
-(`runs/pia_top_pass3.rst`), which has not yet been through sign-off. The database that HEAD's `make` builds is
-therefore not the signed-off one.
+The RTL of both levels was repaired at d1525ff and f1a2c7f: `atom_in_ready`, `force_out_valid` and
+`ring_out_valid` are low from the cycle in which their level's internal reset is asserted, a ring write that
+the core performed is never reported refused, and a tile keeps every stationary update when slots reach it one
+cycle apart (`runs/repair_reset_ports.rst`, `runs/repair_stationary.rst`). Both levels must therefore be laid
+out and signed off again, and no layout of the repaired RTL has been signed off yet. Every layout figure below
+and in the table is of the RTL before the repair.
 
-- Tile: **SIGNOFF PASS** (27 checks) with `--record`, and again with `--release` (28 checks, nothing open), on
-  the routed tile of release 1.0 (71612ec). The tile rebuilt from its unchanged scripts at b522ff6 repeats that
-  build's final report (setup +9.8 ps at SS, hold +22.1 ps at SS and +4.3 ps at FF), and a whole sign-off run
-  without `--record` on it at a542191 gives SIGNOFF PASS again (28 passed, the recorded figures).
-- Top, second closure pass (98a8bb6): the whole `signoff run --record` gives **SIGNOFF PASS** (29 checks passed,
-  none open), with setup +2.3 ps at SS, hold +4.4 ps at FF, the port registers within 29.9 ps of their mean at
-  SS and static drop 1.55%. Flat timing passes 6 of 6. The clock report passes 7 of 8: `ring_clk` from the top's
-  registers to the tiles is 27.9 ps at SS against 25 ps. Its spine ran at 53.2% at the floorplan, because the
-  old die goal capped its width.
-- Top, third closure pass (chain at b522ff6 and later, in progress): the spine is 48.71 um and the floorplan check
-  reads 51.9%; the global route has no overflow, setup +14.9 ps at SS and hold +3.0 ps at FF. The detailed route
-  with the tile-edge strips ended with no marker (41 iterations), and the VT-swap ECO brought routed setup from
-  -52.7 to +1.1 ps at SS. The first ECO round (a542191: gate sizing, 14 delay stages for the early port registers,
-  13 hold delay cells taken off the import's input paths, repairs) routed the whole top again with no marker left
-  after 38 passes; extracted, it reads setup -6.5 ps at SS, hold -1.5 ps at FF and 20 pins over the slew limit.
-  The second round's incremental route of its 40 changed nets stopped at 119 markers at the spine's south end, as
-  every incremental route of this pass has (`runs/pia_top_pass3.rst`), so the second round now routes the whole
-  top again too, and a new VT-swap stage on the routed top takes the setup misses that the rounds leave (its test
-  on the first round's database: -18.0 to +5.3 ps). The second round's full route (from 0cbf258) ended at 2
-  markers after 56 passes: a VIA67 on the M7 track 0.16 um inside tile 15's east edge, landing in the tile's M6
-  obstruction, the same kind as the first round's first run left. Trials by hand on that database (VT-swap stage,
-  finish, GDS, sign-off without `--record`; not results of `make`) end in SIGNOFF FAIL with 27 checks passed (drc,
-  lvs, ir and slack among them: setup +7.2 ps, hold +2.6 ps), and fail routing (those 2 shorts), the port skew
-  (65.0 ps at SS against 50 ps: the import's `write_position` registers against the mean of all `core_clk`
-  registers, which the ECO had not measured against) and two pins' slew (334.2 and 320.0 ps against 320 ps); scan
-  shift on it passes 19 of 19, flat timing 6 of 6 and the clock report 7 of 8 (`ring_clk` top to tiles 28.0 ps at FF
-  against 25 ps). The second round now blocks those M7 tracks while it routes, keeps a 10% slew
-  margin and measures the port registers as sign-off does (981d93a to 45b0a83); it has not run since.
+- Repaired RTL: the tile and top benches pass (`signoff run --only lock,design,bench,coverage,mutants`, 5 of 5
+  at each level; mutants 30 of 30 and 20 of 20 at the tile, 29 of 30 and 19 of 20 at the top, whose survivors 9
+  and 101 no port sequence can tell apart), and so does the four-state reset check. The tile keeps the outline
+  of RTL freeze (378 rows by 102.006 um) at 56.4%, since the repaired netlist sized by area would have grown
+  the top's grid past its die goal.
+- Tile, repaired RTL: the back end is running (clock tree stage at -1.1 ps setup at SS); no sign-off yet.
+- Top, repaired RTL: waits for the tile's views. Its flow now stops at the floorplan when the die goal caps the
+  spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point
+  (`runs/spine_utilization_check.rst`). The tile-edge strips now include the M7 tracks within 0.3 um inside the
+  tiles' side edges at every route, and both ECO rounds measure the port registers about the mean of all
+  `core_clk` registers, repair slew with a 10% margin and balance the levels to 14 ps at SS.
+- Last signed-off builds, RTL before the repair: the tile of release 1.0 (71612ec), **SIGNOFF PASS** with
+  `--record` and `--release`; the top's second closure pass (98a8bb6), **SIGNOFF PASS** with `--record` (29
+  checks), whose spine ran at 53.2% at the floorplan under the old die goal. The third closure pass at the 52%
+  outline reached trials by hand only (SIGNOFF FAIL, 27 passed: two M6 shorts at a tile edge, port skew 65.0 ps,
+  two slew pins; `runs/pia_top_pass3.rst`).
 - Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL.
 
 Closed: specification and interface (`doc/`, the interface read again against the RTL in `runs/interface_reread.rst`),
 bit-exact model and generated cases, RTL of both levels at `STATIONARY_ENTRIES = 6`, tile and top benches,
-mutants and coverage at both levels (in CI; survivors 27 and 101 now caught, `runs/mutant_survivors.rst`), the
-four-state reset check, scan shift simulations of the tile and of the routed top, constraints by mode, the tile
-routed and signed off, the top's outline goal and floorplan check at 52%, its abstract's notch check, the
-targets check, the views check, the hand-off views (`make handoff`, at release 1.0), the design reviews
-(`doc/design_review.rst`, rows 1 to 27).
+mutants and coverage at both levels (in CI; `runs/mutant_survivors.rst`), the four-state reset check, scan shift
+simulations of the tile and of the routed top, constraints by mode, the top's outline goal and floorplan check at
+52% with its verdict, its abstract's notch check, the targets check, the views check, the hand-off views (`make
+handoff`, at release 1.0), the design reviews (`doc/design_review.rst`, rows 1 to 27).
 
 Open:
-- The third closure pass through its second ECO round (from 45b0a83, about 2 h 20 min), the VT-swap stage, finish,
-  GDS and a whole recorded sign-off run, with flat timing and the clock report on it (`clock_skew` in
-  `signoff/pending` keeps the second pass's 27.9 ps until then).
+- Both levels of the repaired RTL through layout and a whole recorded sign-off run, with flat timing, the clock
+  report and scan on the routed databases (`clock_skew` in `signoff/pending` keeps the second pass's 27.9 ps
+  until then).
 - Release 1.1: a clean-checkout `make signoff SIGNOFF_FLAGS=--release` and new hand-off views.
-- Mutant survivors 9 (top, bit 3 of a tile's load entry, which no top run can set) and 11 (top, the reset of
-  the import's bank write, whose effect reaches no port). Both are listed in the interface specification.
-- Three points where the RTL breaks the interface's own rules, found by probes and reading, not fixed:
-  a tile's table write performed one to five core cycles before a core reset reaches the tile is reported
-  refused; `atom_in` can take a beat, and `force_out` hand over a record, at the edge at which the internal
-  core reset takes hold; slots one cycle apart at a tile lose the older pair's update (the top never sends
-  them).
+- Mutant survivors 9 (top, bit 3 of a tile's load entry, which no top run can set) and 101 (top, a table word's
+  gate that ignores `config_write`, which only rewrites the word's own value). Both are listed in the interface
+  specification.
+- A tile's own `ring_out_valid` can show a byte at the edge at which the ring reset takes hold. At the top the
+  next node is in reset at that edge, and the top's port is gated; the tile as a block alone is not.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
+Figures are from the runs named in `runs/runs.rst`, all of the RTL before the repair of d1525ff and f1a2c7f.
+"Placed" figures have ideal clocks. Release 1.0 (R1.0) is
 the build of 71612ec. P2 is the second closure pass as built at 98a8bb6, whose whole sign-off run gives the top's
 rows of `runs/signoff.csv` (the tile's rows are release 1.0's). P3 is the third closure pass at the 52% outline,
 whose chain starts at b522ff6 and has not been signed off; the other rows stay P2's until it is.
@@ -114,7 +102,7 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check, and `signoff run --early` at both levels |
+| `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check and its two fault runs (too many cells, a low die goal), and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, the SDC of each mode written out with its budgets as numbers, bump points) |
 | `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check; flat timing and the clock report wait for the top's run and are skipped when it fails, so run `make -k flat-timing clock-report` after it |
 | `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route; the top's by VT swaps that keep every wire, then `make top-reroute`, which routes the nets of the route's last markers again beside strips of routing obstruction at the tiles' edges, the ECO route that adds cells in two rounds, and `make top-vt-eco`, which swaps cells on the routed top's last setup misses to LVT), fill, GDS and the tile's views |
