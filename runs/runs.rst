@@ -1254,3 +1254,24 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - ``repair_stationary.rst``, ``repair_reset_ports.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - d1525ff
+     - ``make test`` failed: the top's floorplan stopped, its die goal capping the spine at 45.31 um under the
+       48.49 um of the 52% rule, after the repaired tile had grown to 102.438 by 102.330 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``spine_utilization_check.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - f1a2c7f
+     - ``make test`` passed in 801 s (beside the tile's back end); top floorplan 51.9%, spine by area 48.65 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -49,3 +49,11 @@ placement), log lines::
 
 The die goal leaves 0.27 um of spine width above the 52% rule's (about 60 um2 of cells), so a netlist that
 grows by more stops the floorplan. The routed figure is not held by any check.
+
+The check stopped a real case at once. The repaired RTL (d1525ff) sized the tile to 102.438 by 102.330 um,
+which grew the top's grid, and the CI dry run of that commit stopped at the floorplan::
+
+    Error: top_floorplan.tcl, 49 die goal of 277400 um2 caps the spine at 45.31 um, under the 48.49 um that 52% utilization needs
+
+The tile now keeps the outline of RTL freeze (378 rows by 102.006 um) at 56.4%, and the CI dry run of
+f1a2c7f reads 51.9% at the floorplan with the spine at 48.65 um by area.
