@@ -853,7 +853,9 @@ therefore sizes the core from the cell area after the scan swap:
 * Core at 56%: a square of rows, 102.006 um by 102.060 um (378 rows of 0.27 um).
 * Die: the core and the margin of 1.08 um on each side, 104.166 um by 104.220 um.
 
-The top's grid below follows this die.
+The top's grid below follows this die, so the outline stays fixed for later netlists. The repaired RTL of
+d1525ff has 5,868.8 um2 with the scan flip-flops, 56.4% of this core, and the floorplan stops on a netlist
+outside 56% +- 1 in it.
 
 Die of the top
 --------------

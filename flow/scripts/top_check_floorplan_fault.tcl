@@ -1,4 +1,4 @@
-# A floorplan with 2,000 more unplaced BUFx24 cells than it was sized for, about 7% of the spine.
+# A floorplan with 2,000 more unplaced BUFx24 cells than it was sized for, four points of the spine.
 read_db $::env(TOP_CHECK_ODB)
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
