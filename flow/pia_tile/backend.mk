@@ -30,7 +30,7 @@ $(TILE_STAMPS)/route: tile-always $(TILE_BUILD)/5_2_grt.odb
 	$(call tile_stamp,$@,$(TILE_BUILD)/5_2_grt.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_route.tcl,$(TILE_BACKEND_SETTINGS))
 
 $(TILE_STAMPS)/eco: tile-always $(TILE_BUILD)/5_3_route.odb
-	$(call tile_stamp,$@,$(TILE_BUILD)/5_3_route.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_eco.tcl,$(TILE_BACKEND_SETTINGS))
+	$(call tile_stamp,$@,$(TILE_BUILD)/5_3_route.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_extract.tcl flow/scripts/tile_eco.tcl,$(TILE_BACKEND_SETTINGS))
 
 $(TILE_STAMPS)/finish: tile-always $(TILE_BUILD)/5_4_eco.odb
 	$(call tile_stamp,$@,$(TILE_BUILD)/5_4_eco.odb $(TILE_BACKEND_COMMON) flow/scripts/tile_finish.tcl,$(TILE_BACKEND_SETTINGS))
@@ -53,6 +53,7 @@ $(TILE_BUILD)/5_3_route.odb: $(TILE_STAMPS)/route
 
 # The ECO repairs what the extracted routing misses, on the routed database, and copies it when nothing does.
 $(TILE_BUILD)/5_4_eco.odb: $(TILE_STAMPS)/eco
+	$(call tile_backend_stage,tile_extract.tcl,5_4_eco_extract,$(TILE_BUILD)/5_3_route.odb,$(TILE_BUILD)/5_4_eco_before.spef)
 	$(call tile_backend_stage,tile_eco.tcl,5_4_eco,$(TILE_BUILD)/5_3_route.odb,$@)
 
 # The final stage also writes the DEF, netlist, SPEF and constraints beside the database.

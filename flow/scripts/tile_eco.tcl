@@ -6,9 +6,8 @@ set block [ord::get_db_block]
 
 # ROUTED TIMING
 # Setup and hold are judged on the extracted routing, with the same margins as the repairs before it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(TILE_DIR)/5_4_eco_before.spef
+# The routed wires' parasitics come from a session of their own, because extraction drops the router's patches
+# from the database in memory, and the ECO's route then met a million markers and crashed.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TILE_DIR)/5_4_eco_before.spef
 }
