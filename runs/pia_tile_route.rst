@@ -285,3 +285,38 @@ detailed route starts from so many violations is open.
      - +4.3
      - 42,226
      - 6,335
+
+Repaired RTL (d1525ff and f1a2c7f)
+==================================
+
+The tile of the repaired RTL keeps the outline of RTL freeze (378 rows by 102.006 um) at 56.4% with its scan
+flip-flops, 57% as placed. The first run, with ``config_write`` gated by the core reset, read -15.2 ps at the
+clock tree stage on ``core_rst_n`` into the table words' gate enables and was stopped in its detailed route
+(``repair_reset_ports.rst``). The run of f1a2c7f:
+
+.. code-block:: text
+
+    TIMING after clock tree repair
+      slow setup WNS     -1.1 ps  TNS       -2.0 ps  hold WNS     18.4 ps  TNS      0.0 ps
+    TIMING after global route repair
+      slow setup WNS    -19.2 ps  TNS      -59.6 ps  hold WNS     17.1 ps  TNS      0.0 ps
+    [INFO DRT-0199]   Number of violations = 12858.
+    [INFO DRT-0199]   Number of violations = 1986.
+    [INFO DRT-0199]   Number of violations = 1460.
+    [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:15:26, elapsed time = 01:17:56
+    TIMING routed, before the ECO
+      slow setup WNS     -1.5 ps  TNS       -1.8 ps  hold WNS      7.8 ps  TNS      0.0 ps
+      fast setup WNS    162.4 ps  TNS        0.0 ps  hold WNS      3.9 ps  TNS      0.0 ps
+
+The worst path at global route is the lane's deepest stage (``u_lane/s11_f[0]`` to
+``u_lane/s12_force_part[2][145]``), which release 1.0 met by 1.6 ps at the same point; the tile is 0.4 points
+denser. Routed, two endpoints miss setup, so the ECO took its repair branch for the first time (30 cells added
+or resized, 60 nets opened). In one session with the extraction its detailed route counted 1,112,218 markers
+after the first pass and crashed (segmentation fault after ``checkConnectivity break, net load_index[2]``),
+since extraction drops the router's patches from the database in memory. The extraction now runs in a session
+of its own (627f2cf), and the ECO's route then read 1,062 markers after its first pass. Its end, the final
+stage, the views and the sign-off run of this tile had not run when this record was written.

@@ -1275,3 +1275,14 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - tile, repaired RTL, outline held, back end
+     - f1a2c7f (route), 627f2cf (ECO)
+     - detailed route 0 markers after 7 passes (1 h 18 min); first ECO crashed in its route (1,112,218 markers
+       with the extraction in the same session); ECO with the extraction apart running when recorded
+     - -1.5 (routed, before the ECO)
+     - -1.8
+     - +3.9 (FF)
+     - 0
+     - 0 (route)
+     - 5,983 (placed, 57%)
+     - ``pia_tile_route.rst`` (Repaired RTL)
