@@ -318,5 +318,9 @@ denser. Routed, two endpoints miss setup, so the ECO took its repair branch for 
 or resized, 60 nets opened). In one session with the extraction its detailed route counted 1,112,218 markers
 after the first pass and crashed (segmentation fault after ``checkConnectivity break, net load_index[2]``),
 since extraction drops the router's patches from the database in memory. The extraction now runs in a session
-of its own (627f2cf), and the ECO's route then read 1,062 markers after its first pass. Its end, the final
-stage, the views and the sign-off run of this tile had not run when this record was written.
+of its own (627f2cf), and the ECO's route then read 1,062, 958 and 960 markers after its first three passes,
+which is not converging. Only the 60 opened nets may be ripped up, and every unchanged cell was locked, so the
+30 added or resized cells were legalized into gaps under other nets' routed wires: that is the first suspect,
+not yet read from the marker report, which the route writes only at its end. The next run should open the
+nets whose wires cross the moved cells as well, or route every net again from its guides. The final stage,
+the views and the sign-off run of this tile have not run.

@@ -1278,7 +1278,8 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
    * - tile, repaired RTL, outline held, back end
      - f1a2c7f (route), 627f2cf (ECO)
      - detailed route 0 markers after 7 passes (1 h 18 min); first ECO crashed in its route (1,112,218 markers
-       with the extraction in the same session); ECO with the extraction apart running when recorded
+       with the extraction in the same session); with the extraction apart its route read 1,062, 958 and 960
+       markers after three passes (not converging; stopped with the session)
      - -1.5 (routed, before the ECO)
      - -1.8
      - +3.9 (FF)

@@ -29,7 +29,10 @@ and in the table is of the RTL before the repair.
   and 101 no port sequence can tell apart), and so does the four-state reset check. The tile keeps the outline
   of RTL freeze (378 rows by 102.006 um) at 56.4%, since the repaired netlist sized by area would have grown
   the top's grid past its die goal.
-- Tile, repaired RTL: the back end is running (clock tree stage at -1.1 ps setup at SS); no sign-off yet.
+- Tile, repaired RTL (f1a2c7f, 627f2cf): detailed route clean after 7 passes, routed setup -1.5 ps at SS and
+  hold +3.9 ps at FF before the ECO. The ECO's repair (30 cells) routed with 958 to 960 markers over three
+  passes, not converging, when the session ended (`runs/pia_tile_route.rst`, Repaired RTL); no final
+  database, views or sign-off yet.
 - Top, repaired RTL: waits for the tile's views. Its flow now stops at the floorplan when the die goal caps the
   spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point
   (`runs/spine_utilization_check.rst`). The tile-edge strips now include the M7 tracks within 0.3 um inside the
