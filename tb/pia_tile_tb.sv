@@ -1346,22 +1346,13 @@ module pia_tile_tb;
   task automatic case_slots_one_cycle_apart(logic [47:0] center);
     Block blocks[$];
     Block block;
-    int errors_before;
-    int forward_before;
 
-    errors_before = errors;
-    forward_before = forward_meetings;
     blocks.push_back(active_block(center, 80, 420, 16));
     block = active_block(center, 86, 440, 6);
     for (int i = 1; i < 6; i++)
       block.spacing[i] = 1;
     blocks.push_back(block);
-    close_slots = 1'b1;
-    run_blocks(blocks);
-    close_slots = 1'b0;
-    if (forward_meetings - forward_before != 5)
-      mismatch($sformatf("bench schedule: %0d reads a cycle apart, expected 5", forward_meetings - forward_before));
-    $display("case slots_one_cycle_apart: %0d mismatches", errors - errors_before);
+    run_close_case("slots_one_cycle_apart", blocks, 5);
   endtask
 
   // A block's last slot, then the next block's first slot one cycle later, with the new entry 0 loaded in
@@ -1369,21 +1360,29 @@ module pia_tile_tb;
   task automatic case_last_slot_then_first_slot(logic [47:0] center);
     Block blocks[$];
     Block block;
+
+    blocks.push_back(active_block(center, 92, 460, 16));
+    block = active_block(center, 98, 480, 16);
+    block.gap = 1 - STATIONARY_ENTRIES;
+    blocks.push_back(block);
+    run_close_case("last_slot_then_first_slot", blocks, 1);
+  endtask
+
+  // Runs blocks whose slots may come closer than E cycles, and checks how many accumulator reads came one
+  // cycle after a pair on the same entry.
+  task automatic run_close_case(string name, Block blocks[$], int expected_forwards);
     int errors_before;
     int forward_before;
 
     errors_before = errors;
     forward_before = forward_meetings;
-    blocks.push_back(active_block(center, 92, 460, 16));
-    block = active_block(center, 98, 480, 16);
-    block.gap = 1 - STATIONARY_ENTRIES;
-    blocks.push_back(block);
     close_slots = 1'b1;
     run_blocks(blocks);
     close_slots = 1'b0;
-    if (forward_meetings - forward_before != 1)
-      mismatch($sformatf("bench schedule: %0d reads a cycle apart, expected 1", forward_meetings - forward_before));
-    $display("case last_slot_then_first_slot: %0d mismatches", errors - errors_before);
+    if (forward_meetings - forward_before != expected_forwards)
+      mismatch($sformatf("bench schedule: %0d reads a cycle apart, expected %0d", forward_meetings - forward_before,
+                         expected_forwards));
+    $display("case %s: %0d mismatches", name, errors - errors_before);
   endtask
 
   // A frame that reads every table segment, then a random one, to confirm the table contents.
