@@ -324,3 +324,8 @@ which is not converging. Only the 60 opened nets may be ripped up, and every unc
 not yet read from the marker report, which the route writes only at its end. The next run should open the
 nets whose wires cross the moved cells as well, or route every net again from its guides. The final stage,
 the views and the sign-off run of this tile have not run.
+
+``runs/pia_tile_route_repaired.png`` is the repaired tile's routed database before the ECO (``5_3_route.odb``
+of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in its colour (lane green, register file
+cyan, kernel table yellow, moving red, stationary control magenta, ring node dark green), cut to twelve
+colours.
