@@ -326,6 +326,6 @@ nets whose wires cross the moved cells as well, or route every net again from it
 the views and the sign-off run of this tile have not run.
 
 ``runs/pia_tile_route_repaired.png`` is the repaired tile's routed database before the ECO (``5_3_route.odb``
-of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in its colour (lane green, register file
-cyan, kernel table yellow, moving red, stationary control magenta, ring node dark green), cut to twelve
-colours.
+of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in a highlight group of its own (groups 0 to 5:
+``u_lane``, ``u_rf``, ``u_kernel_table``, ``u_moving``, ``u_stationary_control``, ``u_ring_node``), cut to
+twelve colours.
