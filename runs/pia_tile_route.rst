@@ -314,16 +314,43 @@ clock tree stage on ``core_rst_n`` into the table words' gate enables and was st
 
 The worst path at global route is the lane's deepest stage (``u_lane/s11_f[0]`` to
 ``u_lane/s12_force_part[2][145]``), which release 1.0 met by 1.6 ps at the same point; the tile is 0.4 points
-denser. Routed, two endpoints miss setup, so the ECO took its repair branch for the first time (30 cells added
-or resized, 60 nets opened). In one session with the extraction its detailed route counted 1,112,218 markers
-after the first pass and crashed (segmentation fault after ``checkConnectivity break, net load_index[2]``),
-since extraction drops the router's patches from the database in memory. The extraction now runs in a session
-of its own (627f2cf), and the ECO's route then read 1,062, 958 and 960 markers after its first three passes,
-which is not converging. Only the 60 opened nets may be ripped up, and every unchanged cell was locked, so the
-30 added or resized cells were legalized into gaps under other nets' routed wires: that is the first suspect,
-not yet read from the marker report, which the route writes only at its end. The next run should open the
-nets whose wires cross the moved cells as well, or route every net again from its guides. The final stage,
-the views and the sign-off run of this tile have not run.
+denser. Routed, two endpoints miss setup, so the ECO took its repair branch for the first time. In one session
+with the extraction its detailed route counted 1,112,218 markers after the first pass and crashed (segmentation
+fault after ``checkConnectivity break, net load_index[2]``), since extraction drops the router's patches from
+the database in memory. The extraction now runs in a session of its own (627f2cf).
+
+ECO with a repair to 0 ps (627f2cf). The repair swapped pins on 3 cells and read +4.4 ps at SS on the ECO
+session's parasitics; the hold repair added 8 hold buffers (30 cells added or resized, 60 nets opened). Its
+route read 1,062, 958 and 960 markers after its first three passes, which the last session's record took for
+a route that does not converge; the run of this session went on to 6, 4, 4 and 0 markers (36 min 36 s in all;
+the router changes its rip-up strategy at its fourth pass). The final stage and the sign-off run without a
+result in ``runs/signoff.csv`` read:
+
+.. code-block:: text
+
+    TIMING routed and extracted
+      slow setup WNS     -1.8 ps  TNS       -1.8 ps  hold WNS     25.4 ps  TNS      0.0 ps
+      fast setup WNS    150.4 ps  TNS        0.0 ps  hold WNS      9.9 ps  TNS      0.0 ps
+    SIGNOFF FAIL pia_tile (not signed off): 26 passed; failed: slack
+
+The miss is the same endpoint as before, ``u_lane/s12_force_part[2][145]``, now from ``u_lane/s11_d[34]``
+through ``place7417``, ``_26203_`` and the LVT ``_26211_`` (OA31x2) into the branch that the repair had sped
+up; the ECO's own figure for every endpoint had been +4.4 ps or more, so its parasitics read that branch at
+least 6.2 ps fast. Every other check of that run passed, ``drc`` (3 of 3) and ``lvs`` among them.
+
+ECO with a repair to a 10 ps margin (this commit). The repair reached +4.8 ps on its parasitics
+(RSZ-0062, not all endpoints to the margin) with 12 VT swaps and 4 pin swaps; 43 cells added or resized, 92 nets
+opened. Route: 1,089, 957, 956, 5, 4, 4, 0 markers (36 min 18 s). Final stage:
+
+.. code-block:: text
+
+    TIMING routed and extracted
+      slow setup WNS      0.5 ps  TNS        0.0 ps  hold WNS     24.9 ps  TNS      0.0 ps
+      fast setup WNS    150.0 ps  TNS        0.0 ps  hold WNS      9.7 ps  TNS      0.0 ps
+
+The ECO's estimate is still 4.3 ps above the routed figure on this stage, so the setup margin covers it with
+0.5 ps to spare; the lane's deepest stage has no other lever left in the ECO (every cell on the path is SLVT
+except the capture register, and buffering failed at seven drivers, RSZ-0075).
 
 ``runs/pia_tile_route_repaired.png`` is the repaired tile's routed database before the ECO (``5_3_route.odb``
 of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in a highlight group of its own (groups 0 to 5:

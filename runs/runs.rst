@@ -1279,11 +1279,33 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - f1a2c7f (route), 627f2cf (ECO)
      - detailed route 0 markers after 7 passes (1 h 18 min); first ECO crashed in its route (1,112,218 markers
        with the extraction in the same session); with the extraction apart its route read 1,062, 958 and 960
-       markers after three passes (not converging; stopped with the session)
+       markers after three passes and stopped with the session
      - -1.5 (routed, before the ECO)
      - -1.8
      - +3.9 (FF)
      - 0
      - 0 (route)
      - 5,983 (placed, 57%)
+     - ``pia_tile_route.rst`` (Repaired RTL)
+   * - tile, repaired RTL, ECO repairing setup to 0 ps, final, sign-off without a figure kept
+     - 7e781de
+     - ECO route 1,062, 958, 960, 6, 4, 4, 0 markers (36 min); final stage; ``signoff run`` SIGNOFF FAIL, 26
+       passed, failed ``slack`` (setup at SS)
+     - -1.8 (final, SS)
+     - -1.8
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 6,425.7 (sign-off cell area)
+     - ``pia_tile_route.rst`` (Repaired RTL)
+   * - tile, repaired RTL, ECO repairing setup to a 10 ps margin, final
+     - this commit
+     - ECO +4.8 ps on its parasitics (12 VT swaps, 4 pin swaps, 43 cells); route 1,089, 957, 956, 5, 4, 4, 0
+       markers (36 min); final stage
+     - +0.5 (final, SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - n/a
      - ``pia_tile_route.rst`` (Repaired RTL)

@@ -22,11 +22,14 @@ set hold_worst [sta::time_sta_ui [tcl::mathfunc::min [sta::worst_slack_scene $sl
 # stays where the router saw it. In this pass the routed tile held hold at FF with 4.3 ps, short of the margin
 # but met, and a repair to the margin ended in a detailed route that reported 438,419 violations at 40% of its
 # first iteration, so the ECO is kept for real misses until that route is understood.
+# Setup is repaired to a 10 ps margin: on the repaired RTL's tile a repair to 0 ps read +4.4 ps on this
+# session's parasitics and -1.8 ps once routed and extracted, on the same endpoint of the lane's deepest stage
+# through another of its start points.
 if {$setup_worst < 0 || $hold_worst < 0} {
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 10 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   set changed {}
