@@ -352,6 +352,22 @@ The ECO's estimate is still 4.3 ps above the routed figure on this stage, so the
 0.5 ps to spare; the lane's deepest stage has no other lever left in the ECO (every cell on the path is SLVT
 except the capture register, and buffering failed at seven drivers, RSZ-0075).
 
+Sign-off of this build (``signoff run signoff/pia_tile.toml -j 5 --record`` at d93629c, 21 min 21 s):
+
+.. code-block:: text
+
+    PASS  slack        30 of 30 items passed, 257 s
+    PASS  clocks       16 of 16 items passed, 583 s
+    PASS  bench        16 of 16 items passed, 896 s
+    PASS  ir           2 of 2 items passed, 1057 s
+    PASS  drc          3 of 3 items passed, 1257 s
+    SIGNOFF PASS pia_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +0.531 ps at SS (``u_lane/s11_f[2]`` to
+``u_lane/s12_force_part[2][145]``), hold +9.727 ps (FF), port registers within 29.5 ps of their mean arrival
+at SS, clock slew 25.7 ps at worst (TT), IR drop 0.17% on VDD and on VSS, 13.80 mW at TT on the workload, cell
+area 6,425.8 um2, wire length 195,674 um, 39,307 cells synthesized.
+
 ``runs/pia_tile_route_repaired.png`` is the repaired tile's routed database before the ECO (``5_3_route.odb``
 of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in a highlight group of its own (groups 0 to 5:
 ``u_lane``, ``u_rf``, ``u_kernel_table``, ``u_moving``, ``u_stationary_control``, ``u_ring_node``), cut to

@@ -1309,3 +1309,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0
      - n/a
      - ``pia_tile_route.rst`` (Repaired RTL)
+   * - tile, repaired RTL, whole sign-off with ``--record``
+     - d93629c
+     - **SIGNOFF PASS** (27 passed), 21 min
+     - +0.531 (SS)
+     - 0
+     - +9.727 (FF)
+     - 0
+     - 0
+     - 6,425.8 (cells)
+     - ``pia_tile_route.rst`` (Repaired RTL), ``signoff.csv``

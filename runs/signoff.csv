@@ -4,19 +4,19 @@ pia_tile,bench_cycles,80901
 pia_tile,bench_pairs_per_cycle,1
 pia_tile,bench_sustained_end_ns,80681
 pia_tile,bench_sustained_start_ns,12401
-pia_tile,cell_area_um2,6291.01
+pia_tile,cell_area_um2,6425.76
 pia_tile,core_area_um2,10410.7
 pia_tile,die_area_um2,10856.2
 pia_tile,excepted_endpoints,184
 pia_tile,exceptions,14
-pia_tile,hold_slack_ns,0.004346
+pia_tile,hold_slack_ns,0.009727
 pia_tile,max_delays_ns,1
 pia_tile,period_ns,1
-pia_tile,power_mw,13.7599
-pia_tile,setup_slack_ns,0.009816
-pia_tile,synth_cells,39274
-pia_tile,timed_endpoints,28200
-pia_tile,wire_length_um,196986
+pia_tile,power_mw,13.8023
+pia_tile,setup_slack_ns,0.000531
+pia_tile,synth_cells,39307
+pia_tile,timed_endpoints,28196
+pia_tile,wire_length_um,195674
 pia_top,bench_active_pairs_per_cycle,3.0091
 pia_top,bench_compute_end_ns,60413.5
 pia_top,bench_compute_start_ns,24347.5
