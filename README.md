@@ -20,20 +20,22 @@ the ECO rounds) is drawn in `runs/pia_top_route_pass3.png`.
 The RTL of both levels was repaired at d1525ff and f1a2c7f: `atom_in_ready`, `force_out_valid` and
 `ring_out_valid` are low from the cycle in which their level's internal reset is asserted, a ring write that
 the core performed is never reported refused, and a tile keeps every stationary update when slots reach it one
-cycle apart (`runs/repair_reset_ports.rst`, `runs/repair_stationary.rst`). Both levels must therefore be laid
-out and signed off again, and no layout of the repaired RTL has been signed off yet. Every layout figure below
-and in the table is of the RTL before the repair.
+cycle apart (`runs/repair_reset_ports.rst`, `runs/repair_stationary.rst`). Both levels are therefore laid out
+and signed off again: the tile of the repaired RTL is signed off, the top is not yet, and the top's layout
+figures below and in the table are of the RTL before the repair.
 
 - Repaired RTL: the tile and top benches pass (`signoff run --only lock,design,bench,coverage,mutants`, 5 of 5
   at each level; mutants 30 of 30 and 20 of 20 at the tile, 29 of 30 and 19 of 20 at the top, whose survivors 9
   and 101 no port sequence can tell apart), and so does the four-state reset check. The tile keeps the outline
   of RTL freeze (378 rows by 102.006 um) at 56.4%, since the repaired netlist sized by area would have grown
   the top's grid past its die goal.
-- Tile, repaired RTL (f1a2c7f, 627f2cf): detailed route clean after 7 passes, routed setup -1.5 ps at SS and
-  hold +3.9 ps at FF before the ECO. The ECO's repair (30 cells) routed with 958 to 960 markers over three
-  passes, not converging, when the session ended (`runs/pia_tile_route.rst`, Repaired RTL); no final
-  database, views or sign-off yet.
-- Top, repaired RTL: waits for the tile's views. Its flow now stops at the floorplan when the die goal caps the
+- Tile, repaired RTL: **SIGNOFF PASS** (27 passed, `signoff run --record` of the build of d93629c). Detailed
+  route clean after 7 passes; the ECO repairs setup to a 10 ps margin, since a repair to 0 ps read -1.8 ps once
+  routed, and its route ended clean; setup +0.5 ps at SS, hold +9.7 ps at FF, 13.80 mW
+  (`runs/pia_tile_route.rst`, Repaired RTL). On the same build the scan shift simulation passes 14 of 14 and the
+  views check 16 of 16; the targets check's tile part passes every item but the placed utilization (57.5%
+  against 56% +- 1).
+- Top, repaired RTL: its back end runs on the signed-off tile's views. Its flow now stops at the floorplan when the die goal caps the
   spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point
   (`runs/spine_utilization_check.rst`). The tile-edge strips now include the M7 tracks within 0.3 um inside the
   tiles' side edges at every route, and both ECO rounds measure the port registers about the mean of all
@@ -53,9 +55,14 @@ simulations of the tile and of the routed top, constraints by mode, the top's ou
 handoff`, at release 1.0), the design reviews (`doc/design_review.rst`, rows 1 to 27).
 
 Open:
-- Both levels of the repaired RTL through layout and a whole recorded sign-off run, with flat timing, the clock
-  report and scan on the routed databases (`clock_skew` in `signoff/pending` keeps the second pass's 27.9 ps
-  until then).
+- The top of the repaired RTL through layout and a whole recorded sign-off run, with flat timing, the clock
+  report, the targets check and scan on the routed top (`clock_skew` in `signoff/pending` keeps the second
+  pass's 27.9 ps until then).
+- The repaired tile is placed at 57.5%, over the targets check's 56% +- 1 at placement (its floorplan, with
+  the synthesized cells and scan flops, is at 56.4%). The outline of RTL freeze can grow by 0.7% under the
+  tile's die goal of 10,930 um2, less than the 0.9% that 57.0% needs, and a larger tile caps the top's spine
+  below its 52% width (`runs/spine_utilization_check.rst`); the area has to come out of the placement's
+  repairs or the RTL, with a new layout of both levels.
 - Release 1.1: a clean-checkout `make signoff SIGNOFF_FLAGS=--release` and new hand-off views.
 - Mutant survivors 9 (top, bit 3 of a tile's load entry, which no top run can set) and 101 (top, a table word's
   gate that ignores `config_write`, which only rewrites the word's own value). Both are listed in the interface
@@ -65,37 +72,38 @@ Open:
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`, all of the RTL before the repair of d1525ff and f1a2c7f.
-"Placed" figures have ideal clocks. Release 1.0 (R1.0) is
+Figures are from the runs named in `runs/runs.rst`. RT is the tile of the repaired RTL (d1525ff, f1a2c7f) as
+built at d93629c, whose whole sign-off run gives the tile's rows of `runs/signoff.csv`; every other figure is of
+the RTL before the repair. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
 the build of 71612ec. P2 is the second closure pass as built at 98a8bb6, whose whole sign-off run gives the top's
-rows of `runs/signoff.csv` (the tile's rows are release 1.0's). P3 is the third closure pass at the 52% outline,
+rows of `runs/signoff.csv`. P3 is the third closure pass at the 52% outline,
 whose chain starts at b522ff6 and has not been signed off; the other rows stay P2's until it is.
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
 | throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024); tile 1.0000 in its sustained run | top and tile sign-off bench runs (R1.0) | met |
 | forces | bit-exact against the model | every case file bit-exact, tile and top, RTL and final netlists | sign-off bench and gate-level runs (R1.0) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +9.8 ps; top +2.3 ps at SS | tile sign-off (R1.0), top sign-off (P2) | met |
-| hold | 8 ps at SS and FF | tile +22.1 ps SS, +4.3 ps FF; top +17.8 ps SS, +4.4 ps FF | tile sign-off (R1.0), top sign-off (P2) | met |
-| ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile and top sign-off (R1.0) | met |
-| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 35 ps of the mean arrival; top port registers within 29.9 ps at SS, 34.6 ps at TT, 36.0 ps at FF of their mean arrival (539 registers) (sign-off allows 50 ps) | tile sign-off (R1.0), top sign-off (P2) | met |
-| clock slew | 60 ps at the registers | tile met; top 40.1 ps at worst at TT on 4,020 pins | tile sign-off (R1.0), top sign-off (P2) | met |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +0.5 ps; top +2.3 ps at SS | tile sign-off (RT), top sign-off (P2) | met |
+| hold | 8 ps at SS and FF | tile +24.9 ps SS, +9.7 ps FF; top +17.8 ps SS, +4.4 ps FF | tile sign-off (RT), top sign-off (P2) | met |
+| ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile sign-off (RT), top sign-off (P2) | met |
+| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 29.5 ps of the mean arrival at SS; top port registers within 29.9 ps at SS, 34.6 ps at TT, 36.0 ps at FF of their mean arrival (539 registers) (sign-off allows 50 ps) | tile sign-off (RT), top sign-off (P2) | met |
+| clock slew | 60 ps at the registers | tile 25.7 ps at worst at TT on 6,849 pins; top 40.1 ps at worst at TT on 4,020 pins | tile sign-off (RT), top sign-off (P2) | met |
 | clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | P2: `core_clk` top to tiles 17.7 ps at SS and 13.9 ps at FF, neighbours 14.9 and 13.1 ps; `ring_clk` top to tiles 27.9 ps at SS and 13.6 ps at FF, neighbours 17.1 and 15.7 ps (R1.0: `ring_clk` 140.9 ps top to tiles) | `make clock-report` (P2, R1.0) | open: `ring_clk` top to tiles at SS |
 | flat timing | setup and hold across both levels, SS and FF, both modes | P2: 6 of 6 pass; setup +2.2 ps at SS (tile 15 into the force accumulator), hold +16.9 ps at SS and +4.3 ps at FF; between the levels setup +51.9 ps top to tile, +182.9 ps tile to tile | `make flat-timing` (P2) | met |
-| outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,272 um2 (P3; P2 276,788 um2 against the old goal of 276,800 um2) | tile sign-off (R1.0), `make top-check-floorplan` (P3) | met |
-| tile utilization | 56% | 56.4% placed, scan flops included (61% routed) | tile placement (e3f8981) | met |
+| outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,272 um2 (P3; P2 276,788 um2 against the old goal of 276,800 um2) | tile sign-off (RT), `make top-check-floorplan` (P3) | met |
+| tile utilization | 56% | 56.4% at the floorplan, scan flops included; 57.5% placed, over the targets check's 56% +- 1 (R1.0: 56.4% placed); 62.1% routed | tile floorplan check (f1a2c7f), targets check, tile part (RT) | open: 0.5 points over when placed |
 | spine utilization | 52% | P3: 51.9% at the floorplan at 48.71 um (P2: 53.2% at the floorplan and 56.1% routed at the old goal's width of 47.61 um) | `make top-check-floorplan` (P3 at b522ff6, P2) | met at the floorplan; the routed figure of P3 is not measured yet |
 | channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` on the final top (R1.0) | met |
 | layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (R1.0) | met |
-| SLVT | at most 35% a level | tile 18.4% routed; top 0% (LVT and RVT only) | tile final report (e3f8981), `make targets-check` (R1.0) | met |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.148% at 13.76 mW; top 1.32% VDD, 1.55% VSS at 272.4 mW (static; the SRAMs' power is an estimate) | tile sign-off (R1.0), top sign-off (P2) | met |
-| power | reported | tile 13.76 mW, top 272.4 mW at TT on the sustained workloads (estimates, the SRAMs at their Liberty plus 3 mW each) | tile sign-off (R1.0), top sign-off (P2) | recorded |
-| register file | area and worst SS slack of read, write, bypass | 564.6 um2 synthesized; read +535.2, write +9.8, bypass +192.3 ps routed | `make targets-check` (R1.0) | met |
-| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,850 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops (113,620 in all); shift simulations pass on both routed levels (14 passed on the tile of R1.0, 19 on the top of P2) | `make scan-tile`, `make scan-top` on the final databases | met |
-| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,274 tile, 18,963 top (synthesis), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | synthesis (R1.0) | under the ceilings, over the estimates |
-| global route | no overflow | tile 0; top 0 | tile and top back end (R1.0, P2) | met |
-| detailed route | no violation | tile 0 after 1 h 25 min; top: the route stage left 2 markers at tiles' edges (1 h 13 min), the reroute stage with the tile-edge strips ended clean (17 passes, 21 min), and each ECO round and the port skew stage ended clean; sign-off's routing check passes | tile route (R1.0), top back end and sign-off (P2) | met |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (also with `--release`); top **SIGNOFF PASS** (29 passed, P2 with `--record`); R1.0 had SIGNOFF FAIL (24 passed with `--record`, 26 with `--release`) | tile sign-off (R1.0), top sign-off (P2) | met at both levels (P2); no release from it yet |
+| SLVT | at most 35% a level | tile 18.4% routed (8,090 of 43,882 cells); top 0% (LVT and RVT only) | targets check, tile part (RT), `make targets-check` (R1.0) | met |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.17% VDD and VSS at 13.80 mW; top 1.32% VDD, 1.55% VSS at 272.4 mW (static; the SRAMs' power is an estimate) | tile sign-off (RT), top sign-off (P2) | met |
+| power | reported | tile 13.80 mW, top 272.4 mW at TT on the sustained workloads (estimates, the SRAMs at their Liberty plus 3 mW each) | tile sign-off (RT), top sign-off (P2) | recorded |
+| register file | area and worst SS slack of read, write, bypass | 624.5 um2 routed (3,564 cells); read +542.6, write +15.3, bypass +362.6 ps routed (R1.0: 564.6 um2 synthesized, +535.2, +9.8, +192.3 ps) | targets check, tile part (RT), `make targets-check` (R1.0) | met |
+| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,849 flops on 9 chains (RT); top 9 chains through 16 tiles and 4,020 top flops (113,620 in all, R1.0 tile); shift simulations pass on both routed levels (14 passed on the tile of RT, 19 on the top of P2) | `make scan-tile`, `make scan-top` on the final databases | met |
+| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,307 tile (RT), 18,963 top (synthesis, P2), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | tile sign-off (RT), synthesis (P2) | under the ceilings, over the estimates |
+| global route | no overflow | tile 0; top 0 | tile and top back end (RT, P2) | met |
+| detailed route | no violation | tile 0 after 1 h 18 min and 0 after the ECO's route (RT); top: the route stage left 2 markers at tiles' edges (1 h 13 min), the reroute stage with the tile-edge strips ended clean (17 passes, 21 min), and each ECO round and the port skew stage ended clean; sign-off's routing check passes | tile route (RT), top back end and sign-off (P2) | met |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (27 passed, RT with `--record`; R1.0 also with `--release`); top **SIGNOFF PASS** (29 passed, P2 with `--record`), not yet for the repaired RTL; R1.0 had SIGNOFF FAIL (24 passed with `--record`, 26 with `--release`) | tile sign-off (RT), top sign-off (P2) | tile met (RT); top open for the repaired RTL; no release yet |
 
 ## Building and testing
 
