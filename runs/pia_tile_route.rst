@@ -368,6 +368,30 @@ Its figures (``runs/signoff.csv``): setup +0.531 ps at SS (``u_lane/s11_f[2]`` t
 at SS, clock slew 25.7 ps at worst (TT), IR drop 0.17% on VDD and on VSS, 13.80 mW at TT on the workload, cell
 area 6,425.8 um2, wire length 195,674 um, 39,307 cells synthesized.
 
+Project checks on this build: ``make scan-tile-final`` passed 14 of 14 (6,849 flops on 9 chains); ``make
+views-check`` passed 16 of 16. The targets check ran on the tile alone (its tile part, by the same command
+that ``make targets-check`` runs for it, since the top's final database is not built):
+
+.. code-block:: text
+
+    PASS tile_slvt 18.4% <=35.0%
+    NOTE tile_utilization: cells and taps over the core of /work/main/build/pia_tile/4_3_detail_place.odb
+    FAIL tile_utilization 57.5% 56+-1%
+    INFO tile_utilization_final 62.1% 56%
+    INFO tile_rf_area 624.5um2 record
+    PASS tile_rf_read +542.6ps >=0ps
+    PASS tile_rf_write +15.3ps >=0ps
+    PASS tile_rf_bypass +362.6ps >=0ps
+    PASS tile_rf_exceptions 0 0
+    PASS tile_signal_layers M1,M2,M3,M4,M5,M6 M1-M6
+    PASS tile_supply_layers M1,M2,M3,M4,M5,M6 M1-M6
+
+The placed utilization misses by 0.5 points (release 1.0: 56.4% placed in the same outline). Global placement
+reads 57% (``Design area 5976 um^2``) after it buffers the ports (342 input and 275 output buffers) and repairs
+the design (+3.0% area); the placement's timing repair adds 45 buffers and resizes 427 cells. The outline can
+grow by 0.7% under the die goal of 10,930 um2, less than the 0.9% that 57.0% needs. This stays open; see the
+README.
+
 ``runs/pia_tile_route_repaired.png`` is the repaired tile's routed database before the ECO (``5_3_route.odb``
 of f1a2c7f), drawn by ``flow/scripts/tile_image.tcl`` with each unit in a highlight group of its own (groups 0 to 5:
 ``u_lane``, ``u_rf``, ``u_kernel_table``, ``u_moving``, ``u_stationary_control``, ``u_ring_node``), cut to

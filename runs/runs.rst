@@ -1319,3 +1319,14 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0
      - 6,425.8 (cells)
      - ``pia_tile_route.rst`` (Repaired RTL), ``signoff.csv``
+   * - tile, repaired RTL, project checks on the signed-off build
+     - 517778a
+     - ``make scan-tile-final`` 14 passed; ``make views-check`` 16 of 16; targets check, tile part: every item
+       but ``tile_utilization`` (FAIL, 57.5% placed against 56% +- 1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 624.5 (register file)
+     - ``pia_tile_route.rst`` (Repaired RTL)
