@@ -1330,3 +1330,13 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - 624.5 (register file)
      - ``pia_tile_route.rst`` (Repaired RTL)
+   * - top, repaired RTL, floorplan to detailed route
+     - d93629c
+     - route 0 markers after 23 passes (1 h 5 min); floorplan check passed, spine 51.9% at the floorplan
+     - +8.9 (routed, SS)
+     - 0
+     - -16.3 (FF, before the ECO)
+     - 0
+     - 0 (route)
+     - 186,088 (placed, with the tiles)
+     - ``pia_top_repaired.rst``
