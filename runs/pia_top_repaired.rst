@@ -37,3 +37,44 @@ Floorplan to route
   started a second ``top_route.tcl`` on the same log and database, which truncated the log; that process was
   stopped within ten minutes, before it wrote any database. The route's counts above are those left in the log.
   Project checks are now run by their own commands while a chain runs.
+
+ECO before the rounds and the levels
+------------------------------------
+
+- VT-swap ECO (``5_4_eco``): routed, setup +8.9 ps at SS, hold -16.3 ps at FF, 43 slew pins. Its first step
+  swapped ``tile_core_clk_root`` to RVT for the hold paths out of the tiles, which took the worst path from a
+  tile from +8.9 to -0.4 ps, and took it back; 28 cells swapped to RVT for 96 hold paths.
+- Reroute stage: no marker, nothing opened.
+- First ECO round, before its repairs, on the routed extraction: ``core_clk levels 53.2 ps at SS, tiles' middle
+  -38.2 ps against the top's registers``, ``ring_clk levels 44.5 ps ... +30.5 ps``. The balance made no swap
+  on ``core_clk`` (52.5 ps against its 14 ps target) and three on ``ring_clk`` (14.3 ps). The port registers'
+  spread went from 72.1 to 47.7 ps (import's capture gate to ICGx2) and to 25.8 ps with 2 delay stages; 204 cells
+  added, 211 routed nets opened; on the placement estimate of the changed nets setup +20.4 ps at SS, hold +5.0 ps
+  at FF, no slew pin outside the tiles. Its full route started at 03:06.
+
+The ``core_clk`` balance is held by setup out of the tiles: each swap that makes the tiles later takes the same
+amount from the worst tile-to-top path, ``g_tile[15].u_tile/drain_out_valid`` into
+``u_force_accumulate.g_bank[3].g_slot[0].stored[11]`` at +8.9 ps (the tile's output 511.7 ps after its clock
+pin, then 609 ps of the top's logic ending in an ``AO21x1`` that drives 17.8 fF at 284.8 ps of slew). The
+balance may not take setup below where it stood.
+
+Where the 38 ps come from, read with ``mean_arrivals`` of ``flow/scripts/top_clock.tcl`` (a script of
+``/var/cache``, not kept) on ``5_2_grt.odb`` with the placement estimate, as the clock stage balanced it, and on
+``5_5_reroute.odb`` with the first round's extraction:
+
+.. code-block:: text
+
+    placement estimate  core_clk: tile pins mean 453.2, insertion 276.6, registers mean 735.2, gap -5.4
+    routed              core_clk: tile pins mean 423.4, insertion 276.6, registers mean 739.1, gap -39.2
+    placement estimate  ring_clk: tile pins mean 573.4, insertion 145.8, registers mean 715.6, gap +3.6
+    routed              ring_clk: tile pins mean 496.1, insertion 145.8, registers mean 610.6, gap +31.4
+
+The tiles' ``core_clk`` distribution is 29.8 ps faster routed than on the estimate, while the top's register
+tree moves by 3.9 ps; on ``ring_clk`` both move, the tiles by 77.3 ps and the registers by 105.0 ps. The
+distribution's nets carry the non-default rule ``tile_clock_trunk`` and the register trees ``CTS_NDR_*``,
+while the estimate takes every clock net at the RC of M5 (``set_wire_rc -clock -layer M5``). The third pass's
+first round read the same drift (``core_clk`` tiles 34.2 ps early). So the clock stage balances the levels on
+an estimate that misplaces the tiles' distribution by 30 ps, and the ECO cannot move it back without setup out
+of the tiles. For the next layout of the top, the clock stage should balance against the routed relation:
+estimate the distribution's nets as they are routed, or balance at global route with an offset read from the
+routed top, so that the global route's setup repair (40 ps margin) sees the tile-to-top paths as they will be.
