@@ -183,13 +183,15 @@ proc insertion_gap {clock} {
   return [list [expr {$tile_mean + $insertion - $register_mean}] $tile_mean $register_mean $insertion]
 }
 
-# On the placement's estimate: delay buffers one at a time until the difference stops shrinking, the last one
-# taken out again when it overshot.
-proc match_insertion {clock} {
+# On the placement's estimate: delay buffers one at a time until the difference from the target stops
+# shrinking, the last one taken out again when it overshot. The target is the tiles' insertion less the
+# registers' at SS on the estimate.
+proc match_insertion {clock target} {
   estimate_parasitics -placement
   lassign [insertion_gap $clock] gap tile_mean register_mean insertion
-  puts [format "%s insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps" \
-    $clock $tile_mean $insertion $register_mean]
+  puts [format "%s insertion at SS: tile pins %.1f ps + tile view %.1f ps, registers %.1f ps, target %+.1f ps" \
+    $clock $tile_mean $insertion $register_mean $target]
+  set gap [expr {$gap - $target}]
   set side [expr {$gap > 0 ? "registers" : "tiles"}]
   set count 0
   while {1} {
@@ -197,7 +199,7 @@ proc match_insertion {clock} {
     incr count
     estimate_parasitics -placement
     set last $gap
-    set gap [lindex [insertion_gap $clock] 0]
+    set gap [expr {[lindex [insertion_gap $clock] 0] - $target}]
     if {abs($gap) >= abs($last) || $last * $gap <= 0 || $count >= 16} break
   }
   if {abs($gap) > abs($last)} {
@@ -215,7 +217,8 @@ proc match_insertion {clock} {
     incr count -1
     set gap $last
   }
-  puts [format "%s delay buffers ahead of the %s: %d, remaining difference %.1f ps" $clock $side $count $gap]
+  puts [format "%s delay buffers ahead of the %s: %d, remaining difference %.1f ps from the target" $clock $side \
+    $count $gap]
 }
 
 # TILE LEAVES

@@ -583,13 +583,19 @@ puts [format "gated branches delayed: %d, %d buffers; register mean at SS %.1f p
 # take delay cells, so that their stages fit on the leaf's stretch of row.
 # The register trees' mean insertion at SS is then brought to the tiles' own by delay buffers at the clock port
 # on whichever side is early. A tile's insertion is its pin arrival plus the insertion delay of its view.
+# The estimate takes every clock net at the RC of M5, and the routed nets of the tiles' distribution
+# (tile_clock_trunk) and of the register trees (CTS_NDR) come out faster. On the repaired RTL's first route, the
+# difference read -5.4 ps on core_clk and +3.6 ps on ring_clk on this estimate, and -39.2 and +31.4 ps routed,
+# with the ECO unable to move core_clk back without setup out of the tiles (runs/pia_top_repaired.rst); the third
+# pass's routed top read core_clk's tiles 34.2 ps early too. The tiles are therefore placed by that drift on the
+# estimate: 33.8 ps late on core_clk and 27.8 ps early on ring_clk.
 estimate_parasitics -placement
 delay_early_leaves core_clk 20.0
 fix_clock_buffers
-match_insertion core_clk
+match_insertion core_clk 33.8
 delay_early_leaves_with_cells ring_clk 20.0 HB4xp67_ASAP7_75t_L
 fix_clock_buffers
-match_insertion ring_clk
+match_insertion ring_clk -27.8
 
 # Final legalization
 estimate_parasitics -placement
