@@ -78,3 +78,30 @@ an estimate that misplaces the tiles' distribution by 30 ps, and the ECO cannot 
 of the tiles. For the next layout of the top, the clock stage should balance against the routed relation:
 estimate the distribution's nets as they are routed, or balance at global route with an offset read from the
 routed top, so that the global route's setup repair (40 ps margin) sees the tile-to-top paths as they will be.
+
+The clock stage's drift offsets
+-------------------------------
+
+The first round's full route was stopped at 03:31 in its second pass (23,275 markers after the first), and the
+top's back end started again from its clock stage with the offsets above (``match_insertion core_clk 33.8``
+and ``ring_clk -27.8`` in ``flow/scripts/top_clock.tcl`` and ``top_cts.tcl``). A trial of the clock stage and
+the global route on a copy of ``4_place.odb`` (2 threads, ``/var/cache``; its databases were not kept) read
+before the route:
+
+.. code-block:: text
+
+    core_clk delay buffers ahead of the registers: 5, remaining difference 7.9 ps      (first run: 7, -5.3 ps)
+    ring_clk delay buffers ahead of the registers: 1, remaining difference -7.4 ps
+    TIMING after clock tree repair
+      slow setup WNS     40.0 ps  TNS        0.0 ps  hold WNS     23.4 ps  TNS      0.0 ps
+      fast setup WNS    211.9 ps  TNS        0.0 ps  hold WNS      5.0 ps  TNS      0.0 ps
+    core_clk insertion difference on the global route: 49.5 ps                          (first run: 2.2 ps)
+    ring_clk insertion difference on the global route: -2.4 ps                          (first run: 31.5 ps)
+    TIMING after global route repair
+      slow setup WNS     15.8 ps  TNS        0.0 ps  hold WNS     20.1 ps  TNS      0.0 ps
+      fast setup WNS    216.4 ps  TNS        0.0 ps  hold WNS      3.0 ps  TNS      0.0 ps
+
+The global route's repair held setup at +15.8 ps (first run +14.8 ps) with the tiles 49.5 ps late on its
+estimate. If the route moves the levels as in the first run (-41.4 ps on ``core_clk`` from the global route,
+about 0 on ``ring_clk``), the routed top reads ``core_clk`` near +8 ps and ``ring_clk`` near -2 ps. ``make
+top-gds`` started again at 03:32.
