@@ -35,11 +35,14 @@ figures below and in the table are of the RTL before the repair.
   (`runs/pia_tile_route.rst`, Repaired RTL). On the same build the scan shift simulation passes 14 of 14 and the
   views check 16 of 16; the targets check's tile part passes every item but the placed utilization (57.5%
   against 56% +- 1).
-- Top, repaired RTL: its back end runs on the signed-off tile's views. Its flow now stops at the floorplan when the die goal caps the
-  spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point
-  (`runs/spine_utilization_check.rst`). The tile-edge strips now include the M7 tracks within 0.3 um inside the
-  tiles' side edges at every route, and both ECO rounds measure the port registers about the mean of all
-  `core_clk` registers, repair slew with a 10% margin and balance the levels to 14 ps at SS.
+- Top, repaired RTL: its back end runs on the signed-off tile's views (`runs/pia_top_repaired.rst`). The first
+  run routed clean in 1 h 5 min (setup +8.9 ps at SS, hold -16.3 ps at FF before the ECO), with the spine at
+  51.9% at the floorplan; it then read the tiles' `core_clk` 39.2 ps ahead of the top's registers, which the
+  ECO's balance could not mend without setup out of tile 15. Routing makes the tiles' clock distribution about
+  30 ps faster than the clock stage's estimate, so the clock stage now places the tiles by that drift
+  (ee3d7c7), and the back end runs again from that stage; no routed top of the repaired RTL is signed off
+  yet. The flow stops at the floorplan when the die goal caps the spine below the 52% width, and the floorplan
+  check holds the spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
 - Last signed-off builds, RTL before the repair: the tile of release 1.0 (71612ec), **SIGNOFF PASS** with
   `--record` and `--release`; the top's second closure pass (98a8bb6), **SIGNOFF PASS** with `--record` (29
   checks), whose spine ran at 53.2% at the floorplan under the old die goal. The third closure pass at the 52%
