@@ -105,3 +105,29 @@ The global route's repair held setup at +15.8 ps (first run +14.8 ps) with the t
 estimate. If the route moves the levels as in the first run (-41.4 ps on ``core_clk`` from the global route,
 about 0 on ``ring_clk``), the routed top reads ``core_clk`` near +8 ps and ``ring_clk`` near -2 ps. ``make
 top-gds`` started again at 03:32.
+
+Second run, from the clock stage (ee3d7c7)
+------------------------------------------
+
+The clock stage and the global route repeated the trial above figure for figure. Detailed route: 22,360,
+7,339, 6,872, 398, 63, 6, 6, then 1 for 16 passes, 0 after 24 passes (53 min). Then:
+
+.. code-block:: text
+
+    TIMING routed, before the ECO
+      slow setup WNS      1.8 ps  TNS        0.0 ps  hold WNS     15.3 ps  TNS      0.0 ps
+      fast setup WNS    210.4 ps  TNS        0.0 ps  hold WNS    -10.0 ps  TNS    -82.2 ps
+    ECO: 22 paths miss hold, 22 cells swapped to RVT for them
+    ECO routed, before: core_clk levels 24.3 ps at SS, tiles' middle +8.3 ps against the top's registers
+    ECO routed, before: ring_clk levels 14.6 ps at SS, tiles' middle -1.7 ps against the top's registers
+    core_clk levels: clkbuf_0_core_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_R, 17.2 ps
+    ECO: 5 delay stages ahead of early port registers, spread 33.6 ps about a mean of 700.3 ps (673.8 to 733.9)
+    ECO: 84 cells added, 0 hold cells taken off, 6 resized, 1 swapped VT, 0 moved; 176 nets changed, 92 routed nets opened
+    ECO repaired, placement estimate on the changed nets: setup SS 1.8 ps, hold SS 22.2 ps, hold FF 5.3 ps
+
+The routed levels came where the offsets put them (``core_clk`` +8.3 ps against the +8 expected, ``ring_clk``
+-1.7 against -2), and the first round balanced ``core_clk`` to 17.2 ps with one swap on the register tree's root,
+where the first run's round could make none (53.2 ps). Setup out of the tiles is no longer the worst path. One pin
+stays over the slew limit on the estimate, ``eco_clock10220/A`` (-33.8 ps at SS), the input of a clock buffer that
+the round itself added on ``net9187``; the second round sees it extracted. The first round's full route of 29,862
+nets started at 04:50.
