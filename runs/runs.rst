@@ -1340,3 +1340,23 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - 0 (route)
      - 186,088 (placed, with the tiles)
      - ``pia_top_repaired.rst``
+   * - top, repaired RTL, from the clock stage with the drift offsets, to the first ECO round
+     - ee3d7c7
+     - route 0 markers after 24 passes (53 min); first round's full route started
+     - +1.8 (routed, SS)
+     - 0
+     - -10.0 (FF, before the ECO)
+     - 0
+     - 0 (route)
+     - n/a
+     - ``pia_top_repaired.rst``
+   * - CI, fresh clone, empty ``build/`` and HOME
+     - 9a1b0f5
+     - ``make test`` passed in 1,148 s (beside the top's first ECO round)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
