@@ -368,6 +368,9 @@ Its figures (``runs/signoff.csv``): setup +0.531 ps at SS (``u_lane/s11_f[2]`` t
 at SS, clock slew 25.7 ps at worst (TT), IR drop 0.17% on VDD and on VSS, 13.80 mW at TT on the workload, cell
 area 6,425.8 um2, wire length 195,674 um, 39,307 cells synthesized.
 
+``runs/pia_tile_final_repaired.png`` is the signed-off build's final database, the picture that the final stage
+(``flow/scripts/tile_finish.tcl``) saves beside its reports.
+
 Project checks on this build: ``make scan-tile-final`` passed 14 of 14 (6,849 flops on 9 chains); ``make
 views-check`` passed 16 of 16. The targets check ran on the tile alone (its tile part, by the same command
 that ``make targets-check`` runs for it, since the top's final database is not built):

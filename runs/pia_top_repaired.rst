@@ -131,3 +131,7 @@ where the first run's round could make none (53.2 ps). Setup out of the tiles is
 stays over the slew limit on the estimate, ``eco_clock10220/A`` (-33.8 ps at SS), the input of a clock buffer that
 the round itself added on ``net9187``; the second round sees it extracted. The first round's full route of 29,862
 nets started at 04:50.
+
+``runs/pia_top_route_repaired.png`` is this run's routed database before the ECO (``5_3_route.odb``), drawn by
+``flow/scripts/top_image.tcl`` with the settings of ``make top-route-image`` (``TOP_IMAGE_ROUTED=1``) on that
+database instead of the final one.

@@ -32,7 +32,7 @@ figures below and in the table are of the RTL before the repair.
 - Tile, repaired RTL: **SIGNOFF PASS** (27 passed, `signoff run --record` of the build of d93629c). Detailed
   route clean after 7 passes; the ECO repairs setup to a 10 ps margin, since a repair to 0 ps read -1.8 ps once
   routed, and its route ended clean; setup +0.5 ps at SS, hold +9.7 ps at FF, 13.80 mW
-  (`runs/pia_tile_route.rst`, Repaired RTL). On the same build the scan shift simulation passes 14 of 14 and the
+  (`runs/pia_tile_route.rst`, Repaired RTL; its final database in `runs/pia_tile_final_repaired.png`). On the same build the scan shift simulation passes 14 of 14 and the
   views check 16 of 16; the targets check's tile part passes every item but the placed utilization (57.5%
   against 56% +- 1).
 - Top, repaired RTL: its back end runs on the signed-off tile's views (`runs/pia_top_repaired.rst`). The first
@@ -41,10 +41,10 @@ figures below and in the table are of the RTL before the repair.
   ECO's balance could not mend without setup out of tile 15. Routing makes the tiles' clock distribution about
   30 ps faster than the clock stage's estimate, so the clock stage now places the tiles by that drift
   (ee3d7c7). The second run routed clean in 53 min and read `core_clk` 24.3 ps and `ring_clk` 14.6 ps apart
-  between the levels once routed, 17.2 and 14.6 ps after the first ECO round's balance (on the estimate of
-  its changes); its ECO rounds, finish and sign-off have not run yet, so no routed top of the repaired RTL is
-  signed off. The flow stops at the floorplan when the die goal caps the spine below the 52% width, and the floorplan
-  check holds the spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
+  between the levels once routed, 17.2 and 14.6 ps after the first ECO round's balance; its ECO rounds,
+  finish and sign-off have not run yet, so no routed top of the repaired RTL is signed off. Its routed database before the ECO is drawn in `runs/pia_top_route_repaired.png`. The flow stops
+  at the floorplan when the die goal caps the spine below the 52% width, and the floorplan check holds the
+  spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
 - Last signed-off builds, RTL before the repair: the tile of release 1.0 (71612ec), **SIGNOFF PASS** with
   `--record` and `--release`; the top's second closure pass (98a8bb6), **SIGNOFF PASS** with `--record` (29
   checks), whose spine ran at 53.2% at the floorplan under the old die goal. The third closure pass at the 52%
