@@ -42,9 +42,9 @@ figures below and in the table are of the RTL before the repair.
   30 ps faster than the clock stage's estimate, so the clock stage now places the tiles by that drift
   (ee3d7c7). The second run routed clean in 53 min and read `core_clk` 24.3 ps and `ring_clk` 14.6 ps apart
   between the levels once routed, 17.2 and 14.6 ps after the first ECO round's balance; its ECO rounds,
-  finish and sign-off have not run yet, so no routed top of the repaired RTL is signed off. Its routed database before the ECO is drawn in `runs/pia_top_route_repaired.png`. The flow stops
-  at the floorplan when the die goal caps the spine below the 52% width, and the floorplan check holds the
-  spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
+  finish and sign-off have not run yet, so no routed top of the repaired RTL is signed off. Its routed
+  database before the ECO is drawn in `runs/pia_top_route_repaired.png`. The flow stops at the floorplan when
+  the die goal caps the spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
 - Last signed-off builds, RTL before the repair: the tile of release 1.0 (71612ec), **SIGNOFF PASS** with
   `--record` and `--release`; the top's second closure pass (98a8bb6), **SIGNOFF PASS** with `--record` (29
   checks), whose spine ran at 53.2% at the floorplan under the old die goal. The third closure pass at the 52%
