@@ -135,3 +135,42 @@ nets started at 04:50.
 ``runs/pia_top_route_repaired.png`` is this run's routed database before the ECO (``5_3_route.odb``), drawn by
 ``flow/scripts/top_image.tcl`` with the settings of ``make top-route-image`` (``TOP_IMAGE_ROUTED=1``) on that
 database instead of the final one.
+
+Second run, ECO rounds
+----------------------
+
+The first round's full route that started at 04:50 died with its session in the first optimization pass (no
+database). ``make top-gds`` started again from the same checkout (28102bc) and took up the chain at the first
+round's full route by its content stamps. That route ended with no marker after 26 passes (22,226, 7,344, 6,453,
+249, 24, 6, 6, then 5 to 1, 0; 1 h 1 min). Extracted in the same run:
+
+.. code-block:: text
+
+    ECO routed again: setup SS 2.7 ps, hold SS 14.6 ps, hold FF -11.6 ps
+    ECO routed again: 2 register clock pins over 55 ps at SS (worst 59.2 ps)
+      u_reset_sync.tile_ring_reset_n[14]$_DFF_P_/CLK 59.2, u_ring_node.byte_number[1]$_SDFFE_PN1P_/CLK 55.6
+    ECO routed again: core_clk levels 20.2 ps at SS, tiles' middle +3.9 ps against the top's registers
+    ECO routed again: ring_clk levels 15.6 ps at SS, tiles' middle -0.7 ps against the top's registers
+    ECO routed again: max_slew at slow, 7 pins outside the tiles (worst slack -82.4 ps), 0 tile pins
+      wire7306/A wire7290/A wire7298/A wire7300/A wire7304/A wire7273/A wire7307/A
+
+The full route moved hold at FF from +5.3 ps on the round's estimate to -11.6 ps, and left the same seven
+wire buffers' inputs over the slew limit that the third pass's trials had shown (``wire7304/A``). The second
+round reads these figures as its "before" and repaired, on the estimate of its changed nets:
+
+.. code-block:: text
+
+    ECO: 539 port registers, spread 27.8 ps about a mean of 699.6 ps (674.2 to 727.4)
+    ECO: port registers, u_import.u_capture_gate.u_icg ICGx2_ASAP7_75t_R -> ICGx3_ASAP7_75t_R, spread 25.3 ps
+    ECO: 3 buffers halfway to input pins that repair_design left over the slew limit
+    ECO: clock net clknet_3_4_1_ring_clk_regs, loads over 40 ps in 4 groups, each moved to a buffer at its centre
+    [INFO RSZ-0046] Found 13 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    ECO: 26 cells added, 0 hold cells taken off, 1 resized, 0 swapped VT, 0 moved; 53 nets changed, 27 routed nets opened
+    ECO repaired, placement estimate on the changed nets: setup SS 2.7 ps, hold SS 22.6 ps, hold FF 5.2 ps
+    ECO repaired, placement estimate on the changed nets: 0 register clock pins over 55 ps at SS (worst 50.3 ps)
+    ECO repaired, placement estimate on the changed nets: core_clk levels 20.4 ps at SS, tiles' middle +4.1 ps
+    ECO repaired, placement estimate on the changed nets: ring_clk levels 18.2 ps at SS, tiles' middle -3.4 ps
+    ECO repaired, placement estimate on the changed nets: max_slew at slow, 0 pins outside the tiles
+
+Its full route of 29,945 nets started at 06:56.

@@ -43,8 +43,11 @@ $(TOP_STAMPS)/eco_route2: top-always $(TOP_RESULTS)/5_6_eco_route.odb
 $(TOP_STAMPS)/vt_eco: top-always $(TOP_RESULTS)/5_7_eco_route.odb
 	$(call top_stamp,$@,$(TOP_RESULTS)/5_7_eco_route.odb flow/scripts/top_vt_eco.tcl flow/scripts/top_swap_apply.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_VT_SETUP_MARGIN))
 
-$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_8_vt_eco.odb
-	$(call top_stamp,$@,$(TOP_RESULTS)/5_8_vt_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
+$(TOP_STAMPS)/slew_eco: top-always $(TOP_RESULTS)/5_8_vt_eco.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_8_vt_eco.odb flow/scripts/top_slew_eco.tcl flow/scripts/top_drt.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS) $(TOP_ROUTE_THREADS))
+
+$(TOP_STAMPS)/finish: top-always $(TOP_RESULTS)/5_9_slew_eco.odb
+	$(call top_stamp,$@,$(TOP_RESULTS)/5_9_slew_eco.odb flow/scripts/top_finish.tcl $(TOP_BACKEND_SCRIPTS),$(TOP_BACKEND_SETTINGS))
 
 $(TOP_STAMPS)/gds: top-always $(TOP_RESULTS)/6_final.odb build/pia_tile/6_final.gds
 	$(call top_stamp,$@,$(TOP_GDS_DEF) build/pia_tile/6_final.gds $(TOP_TILE_LEF) flow/pia_top/backend.mk,)
@@ -94,6 +97,11 @@ $(TOP_RESULTS)/5_8_vt_eco.odb: $(TOP_STAMPS)/vt_eco
 	$(call top_backend_run,top_vt_eco.tcl,5_8_vt_eco,,$(TOP_VT_ECO_ENV))
 	$(call top_backend_run,top_swap_apply.tcl,5_8_vt_eco_apply,,$(TOP_VT_ECO_ENV))
 
+# The slew misses that the last full route left at either corner, where the wire and not the driver makes the
+# edge, are mended by buffers halfway along their nets, with only the changed nets routed again.
+$(TOP_RESULTS)/5_9_slew_eco.odb: $(TOP_STAMPS)/slew_eco
+	$(call top_backend_run,top_slew_eco.tcl,5_9_slew_eco,$(TOP_ROUTE_THREADS),TOP_SLEW_INPUT=5_8_vt_eco TOP_SLEW_STAGE=5_9_slew_eco)
+
 # The final stage also writes the netlist, SPEF and the DEF for the stream-out.
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish
 	$(call top_backend_run,top_finish.tcl,6_final)
@@ -110,7 +118,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	cp $(TOP_ORFS_HOME)/results/asap7/pia_top/base/6_final.gds $@
 
 # TARGETS
-.PHONY: top-cts top-backend-grt top-route top-eco top-reroute top-eco-route top-vt-eco top-final top-gds
+.PHONY: top-cts top-backend-grt top-route top-eco top-reroute top-eco-route top-vt-eco top-slew-eco top-final top-gds
 
 top-cts: $(TOP_RESULTS)/5_1_cts.odb
 top-backend-grt: $(TOP_RESULTS)/5_2_grt.odb
@@ -119,5 +127,6 @@ top-eco: $(TOP_RESULTS)/5_4_eco.odb
 top-reroute: $(TOP_RESULTS)/5_5_reroute.odb
 top-eco-route: $(TOP_RESULTS)/5_7_eco_route.odb
 top-vt-eco: $(TOP_RESULTS)/5_8_vt_eco.odb
+top-slew-eco: $(TOP_RESULTS)/5_9_slew_eco.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/top_backend_load.tcl
-top_backend_load 5_8_vt_eco
+top_backend_load 5_9_slew_eco
 set block [ord::get_db_block]
 
 # FILL
