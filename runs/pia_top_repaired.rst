@@ -174,3 +174,47 @@ round reads these figures as its "before" and repaired, on the estimate of its c
     ECO repaired, placement estimate on the changed nets: max_slew at slow, 0 pins outside the tiles
 
 Its full route of 29,945 nets started at 06:56.
+The second round's full route ended with no marker after 24 passes (22,042, 7,453, 6,819, 395, 41, 14, 5, 5,
+then 1 for 15 passes, 0; about 50 min). Extracted in the same run:
+
+.. code-block:: text
+
+    ECO routed again: setup SS 3.8 ps, hold SS 20.8 ps, hold FF 1.7 ps
+    ECO routed again: 0 register clock pins over 55 ps at SS (worst 49.2 ps)
+    ECO routed again: core_clk levels 18.6 ps at SS, tiles' middle +3.0 ps against the top's registers
+    ECO routed again: ring_clk levels 19.5 ps at SS, tiles' middle -4.8 ps against the top's registers
+    ECO routed again: max_slew at slow, 1 pins outside the tiles (worst slack -4.5 ps), 2 tile pins
+      wire7302/A
+    ECO routed again: max_slew at fast, 6 pins outside the tiles (worst slack -7.1 ps), 0 tile pins
+
+The VT stage (``5_8_vt_eco``) swapped ``wire10212`` (the driver of ``wire7302/A``) and ``place5614`` to LVT:
+setup +19.7 ps at SS, hold +1.7 ps at FF on the routed parasitics, no top pin over the limit at SS. It judges
+slew at SS only, so the six FF pins stayed. ``signoff run signoff/pia_top.toml --only electrical`` on that
+build's final database (by hand, its own ``--out``) failed on them:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed, 114 s
+            fail slew/func/FF: 6 pins over; worst u_force_accumulate.g_bank[1].g_slot[2].stored[85]$_DFF_P_/SE 0.3271 ns (at most 0.32)
+            fail slew/shift/FF: 6 pins over; (the same pins)
+
+The six are SE pins of the force accumulator on ``net1234``, 32 loads of the BUFx24 ``load_slew1235`` in the
+``scan_en`` tree. The driver's own edge is 16.7 ps at FF; the wire to the loads 40 um to the south adds 109 ps
+of delay and takes the edge to 327 ps (310 ps at SS), so a VT swap of the driver cannot mend it. A new stage,
+``5_9_slew_eco`` (``flow/scripts/top_slew_eco.tcl``, e74b102), reads the routed top, takes each net with a top
+pin over the limit at SS or FF, moves the missing loads to a BUFx6f halfway between the driver and their
+centre, locks every other cell and routes only the changed nets again:
+
+.. code-block:: text
+
+    SLEW ECO: net net1234, 6 loads to a BUFx6f at (251.3, 123.6) um
+    SLEW ECO: 1 buffers added, 2 nets opened: net1234 eco_last_slew10298
+    SLEW ECO: router markers by iteration: 0:106 1:3 2:2 3:0; 1 more nets opened by the router's retries
+    TIMING routed again, after the slew ECO
+      slow setup WNS     19.5 ps  TNS        0.0 ps  hold WNS     21.1 ps  TNS      0.0 ps
+      fast setup WNS    191.6 ps  TNS        0.0 ps  hold WNS      1.5 ps  TNS      0.0 ps
+    SLEW ECO: 0 top pins over the slew limit at SS or FF after:
+
+The router's retry opened ``net1216`` (another SE net, whose pin ``read_force[21]/SE`` had lost its access
+point beside the new buffer). The stage ran in ``make top-gds`` of e74b102 (about 20 min), followed by the
+finish stage and GDS.

@@ -21,16 +21,16 @@ pia_top,bench_active_pairs_per_cycle,3.0091
 pia_top,bench_compute_end_ns,60413.5
 pia_top,bench_compute_start_ns,24347.5
 pia_top,bench_pairs_per_cycle,16
-pia_top,cell_area_um2,3978.44
-pia_top,core_area_um2,276454
-pia_top,die_area_um2,276788
+pia_top,cell_area_um2,3986.3
+pia_top,core_area_um2,276913
+pia_top,die_area_um2,277247
 pia_top,excepted_endpoints,132
 pia_top,exceptions,22
-pia_top,hold_slack_ns,0.004403
+pia_top,hold_slack_ns,0.002653
 pia_top,max_delays_ns,1
 pia_top,period_ns,1
-pia_top,power_mw,272.378
-pia_top,setup_slack_ns,0.00226
-pia_top,synth_cells,18963
+pia_top,power_mw,272.932
+pia_top,setup_slack_ns,0.024881
+pia_top,synth_cells,18795
 pia_top,timed_endpoints,28766
-pia_top,wire_length_um,686364
+pia_top,wire_length_um,679446
