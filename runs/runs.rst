@@ -1360,3 +1360,43 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - n/a
      - n/a
+   * - top, repaired RTL, both ECO rounds' full routes and the VT stage (``make top-gds``)
+     - 28102bc
+     - rounds' full routes 0 markers after 26 and 24 passes; VT stage; ``signoff --only electrical`` failed: 6 SE pins 327 ps at FF
+     - +19.7 (routed, SS)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 (route)
+     - n/a
+     - ``pia_top_repaired.rst``
+   * - top, repaired RTL, slew stage, finish and GDS (``make top-gds``)
+     - e74b102
+     - 1 BUFx6f on net1234, its route 0 markers after 4 passes; 0 top pins over the slew limit
+     - +19.5 (routed, SS)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0 (route)
+     - n/a
+     - ``pia_top_repaired.rst``
+   * - top, repaired RTL, whole sign-off with ``--record``
+     - e74b102
+     - SIGNOFF PASS, 29 passed; 272.9 mW
+     - +24.9
+     - 0
+     - +2.7 (FF)
+     - n/a
+     - 0 (drc, routing)
+     - 3,986.3 (sign-off's cell_area_um2)
+     - ``signoff.csv``
+   * - top, repaired RTL, project checks on the signed-off build
+     - e74b102
+     - scan shift 19 of 19; floorplan check (spine 54.9% routed, figure) and abstract check passed; targets check's top part passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``pia_top_repaired.rst``

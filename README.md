@@ -10,19 +10,17 @@ import, export and the configuration ring's top node.
 
 ![Top routed: the L of 16 tiles, the spine with the SRAM columns, the notch blocked](runs/pia_top_route.png)
 
-The picture is the routed top of the second closure pass as built at 98a8bb6, from the RTL before the repair (`runs/pia_top_route.rst`, section
-Second closure pass completed): the force-column spine of 47.61 um between tile columns 1 and 2, with the four
-force banks in one column facing a logic bay. The third pass's newest routed database (route stage and VT-swap ECO, before
-the ECO rounds) is drawn in `runs/pia_top_route_pass3.png`.
+The picture is the signed-off top of the repaired RTL as built at e74b102 (`runs/pia_top_repaired.rst`): the
+force-column spine of 48.67 um between tile columns 1 and 2, with the four force banks in one column facing a
+logic bay.
 
 ## Status
 
 The RTL of both levels was repaired at d1525ff and f1a2c7f: `atom_in_ready`, `force_out_valid` and
 `ring_out_valid` are low from the cycle in which their level's internal reset is asserted, a ring write that
 the core performed is never reported refused, and a tile keeps every stationary update when slots reach it one
-cycle apart (`runs/repair_reset_ports.rst`, `runs/repair_stationary.rst`). Both levels are therefore laid out
-and signed off again: the tile of the repaired RTL is signed off, the top is not yet, and the top's layout
-figures below and in the table are of the RTL before the repair.
+cycle apart (`runs/repair_reset_ports.rst`, `runs/repair_stationary.rst`). Both levels of the repaired RTL are
+laid out again and signed off.
 
 - Repaired RTL: the tile and top benches pass (`signoff run --only lock,design,bench,coverage,mutants`, 5 of 5
   at each level; mutants 30 of 30 and 20 of 20 at the tile, 29 of 30 and 19 of 20 at the top, whose survivors 9
@@ -32,25 +30,19 @@ figures below and in the table are of the RTL before the repair.
 - Tile, repaired RTL: **SIGNOFF PASS** (27 passed, `signoff run --record` of the build of d93629c). Detailed
   route clean after 7 passes; the ECO repairs setup to a 10 ps margin, since a repair to 0 ps read -1.8 ps once
   routed, and its route ended clean; setup +0.5 ps at SS, hold +9.7 ps at FF, 13.80 mW
-  (`runs/pia_tile_route.rst`, Repaired RTL; its final database in `runs/pia_tile_final_repaired.png`). On the same build the scan shift simulation passes 14 of 14 and the
-  views check 16 of 16; the targets check's tile part passes every item but the placed utilization (57.5%
-  against 56% +- 1).
-- Top, repaired RTL: its back end runs on the signed-off tile's views (`runs/pia_top_repaired.rst`). The first
-  run routed clean in 1 h 5 min (setup +8.9 ps at SS, hold -16.3 ps at FF before the ECO), with the spine at
-  51.9% at the floorplan; it then read the tiles' `core_clk` 39.2 ps ahead of the top's registers, which the
-  ECO's balance could not mend without setup out of tile 15. Routing makes the tiles' clock distribution about
-  30 ps faster than the clock stage's estimate, so the clock stage now places the tiles by that drift
-  (ee3d7c7). The second run routed clean in 53 min and read `core_clk` 24.3 ps and `ring_clk` 14.6 ps apart
-  between the levels once routed, 17.2 and 14.6 ps after the first ECO round's balance; its ECO rounds,
-  finish and sign-off have not run yet, so no routed top of the repaired RTL is signed off. Its routed
-  database before the ECO is drawn in `runs/pia_top_route_repaired.png`. The flow stops at the floorplan when
-  the die goal caps the spine below the 52% width, and the floorplan check holds the spine to 52% +- 1 point (`runs/spine_utilization_check.rst`).
-- Last signed-off builds, RTL before the repair: the tile of release 1.0 (71612ec), **SIGNOFF PASS** with
-  `--record` and `--release`; the top's second closure pass (98a8bb6), **SIGNOFF PASS** with `--record` (29
-  checks), whose spine ran at 53.2% at the floorplan under the old die goal. The third closure pass at the 52%
-  outline reached trials by hand only (SIGNOFF FAIL, 27 passed: two M6 shorts at a tile edge, port skew 65.0 ps,
-  two slew pins; `runs/pia_top_pass3.rst`).
-- Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL.
+  (`runs/pia_tile_route.rst`, Repaired RTL; its final database in `runs/pia_tile_final_repaired.png`). On the
+  same build the scan shift simulation passes 14 of 14 and the views check 16 of 16; the targets check's tile
+  part passes every item but the placed utilization (57.5% against 56% +- 1).
+- Top, repaired RTL: **SIGNOFF PASS** (29 passed, `signoff run --record` of the build of e74b102, on the tile
+  above; `runs/pia_top_repaired.rst`). The clock stage places the tiles by the drift that routing gives their
+  clock distribution against its estimate (ee3d7c7); the route ended clean in 53 min, both ECO rounds' full
+  routes ended clean, the VT stage mended the last slew pin at SS, and a last stage (`5_9_slew_eco`, e74b102)
+  buffered six scan-enable pins that the second round's route had left at 327 ps at FF, routing only the
+  changed nets. Setup +24.9 ps at SS, hold +2.7 ps at FF, 272.9 mW; spine 51.9% at the floorplan and 54.9%
+  routed. On the same build the scan shift simulation passes 19 of 19, the floorplan, abstract and targets
+  checks' top parts pass.
+- Release 1.0 (71612ec) stays the last release: its top had SIGNOFF FAIL. The last builds of the RTL before the
+  repair: the tile of release 1.0 and the top's second closure pass (98a8bb6), both SIGNOFF PASS.
 
 Closed: specification and interface (`doc/`, the interface read again against the RTL in `runs/interface_reread.rst`),
 bit-exact model and generated cases, RTL of both levels at `STATIONARY_ENTRIES = 6`, tile and top benches,
@@ -78,37 +70,35 @@ Open:
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.rst`. RT is the tile of the repaired RTL (d1525ff, f1a2c7f) as
-built at d93629c, whose whole sign-off run gives the tile's rows of `runs/signoff.csv`; every other figure is of
-the RTL before the repair. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is
-the build of 71612ec. P2 is the second closure pass as built at 98a8bb6, whose whole sign-off run gives the top's
-rows of `runs/signoff.csv`. P3 is the third closure pass at the 52% outline,
-whose chain starts at b522ff6 and has not been signed off; the other rows stay P2's until it is.
+built at d93629c, RP the top of the repaired RTL as built at e74b102 on that tile; their whole sign-off runs give
+the rows of `runs/signoff.csv`. "Placed" figures have ideal clocks. Release 1.0 (R1.0) is the build of 71612ec,
+P2 the top's second closure pass as built at 98a8bb6, both of the RTL before the repair.
 
 | target | required | measured | run (commit) | state |
 |---|---|---|---|---|
-| throughput | 16 pair slots a cycle | 16.0000 (compute 9,954 and 36,066 cycles at N = 512 and 1,024); tile 1.0000 in its sustained run | top and tile sign-off bench runs (R1.0) | met |
-| forces | bit-exact against the model | every case file bit-exact, tile and top, RTL and final netlists | sign-off bench and gate-level runs (R1.0) | met |
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +0.5 ps; top +2.3 ps at SS | tile sign-off (RT), top sign-off (P2) | met |
-| hold | 8 ps at SS and FF | tile +24.9 ps SS, +9.7 ps FF; top +17.8 ps SS, +4.4 ps FF | tile sign-off (RT), top sign-off (P2) | met |
-| ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile sign-off (RT), top sign-off (P2) | met |
-| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 29.5 ps of the mean arrival at SS; top port registers within 29.9 ps at SS, 34.6 ps at TT, 36.0 ps at FF of their mean arrival (539 registers) (sign-off allows 50 ps) | tile sign-off (RT), top sign-off (P2) | met |
-| clock slew | 60 ps at the registers | tile 25.7 ps at worst at TT on 6,849 pins; top 40.1 ps at worst at TT on 4,020 pins | tile sign-off (RT), top sign-off (P2) | met |
+| throughput | 16 pair slots a cycle | 16.0000 (compute 36,066 cycles at N = 1,024; 9,954 at N = 512 in R1.0); tile 1.0000 in its sustained run | top and tile sign-off bench runs (RP, RT) | met |
+| forces | bit-exact against the model | every case file bit-exact, tile and top, RTL and final netlists | sign-off bench and gate-level runs (RT, RP) | met |
+| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps, 5% OCV | tile +0.5 ps; top +24.9 ps at SS | tile sign-off (RT), top sign-off (RP) | met |
+| hold | 8 ps at SS and FF | tile +24.9 ps SS, +9.7 ps FF; top +22.6 ps SS, +2.7 ps FF | tile sign-off (RT), top sign-off (RP) | met |
+| ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile sign-off (RT), top sign-off (RP) | met |
+| port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 29.5 ps of the mean arrival at SS; top port registers within 24.5 ps at SS, 27.2 ps at TT, 33.0 ps at FF of the mean arrival (539 registers) (sign-off allows 50 ps) | tile sign-off (RT), top sign-off (RP) | met |
+| clock slew | 60 ps at the registers | tile 25.7 ps at worst at TT on 6,849 pins; top 43.5 ps at worst at TT on 4,020 pins | tile sign-off (RT), top sign-off (RP) | met |
 | clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | P2: `core_clk` top to tiles 17.7 ps at SS and 13.9 ps at FF, neighbours 14.9 and 13.1 ps; `ring_clk` top to tiles 27.9 ps at SS and 13.6 ps at FF, neighbours 17.1 and 15.7 ps (R1.0: `ring_clk` 140.9 ps top to tiles) | `make clock-report` (P2, R1.0) | open: `ring_clk` top to tiles at SS |
 | flat timing | setup and hold across both levels, SS and FF, both modes | P2: 6 of 6 pass; setup +2.2 ps at SS (tile 15 into the force accumulator), hold +16.9 ps at SS and +4.3 ps at FF; between the levels setup +51.9 ps top to tile, +182.9 ps tile to tile | `make flat-timing` (P2) | met |
-| outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,272 um2 (P3; P2 276,788 um2 against the old goal of 276,800 um2) | tile sign-off (RT), `make top-check-floorplan` (P3) | met |
+| outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,247 um2 | tile sign-off (RT), top sign-off (RP) | met |
 | tile utilization | 56% | 56.4% at the floorplan, scan flops included; 57.5% placed, over the targets check's 56% +- 1 (R1.0: 56.4% placed); 62.1% routed | tile floorplan check (f1a2c7f), targets check, tile part (RT) | open: 0.5 points over when placed |
-| spine utilization | 52% | P3: 51.9% at the floorplan at 48.71 um (P2: 53.2% at the floorplan and 56.1% routed at the old goal's width of 47.61 um) | `make top-check-floorplan` (P3 at b522ff6, P2) | met at the floorplan; the routed figure of P3 is not measured yet |
-| channels | at most 10 um | 9.930 to 9.984 um | `make top-check-floorplan` on the final top (R1.0) | met |
-| layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (R1.0) | met |
-| SLVT | at most 35% a level | tile 18.4% routed (8,090 of 43,882 cells); top 0% (LVT and RVT only) | targets check, tile part (RT), `make targets-check` (R1.0) | met |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.17% VDD and VSS at 13.80 mW; top 1.32% VDD, 1.55% VSS at 272.4 mW (static; the SRAMs' power is an estimate) | tile sign-off (RT), top sign-off (P2) | met |
-| power | reported | tile 13.80 mW, top 272.4 mW at TT on the sustained workloads (estimates, the SRAMs at their Liberty plus 3 mW each) | tile sign-off (RT), top sign-off (P2) | recorded |
+| spine utilization | 52% | 51.9% at the floorplan at 48.67 um, within the check's 52% +- 1; 54.9% routed, a figure with no verdict (P2: 53.2% at the floorplan, 56.1% routed) | `make top-check-final` (RP) | met at the floorplan |
+| channels | at most 10 um | 9.930 to 9.984 um | `make top-check-final` (RP) | met |
+| layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (RT, RP) | met |
+| SLVT | at most 35% a level | tile 18.4% routed (8,090 of 43,882 cells); top 0% (0 of 25,074 cells, LVT and RVT only) | `make targets-check` (RT, RP) | met |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile 0.17% VDD and VSS at 13.80 mW; top 1.01% VDD, 1.02% VSS at 272.9 mW (static; the SRAMs' power is an estimate) | tile sign-off (RT), top sign-off (RP) | met |
+| power | reported | tile 13.80 mW, top 272.9 mW at TT on the sustained workloads (estimates, the SRAMs at their Liberty plus 3 mW each) | tile sign-off (RT), top sign-off (RP) | recorded |
 | register file | area and worst SS slack of read, write, bypass | 624.5 um2 routed (3,564 cells); read +542.6, write +15.3, bypass +362.6 ps routed (R1.0: 564.6 um2 synthesized, +535.2, +9.8, +192.3 ps) | targets check, tile part (RT), `make targets-check` (R1.0) | met |
-| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,849 flops on 9 chains (RT); top 9 chains through 16 tiles and 4,020 top flops (113,620 in all, R1.0 tile); shift simulations pass on both routed levels (14 passed on the tile of RT, 19 on the top of P2) | `make scan-tile`, `make scan-top` on the final databases | met |
-| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,307 tile (RT), 18,963 top (synthesis, P2), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | tile sign-off (RT), synthesis (P2) | under the ceilings, over the estimates |
-| global route | no overflow | tile 0; top 0 | tile and top back end (RT, P2) | met |
-| detailed route | no violation | tile 0 after 1 h 18 min and 0 after the ECO's route (RT); top: the route stage left 2 markers at tiles' edges (1 h 13 min), the reroute stage with the tile-edge strips ended clean (17 passes, 21 min), and each ECO round and the port skew stage ended clean; sign-off's routing check passes | tile route (RT), top back end and sign-off (P2) | met |
-| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (27 passed, RT with `--record`; R1.0 also with `--release`); top **SIGNOFF PASS** (29 passed, P2 with `--record`), not yet for the repaired RTL; R1.0 had SIGNOFF FAIL (24 passed with `--record`, 26 with `--release`) | tile sign-off (RT), top sign-off (P2) | tile met (RT); top open for the repaired RTL; no release yet |
+| scan | full scan, 8 + 1 chains a tile, 9 at the top | tile 6,849 flops on 9 chains; top 9 chains through 16 tiles and 4,020 top flops (113,604 in all); shift simulations pass on both routed levels (14 passed on the tile, 19 on the top) | `make scan-tile-final` (RT), `make scan-top-final` (RP) | met |
+| cells | estimates 28,000 tile and 14,000 top; locked ceilings 56,000 and 28,000 | 39,307 tile (RT), 18,795 top (synthesis, RP), with `STATIONARY_ENTRIES = 6`, the accepted value nearest the tile estimate | tile and top sign-off (RT, RP) | under the ceilings, over the estimates |
+| global route | no overflow | tile 0; top 0 | tile and top back end (RT, RP) | met |
+| detailed route | no violation | tile 0 after 1 h 18 min and 0 after the ECO's route (RT); top 0 after the route stage (24 passes, 53 min), after each ECO round's full route (26 and 24 passes) and after the slew stage's route of its changed nets (4 passes); sign-off's routing check passes | tile route (RT), top back end and sign-off (RP) | met |
+| sign-off | SIGNOFF PASS at every level | tile **SIGNOFF PASS** (27 passed, RT with `--record`); top **SIGNOFF PASS** (29 passed, RP with `--record`); R1.0 had SIGNOFF FAIL at the top (24 passed with `--record`, 26 with `--release`) | tile sign-off (RT), top sign-off (RP) | met; no release of the repaired RTL yet |
 
 ## Building and testing
 
