@@ -218,3 +218,29 @@ centre, locks every other cell and routes only the changed nets again:
 The router's retry opened ``net1216`` (another SE net, whose pin ``read_force[21]/SE`` had lost its access
 point beside the new buffer). The stage ran in ``make top-gds`` of e74b102 (about 20 min), followed by the
 finish stage and GDS.
+
+Sign-off and project checks (e74b102)
+-------------------------------------
+
+``signoff run signoff/pia_top.toml -j 12 --record`` on that build: **SIGNOFF PASS**, 29 passed (drc 2,216 s the
+longest); setup +24.9 ps at SS (``u_reset_sync.tile_core_reset_n[8]`` to tile 8's ``core_rst_n``), hold +2.7 ps
+at FF, port registers within 24.5 ps (SS), 27.2 ps (TT) and 33.0 ps (FF) of their mean, clock slew 43.5 ps at TT,
+IR drop 1.01% VDD and 1.02% VSS, 272.9 mW; its figures are the top's rows of ``runs/signoff.csv``. On the same
+build: ``make scan-top-final`` 19 passed; ``make top-check-final`` 0 failed (spine 54.9% routed, a figure);
+``make top-check-abstract`` 0 failed; ``make targets-check``: the top's part 0 failed, the tile's part fails on
+its placed utilization only (57.5%); ``make flat-timing`` 6 of 6; ``make clock-report`` 6 of 8:
+
+.. code-block:: text
+
+    PASS clock SS core_clk top_to_tiles 16.2
+    PASS clock SS core_clk neighbours 16.8
+    FAIL clock SS ring_clk top_to_tiles 28.6
+    PASS clock SS ring_clk neighbours 19.4
+    PASS clock FF core_clk top_to_tiles 19.2
+    PASS clock FF core_clk neighbours 11.3
+    FAIL clock FF ring_clk top_to_tiles 30.1
+    PASS clock FF ring_clk neighbours 13.1
+
+At SS the tiles' ``ring_clk`` arrivals span 604.6 to 633.5 ps and the top's 119 ring registers average 633.2 ps,
+14.2 ps above the tiles' middle; the second ECO round's balance had read the tiles' middle 4.8 ps below the top's
+registers on its own measure. ``runs/pia_top_route.png`` is this build's final database (``make top-route-image``).

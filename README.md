@@ -52,9 +52,10 @@ simulations of the tile and of the routed top, constraints by mode, the top's ou
 handoff`, at release 1.0), the design reviews (`doc/design_review.rst`, rows 1 to 27).
 
 Open:
-- The top of the repaired RTL through layout and a whole recorded sign-off run, with flat timing, the clock
-  report, the targets check and scan on the routed top (`clock_skew` in `signoff/pending` keeps the second
-  pass's 27.9 ps until then).
+- `ring_clk` between the levels: the clock report reads the top's ring registers 28.6 ps (SS) and 30.1 ps (FF)
+  from the farthest tile against 25 ps, while the ECO's balance, judged at SS on the flow's own measure, read
+  4.8 ps between the top's mean and the tiles' middle where the report reads 14.2 ps. Best figure 27.9 ps (P2);
+  `clock_skew` in `signoff/pending` gives the attempts. Flat timing holds every path between the levels.
 - The repaired tile is placed at 57.5%, over the targets check's 56% +- 1 at placement (its floorplan, with
   the synthesized cells and scan flops, is at 56.4%). The outline of RTL freeze can grow by 0.7% under the
   tile's die goal of 10,930 um2, less than the 0.9% that 57.0% needs, and a larger tile caps the top's spine
@@ -83,8 +84,8 @@ P2 the top's second closure pass as built at 98a8bb6, both of the RTL before the
 | ring clock | 100 MHz, 300 ps | met at both levels in both modes | tile sign-off (RT), top sign-off (RP) | met |
 | port budgets | 350 ps import, 500 ps export, 5 ns ring | tile port registers within 29.5 ps of the mean arrival at SS; top port registers within 24.5 ps at SS, 27.2 ps at TT, 33.0 ps at FF of the mean arrival (539 registers) (sign-off allows 50 ps) | tile sign-off (RT), top sign-off (RP) | met |
 | clock slew | 60 ps at the registers | tile 25.7 ps at worst at TT on 6,849 pins; top 43.5 ps at worst at TT on 4,020 pins | tile sign-off (RT), top sign-off (RP) | met |
-| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | P2: `core_clk` top to tiles 17.7 ps at SS and 13.9 ps at FF, neighbours 14.9 and 13.1 ps; `ring_clk` top to tiles 27.9 ps at SS and 13.6 ps at FF, neighbours 17.1 and 15.7 ps (R1.0: `ring_clk` 140.9 ps top to tiles) | `make clock-report` (P2, R1.0) | open: `ring_clk` top to tiles at SS |
-| flat timing | setup and hold across both levels, SS and FF, both modes | P2: 6 of 6 pass; setup +2.2 ps at SS (tile 15 into the force accumulator), hold +16.9 ps at SS and +4.3 ps at FF; between the levels setup +51.9 ps top to tile, +182.9 ps tile to tile | `make flat-timing` (P2) | met |
+| clock skew between the levels | bounds of the specification: 25 ps top to tiles, 45 ps chain neighbours on `core_clk`, 80 ps on `ring_clk` | `core_clk` top to tiles 16.2 ps at SS and 19.2 ps at FF, neighbours 16.8 and 11.3 ps; `ring_clk` top to tiles 28.6 ps at SS and 30.1 ps at FF, neighbours 19.4 and 13.1 ps (P2: `ring_clk` 27.9 ps at SS; R1.0: 140.9 ps) | `make clock-report` (RP) | open: `ring_clk` top to tiles at SS and FF |
+| flat timing | setup and hold across both levels, SS and FF, both modes | 6 of 6 pass; setup +0.5 ps at SS (inside a tile), hold +23.7 ps at SS and +2.7 ps at FF; between the levels setup +204.3 ps top to tile, +39.3 ps tile to top, +385.7 ps tile to tile | `make flat-timing` (RP) | met |
 | outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,247 um2 | tile sign-off (RT), top sign-off (RP) | met |
 | tile utilization | 56% | 56.4% at the floorplan, scan flops included; 57.5% placed, over the targets check's 56% +- 1 (R1.0: 56.4% placed); 62.1% routed | tile floorplan check (f1a2c7f), targets check, tile part (RT) | open: 0.5 points over when placed |
 | spine utilization | 52% | 51.9% at the floorplan at 48.67 um, within the check's 52% +- 1; 54.9% routed, a figure with no verdict (P2: 53.2% at the floorplan, 56.1% routed) | `make top-check-final` (RP) | met at the floorplan |
