@@ -112,7 +112,7 @@ sign-off command `signoff` (version 1.6d). Only `SIGNOFF PASS` from `signoff` co
 | `make test` | the test command (CI runs it through `.ci/run` as `make -j3 test`): model self-test, case files against their generator, four-state reset check and its fault run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with the floorplan check and its wrong-input test, the tile's scan shift simulation and its broken-chain run, the top's floorplan and grid with their check and its two fault runs (too many cells, a low die goal), and `signoff run --early` at both levels |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty of the tile, netlists, SPEF, the SDC of each mode written out with its budgets as numbers, bump points) |
 | `make -k -j5 signoff` | both levels from the checkout to GDS, `signoff run` on each level (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_CORES`, `SIGNOFF_TOP_CORES`), and the project's own checks: flat timing, the clock report, the views check, the targets check, scan shift simulations on the routed databases, the reset check, the top's floorplan check and its abstract's notch check; flat timing and the clock report wait for the top's run and are skipped when it fails, so run `make -k flat-timing clock-report` after it |
-| `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route; the top's by VT swaps that keep every wire, then `make top-reroute`, which routes the nets of the route's last markers again beside strips of routing obstruction at the tiles' edges, the ECO route that adds cells in two rounds, and `make top-vt-eco`, which swaps cells on the routed top's last setup misses to LVT), fill, GDS and the tile's views |
+| `make tile-backend`, `make top-gds` | clock tree, global and detailed route, ECO (the tile's by repair and route; the top's by VT swaps that keep every wire, then `make top-reroute`, which routes the nets of the route's last markers again beside strips of routing obstruction at the tiles' edges, the ECO route that adds cells in two rounds, `make top-vt-eco`, which swaps cells on the routed top's last setup misses to LVT, and `make top-slew-eco`, which buffers the nets that still have a top pin over the slew limit at SS or FF and routes only those nets again), fill, GDS and the tile's views |
 | `make top-eco-route`, `make top-spine-tracks` | the top's ECO that adds clock, slew and hold buffers, delay stages ahead of early port registers and larger drivers, takes hold delay cells off paths that miss setup, sizes the clock gates for the port registers' spread and balances each clock between the levels by VT swaps; each of its two rounds routes the whole top again from its guides (both in the chain to GDS); the global route's track shares in the spine by layer |
 | `make flat-timing`, `make clock-report`, `make views-check` | flat timing across both levels at SS and FF in both modes, the clock arrivals of the two levels against the skew bounds of the specification, and the tile's views against its netlist; each has a fault run (`-fault`) |
 | `make targets-check` | SLVT share, tile utilization, register-file area and slacks, routing layers |
