@@ -216,8 +216,8 @@ centre, locks every other cell and routes only the changed nets again:
     SLEW ECO: 0 top pins over the slew limit at SS or FF after:
 
 The router's retry opened ``net1216`` (another SE net, whose pin ``read_force[21]/SE`` had lost its access
-point beside the new buffer). The stage ran in ``make top-gds`` of e74b102 (about 20 min), followed by the
-finish stage and GDS.
+point beside the new buffer). The stage ran in ``make top-gds`` from the files committed as e74b102 (about 20 min),
+followed by the finish stage and GDS.
 
 Sign-off and project checks (e74b102)
 -------------------------------------

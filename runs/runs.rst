@@ -1401,7 +1401,7 @@ the clocks are ideal, and hold is not repaired. Area is the placed standard-cell
      - n/a
      - ``pia_top_repaired.rst``
    * - flat timing and clock report on the signed-off levels (RT, RP)
-     - 3ea5531
+     - d9a7c16 (sign-off folders of d93629c and e74b102)
      - flat timing 6 of 6; clock report 6 of 8 (ring_clk top to tiles 28.6 ps SS, 30.1 ps FF against 25 ps)
      - +0.5 (flat, SS)
      - 0

@@ -88,7 +88,7 @@ P2 the top's second closure pass as built at 98a8bb6, both of the RTL before the
 | flat timing | setup and hold across both levels, SS and FF, both modes | 6 of 6 pass; setup +0.5 ps at SS (inside a tile), hold +23.7 ps at SS and +2.7 ps at FF; between the levels setup +204.3 ps top to tile, +39.3 ps tile to top, +385.7 ps tile to tile | `make flat-timing` (RP) | met |
 | outline | die goal 10,930 um2 tile, 277,400 um2 top | tile 10,856.2 um2; top 277,247 um2 | tile sign-off (RT), top sign-off (RP) | met |
 | tile utilization | 56% | 56.4% at the floorplan, scan flops included; 57.5% placed, over the targets check's 56% +- 1 (R1.0: 56.4% placed); 62.1% routed | tile floorplan check (f1a2c7f), targets check, tile part (RT) | open: 0.5 points over when placed |
-| spine utilization | 52% | 51.9% at the floorplan at 48.67 um, within the check's 52% +- 1; 54.9% routed, a figure with no verdict (P2: 53.2% at the floorplan, 56.1% routed) | `make top-check-final` (RP) | met at the floorplan |
+| spine utilization | 52% | 51.9% at the floorplan at 48.67 um, within the check's 52% +- 1; 54.9% routed, a figure with no verdict (P2: 53.2% at the floorplan, 56.1% routed) | `make top-check-floorplan` on the same floorplan in the first run of d93629c (51.9%), `make top-check-final` (RP, 54.9%) | met at the floorplan |
 | channels | at most 10 um | 9.930 to 9.984 um | `make top-check-final` (RP) | met |
 | layers | tile M1-M6, top M1-M7, M8/M9 power | tile M1-M6, top M1-M7 with M8 and M9 for supplies only; the top uses M7 outside the tiles too, a decision of the specification | `make targets-check` (RT, RP) | met |
 | SLVT | at most 35% a level | tile 18.4% routed (8,090 of 43,882 cells); top 0% (0 of 25,074 cells, LVT and RVT only) | `make targets-check` (RT, RP) | met |
